@@ -14,6 +14,7 @@ The review also confirmed that every view under every key pair meets each bank o
 
 The findings are given in the following table.
 The status gives the result of the covering test or run in the runs recorded under ``runs/``; a row stays open until it has passed.
+Finding E came from the top's first global route rather than from the review, and its fix changed the top floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -103,3 +104,9 @@ The status gives the result of the covering test or run in the runs recorded und
      - ``cmd_*_ready`` is a register that falls right after the first edge at which ``rst_n`` is sampled low and rises with the partitions' reset release.
      - ``test=reset_core``
      - passed
+   * - E
+     - The 30 um spine had about 1,700 usable vertical tracks on M3, M5 and M7, and 2,170 nets crossed its worst cut. The rest had to climb to M7 over the partitions' lane halves through the M6 bands, and the top's global route left overflow (2,274 after its first pass, not converged after an hour). At the spine's north end the decoder's fan-out and the northmost exchange pins met in the same rows.
+     - high
+     - The spine is 40 um wide, and the control logic sits in a 15 um strip above the north partitions. The die is 202.6 um x 330.5 um, the partition is unchanged.
+     - global route of the top without overflow, recorded in ``runs/``
+     - open: routed top not yet signed off

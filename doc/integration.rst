@@ -6,7 +6,7 @@ Portulaca-VRF Integration Notes
 =======
 
 The block ``vrf`` is the vector register file of one matrix-vector core, and the chip holds one per core.
-It is a hardened hierarchy of four instances of the partition ``bankrow`` (``u_bankrow0`` to ``u_bankrow3``) around a vertical spine, on a die of about 193 um x 328 um (Portulaca-VRF Specification, section 6).
+It is a hardened hierarchy of four instances of the partition ``bankrow`` (``u_bankrow0`` to ``u_bankrow3``) around a vertical spine, on a die of 202.6 um x 330.5 um (Portulaca-VRF Specification, section 6).
 Its behaviour at the ports is specified in Portulaca-VRF Interface.
 
 2 Hand-off views

@@ -313,12 +313,27 @@ Pins                                                      Edge         Position
 6.5 Top level
 -------------
 
-The top die is 192.564 um x 320.760 um: two partition widths, a 30.024 um spine and 5.022 um margins across, and two partition heights, a 9.72 um channel and 5.40 um margins down, each rounded to the placement grid.
-It holds two columns of partitions with a spine of about 30 um between them.
+The top die is 202.554 um x 330.480 um: two partition widths, a 40.014 um spine and 5.022 um margins across, and two partition heights, a 9.72 um channel, a 5.40 um margin at the south edge and a 15.12 um control strip at the north edge down, each rounded to the placement grid.
 The channel between the north and south partitions of a column is at most 10 um wide, and a margin of about 5 um on the west and east edges holds the lane port buffers.
-The decoder and the configuration registers sit at the north end of the spine, where the command and AXI4-Lite ports enter on the north edge.
+The decoder, the configuration registers and the reset logic sit in the control strip, above the north partitions and the spine, where the command and AXI4-Lite ports enter on the north edge.
 The lane ports are on the west and east edges.
-Each station sits near the midpoint between its source and destination pins.
+Each station sits beside its source partition's exchange-out pin, so the stations spread along the spine as the pins do and each long spine wire is driven by a top-level register.
+
+The spine width is set by its vertical tracks, which are given with the demand in the following table.
+The demand is the number of nets whose pins lie on both sides of a horizontal cut, at the worst cut of the placed top.
+
+===============================================  ==============  ==============
+Quantity                                         Spine 30 um     Spine 40 um
+===============================================  ==============  ==============
+Nets across the worst cut (y about 190 um)       2,170           2,170
+M3, M5 and M7 tracks (27.8, 20.8, 15.6 per um)   1,930           2,570
+Tracks left by the M7 straps and the routing     about 1,700     about 2,270
+margins
+===============================================  ==============  ==============
+
+At 30 um the remainder had to climb to M7 over the partitions' lane halves through the M6 bands, and global routing did not converge.
+At 40 um the spine carries the traffic with M7 over the lane halves as a reserve.
+With the control logic at the north end of the spine, the nets of the northmost exchange pins and the decoder's fan-out met in the same few rows and overflowed them, so the control logic moved to a strip of its own.
 The top routes north-south traffic on M7, over the partitions and in the spine.
 
 7 Power

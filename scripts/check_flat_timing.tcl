@@ -64,3 +64,26 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 set endpoints [sta::endpoint_count]
 puts [format "FLAT setup %.1f hold %.1f endpoints %d copies %d" $setup $hold $endpoints [llength $copies]]
+
+# ============================================================================
+# Crossings between the core and AXI clocks
+# ============================================================================
+
+# Worst paths each way between clk and axi_clk, under axi_clk's source
+# latency window, for the run record of these crossings.
+if {[llength [get_clocks -quiet axi_clk]]} {
+  foreach {from to} {clk axi_clk axi_clk clk} {
+    foreach {check side} {setup max hold min} {
+      set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side]
+      if {[llength $paths] == 0} {
+        puts "FLAT crossing $from $to $check none"
+        continue
+      }
+      set path [lindex $paths 0]
+      puts [format "FLAT crossing %s %s %s %.1f at %s" $from $to $check \
+        [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
+      report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+        -format full_clock_expanded -digits 1
+    }
+  }
+}

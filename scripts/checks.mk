@@ -8,10 +8,10 @@ CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 # Final views, written by the layout flow of each level. LEVEL and CORNER
 # (SS, FF) in a pattern stand for the level and the corner.
-BANKROW_FINAL_V       ?= $(BUILD_DIR)/bankrow/final.v
-VRF_FINAL_V           ?= $(BUILD_DIR)/vrf/final.v
+BANKROW_FINAL_V       ?= $(BUILD_DIR)/bankrow/bankrow.v
+VRF_FINAL_V           ?= $(BUILD_DIR)/vrf/vrf.v
 FINAL_ODB_PATTERN     ?= $(BUILD_DIR)/LEVEL/final.odb
-SPEF_PATTERN          ?= $(BUILD_DIR)/LEVEL/final_CORNER.spef
+SPEF_PATTERN          ?= $(BUILD_DIR)/LEVEL/LEVEL_CORNER.spef
 BLOCK_LIBERTY_PATTERN ?= $(BUILD_DIR)/LEVEL/LEVEL_CORNER.lib
 BANKROW_ABSTRACT      ?= $(BUILD_DIR)/bankrow/bankrow.lef
 BANKROW_START         ?= $(BUILD_DIR)/bankrow/scan.odb

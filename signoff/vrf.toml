@@ -30,7 +30,7 @@ model = ["model/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "bankrow"
-lef  = "build/bankrow/bankrow.lef"
+lef  = "build/vrf/bankrow_routing.lef"
 gds  = "build/bankrow/final.gds"
 lib  = { slow = "build/bankrow/bankrow_SS.lib", typical = "build/bankrow/bankrow_TT.lib", fast = "build/bankrow/bankrow_FF.lib" }
 

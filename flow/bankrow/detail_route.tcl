@@ -44,33 +44,45 @@ proc extracted_slacks {} {
 
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   lassign [extracted_slacks] setup_slack hold_slack
+  set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   report_corners detail_route_round$round
-  if {$setup_slack >= 0 && $hold_slack >= 0} {
+  utl::info FLW 83 "round $round: $electrical_misses slew and capacitance misses"
+  if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_misses == 0} {
     break
   }
 
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getPlacementStatus]
+    dict set before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
   }
 
+  # Extracted wires run longer than the estimates that the tree's slew
+  # repair saw, so a few long nets need a buffer more.
   global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+  if {$electrical_misses > 0} {
+    repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin -verbose
+  }
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 
-  # Old cells stay where they are; new buffers go to the nearest free site.
+  # Old cells stay where they are; new and resized cells go to the nearest
+  # free site.
   set added {}
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-    } else {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
       lappend added $inst
+    } elseif {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+      lappend added $inst
+    } else {
+      $inst setPlacementStatus LOCKED
     }
   }
   detailed_placement
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
-      $inst setPlacementStatus [dict get $before [$inst getName]]
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 0]
     }
   }
   connect_supplies
@@ -90,9 +102,12 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  utl::info FLW 82 "round $round: [llength $added] buffers added, [dict size $nets] nets routed again"
+  utl::info FLW 82 "round $round: [llength $added] cells added or resized, [dict size $nets] nets routed again"
 
-  global_route -end_incremental
+  # The new buffers crowd a few global cells; the detailed router clears
+  # such local overflow, so it is reported and not stopped on.
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $report_dir/overflow_markers_round$round.rpt
   detailed_route \
     -output_drc      $report_dir/detail_route_drc.rpt \
     -droute_end_iter $route_end_iteration \

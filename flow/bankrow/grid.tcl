@@ -114,8 +114,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Macro grid
 # ============================================================================
 
+# The rails of the rows next to a macro's north and south edges lie on the
+# edge of its row halo, and pdngen drops their vias to the M5 straps inside
+# a macro grid's halo (27 um of one VSS rail had none), so the halo covers
+# the macro's sides only.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_master \
-  -orient {R0 MY MX R180} -halo [list $row_halo_x $row_halo_y $row_halo_x $row_halo_y]
+  -orient {R0 MY MX R180} -halo [list $row_halo_x 0 $row_halo_x 0]
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen

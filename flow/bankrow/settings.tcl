@@ -106,7 +106,10 @@ set m6_bus_zone        8.0
 # ============================================================================
 
 set rail_width         0.018
-set m5_strap_width     0.120
+# M5 straps carry the current across the M6 bands, where the partition has
+# no M6 of its own: at 0.12 um the drop there was 1.1% against the 1.0%
+# share, at 0.216 um 0.66% (placed design, default activity).
+set m5_strap_width     0.216
 set m5_strap_spacing   0.072
 set m5_strap_pitch     5.400
 set m6_strap_width     0.288
@@ -167,8 +170,10 @@ set route_adjustment   0.25
 set route_end_iteration 64
 
 # Hold repair rounds on the routed design, each followed by a route of the
-# changed nets
-set route_repair_rounds 2
+# changed nets. Extracted wires leave only a small margin to cover.
+set route_repair_rounds     2
+set route_hold_margin       3
+set route_electrical_margin 5
 
 # ============================================================================
 # Fill

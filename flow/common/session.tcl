@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/kit.tcl
+source $::env(FLOW_DIR)/common/short_wires.tcl
 
 set_thread_count $::env(NUM_CORES)
 

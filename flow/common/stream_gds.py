@@ -5,6 +5,8 @@
 # Run as: klayout -zz -r stream_gds.py -rd tech_file=... -rd def_file=...
 #   -rd lef_files="..." -rd gds_files="..." -rd design=... -rd empty_cells=REGEX
 #   -rd short_wires=... -rd out_file=...
+# and, for a top with a hardened partition,
+#   -rd partition=NAME -rd partition_gds=...
 
 import re
 import sys
@@ -32,9 +34,15 @@ top_index = layout.cell(design).cell_index()
 # ============================================================================
 
 # Cells made from LEF views are emptied and refilled from the kit's GDS;
-# the vias that the DEF instantiates stay.
+# the vias that the DEF instantiates stay, under names of the design's own,
+# so that a via of the same name in a partition's layout cannot take their
+# place.
 for cell in layout.each_cell():
-    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+    if cell.cell_index() == top_index:
+        continue
+    if cell.name.startswith("VIA_") or cell.name.startswith("via"):
+        cell.name = f"{design}_{cell.name}"
+    else:
         cell.clear()
 
 for path in gds_files.split():
@@ -56,6 +64,23 @@ for line in filter(None, lines[1:]):
     target = layout.layer(layer_map.mapping(layer_map.logical(pya.LayerInfo(name))))
     x0, y0, x1, y1 = (round(int(value) * units) for value in box)
     top.shapes(target).insert(pya.Box(x0, y0, x1, y1))
+
+# ============================================================================
+# Partition
+# ============================================================================
+
+# The partition's cell is marked as a ghost, so its layout merges into it.
+# Every other cell of that file whose name exists already (the kit's cells)
+# is skipped: the partition was streamed from the same kit files.
+partition = globals().get("partition", "")
+if partition:
+    layout.cell(partition).ghost_cell = True
+    merge = pya.LoadLayoutOptions()
+    merge.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+    layout.read(partition_gds, merge)
+    if layout.cell(partition).is_empty():
+        print(f"[ERROR] {partition} took no layout from {partition_gds}")
+        sys.exit(1)
 
 # ============================================================================
 # Top cell only

@@ -51,7 +51,7 @@ set die_width [snap_up [expr {$east_x + $partition_width + $lane_margin}] $site_
 
 set south_y    [snap_up $end_margin $pair_height]
 set north_y    [snap_down [expr {$south_y + $partition_height + $channel_height}] $pair_height]
-set die_height [snap_up [expr {$north_y + $partition_height + $end_margin}] $pair_height]
+set die_height [snap_up [expr {$north_y + $partition_height + $control_height}] $pair_height]
 
 # Rows start one row pair inside the north and south edges, so that the
 # outer rails lie wholly inside the die and reach the M7 straps.

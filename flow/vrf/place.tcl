@@ -210,10 +210,11 @@ puts "[llength $guided] station cells placed beside their source pins in [expr {
 # ============================================================================
 
 # The registers of the command, decoder, configuration and reset logic are
-# kept at the north end of the spine, under the ports that feed them, in a
-# region ten row pairs deep per 100 registers. The region admits other cells,
+# kept in the strip above the north partitions, under the ports that feed
+# them and clear of the spine, whose tracks the exchange needs (in the spine
+# they overflowed it at its north end). The strip reaches a third of a
+# partition width either side of the spine. The region admits other cells,
 # so repair buffers and the logic between the registers settle freely.
-set control_depth 0
 set control_registers {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_(command|decoder|config|config_apply|inflight|reset)\.} [$inst getName]]
@@ -221,18 +222,27 @@ foreach inst [$block getInsts] {
     lappend control_registers $inst
   }
 }
-set control_top    [expr {[[$block getCoreArea] yMax]}]
-set control_bottom [expr {$control_top - (([llength $control_registers] + 99) / 100) * 10 * 2 * $row}]
+set partition_top 0
+set partition_width 0
+foreach inst [$block getInsts] {
+  if {![is_partition $inst]} continue
+  set partition_top   [expr {max($partition_top, [[$inst getBBox] yMax])}]
+  set partition_width [[$inst getBBox] getDX]
+}
+set control_top    [[$block getCoreArea] yMax]
+set control_bottom [expr {$partition_top + [ord::microns_to_dbu $partition_halo_y]}]
+set control_west   [expr {$spine_west - $partition_width / 3}]
+set control_east   [expr {$spine_east + $partition_width / 3}]
 set control_region [odb::dbRegion_create $block control]
 $control_region setRegionType INCLUSIVE
-odb::dbBox_create $control_region $spine_west $control_bottom $spine_east $control_top
+odb::dbBox_create $control_region $control_west $control_bottom $control_east $control_top
 set control_group [odb::dbGroup_create $control_region control]
 foreach inst $control_registers {
   $control_group addInst $inst
 }
 puts [format "%d control registers in (%.1f, %.1f) - (%.1f, %.1f) um" [llength $control_registers] \
-  [ord::dbu_to_microns $spine_west] [ord::dbu_to_microns $control_bottom] \
-  [ord::dbu_to_microns $spine_east] [ord::dbu_to_microns $control_top]]
+  [ord::dbu_to_microns $control_west] [ord::dbu_to_microns $control_bottom] \
+  [ord::dbu_to_microns $control_east] [ord::dbu_to_microns $control_top]]
 
 # ============================================================================
 # Global placement

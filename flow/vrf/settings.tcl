@@ -17,9 +17,10 @@ set func_sdc     constraints/vrf.func.sdc
 # a column and margins at every edge. Each figure is rounded to whole sites
 # and pairs of rows in floorplan.tcl.
 set lane_margin     5.0
-set spine_width     30.0
+set spine_width     40.0
 set channel_height  9.8
 set end_margin      5.0
+set control_height  15.0
 
 # Partition number to place and orientation. The master is drawn for the
 # north-west corner, lanes west and spine east.
@@ -192,10 +193,10 @@ proc read_constraints {} {
     utl::error FLW 101 "[llength $misses] constraints match nothing: [join $misses {; }]"
   }
   unset_case_analysis [get_ports scan_en]
-  set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk]
-  set_multicycle_path -hold  9  -from [get_ports scan_en] -to [get_clocks clk]
-  set_multicycle_path -setup 5  -from [get_ports scan_en] -to [get_clocks axi_clk]
-  set_multicycle_path -hold  4  -from [get_ports scan_en] -to [get_clocks axi_clk]
+  set_multicycle_path -setup -end 10 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -hold  -end 9  -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -setup -end 5  -from [get_ports scan_en] -to [get_clocks axi_clk]
+  set_multicycle_path -hold  -end 4  -from [get_ports scan_en] -to [get_clocks axi_clk]
 }
 
 # ============================================================================
@@ -224,14 +225,18 @@ set hold_buffer_percent 40
 
 set route_threads       8
 set route_end_iteration 64
+set route_hold_margin   3
 
+# The spine's own cells are sparse (a tenth of its rows), so its vertical
+# layers keep nearly all their tracks for the through traffic; M2 keeps a
+# margin for pin access. M6 and M7 are the top's alone above the partitions.
 set route_adjustments {
   M2  0.30
-  M3  0.20
-  M4  0.20
-  M5  0.15
-  M6  0.10
-  M7  0.05
+  M3  0.10
+  M4  0.15
+  M5  0.05
+  M6  0.00
+  M7  0.00
 }
 
 # ============================================================================

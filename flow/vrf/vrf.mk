@@ -2,13 +2,17 @@
 # vrf.mk: top level flow targets
 # ============================================================================
 
-VRF_BUILD   := build/vrf
+VRF_BUILD   ?= build/vrf
 VRF_FLOW    := flow/vrf
 VRF_THREADS ?= $(or $(NUM_CORES),4)
 
-# The partition's abstract and slow timing view, written by the partition flow
-VRF_BANKROW_LEF      ?= build/bankrow/bankrow.lef
-VRF_BANKROW_LIB_SLOW ?= build/bankrow/bankrow_SS.lib
+# The partition's views, written by the partition flow: abstract, layout and
+# one timing model a corner
+VRF_BANKROW_VIEWS    ?= build/bankrow
+VRF_BANKROW_LEF      ?= $(VRF_BANKROW_VIEWS)/bankrow.lef
+VRF_BANKROW_LIB_SLOW ?= $(VRF_BANKROW_VIEWS)/bankrow_SS.lib
+VRF_BANKROW_LIB_FAST ?= $(VRF_BANKROW_VIEWS)/bankrow_FF.lib
+VRF_BANKROW_GDS      ?= build/bankrow/final.gds
 
 # The file list of designs/vrf.json; the partition's files in it are parsed
 # for its ports only, since it stays a black box.
@@ -17,18 +21,27 @@ VRF_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 VRF_ENV := VRF_BUILD=$(VRF_BUILD) \
            BANKROW_LEF=$(VRF_BANKROW_LEF) \
            BANKROW_LIB_SLOW=$(VRF_BANKROW_LIB_SLOW) \
+           BANKROW_LIB_FAST=$(VRF_BANKROW_LIB_FAST) \
            FLOW_HOME=$(FLOW_HOME)
 
 VRF_OPENROAD := $(VRF_ENV) openroad -no_init -no_splash -exit -threads $(VRF_THREADS)
 VRF_PICTURE  := $(VRF_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit
 
 .PHONY: vrf-synth vrf-floorplan vrf-grid vrf-place vrf-picture vrf-clean vrf-always
+.PHONY: vrf-scan vrf-cts vrf-repair vrf-global_route vrf-detail_route vrf-final vrf-gds
 
 vrf-synth:     $(VRF_BUILD)/synth.v
 vrf-floorplan: $(VRF_BUILD)/floorplan.odb
 vrf-grid:      $(VRF_BUILD)/grid.odb
 vrf-place:     $(VRF_BUILD)/place.odb
 vrf-picture:   $(VRF_BUILD)/place.png
+vrf-scan:         $(VRF_BUILD)/scan.odb
+vrf-cts:          $(VRF_BUILD)/cts.odb
+vrf-repair:       $(VRF_BUILD)/repair.odb
+vrf-global_route: $(VRF_BUILD)/global_route.odb
+vrf-detail_route: $(VRF_BUILD)/detail_route.odb
+vrf-final:        $(VRF_BUILD)/final.odb $(VRF_BUILD)/final.gds $(VRF_BUILD)/final.png
+vrf-gds:          $(VRF_BUILD)/final.gds
 
 vrf-clean:
 	rm -rf $(VRF_BUILD)
@@ -50,14 +63,36 @@ vrf_place_inputs     := $(VRF_BUILD)/grid.odb $(VRF_FLOW)/settings.tcl $(VRF_FLO
                         constraints/vrf.func.sdc $(VRF_BANKROW_LIB_SLOW)
 vrf_picture_inputs   := $(VRF_BUILD)/place.odb $(VRF_FLOW)/settings.tcl $(VRF_FLOW)/picture.tcl
 
+# From the tree on, both corners and the fast view of the partition
+vrf_scan_inputs         := $(VRF_BUILD)/place.odb $(VRF_FLOW)/settings.tcl $(VRF_FLOW)/scan.tcl \
+                           constraints/vrf.func.sdc
+vrf_cts_inputs          := $(VRF_BUILD)/scan.odb $(VRF_FLOW)/settings.tcl $(VRF_FLOW)/cts.tcl \
+                           constraints/vrf.func.sdc $(VRF_BANKROW_LIB_SLOW) $(VRF_BANKROW_LIB_FAST)
+vrf_repair_inputs       := $(VRF_BUILD)/cts.odb $(VRF_FLOW)/settings.tcl $(VRF_FLOW)/repair.tcl \
+                           constraints/vrf.func.sdc
+vrf_global_route_inputs := $(VRF_BUILD)/repair.odb $(VRF_FLOW)/settings.tcl $(VRF_FLOW)/global_route.tcl \
+                           constraints/vrf.func.sdc
+vrf_detail_route_inputs := $(VRF_BUILD)/global_route.odb $(VRF_FLOW)/settings.tcl \
+                           $(VRF_FLOW)/detail_route.tcl $(VRF_FLOW)/extract.tcl constraints/vrf.func.sdc
+vrf_final_inputs        := $(VRF_BUILD)/detail_route.odb $(VRF_FLOW)/settings.tcl $(VRF_FLOW)/final.tcl \
+                           flow/common/short_wires.tcl \
+                           constraints/vrf.func.sdc
+vrf_gds_inputs          := $(VRF_BUILD)/final.odb flow/common/stream_gds.py $(VRF_BANKROW_GDS)
+vrf_route_picture_inputs := $(VRF_BUILD)/final.odb $(VRF_FLOW)/settings.tcl $(VRF_FLOW)/picture.tcl
+
+# The partition's views are checksummed but are no prerequisites: they are
+# the partition flow's products, and naming them here would let a top
+# target start the partition's own stages.
+VRF_VIEW_FILES := $(VRF_BANKROW_LEF) $(VRF_BANKROW_LIB_SLOW) $(VRF_BANKROW_LIB_FAST) $(VRF_BANKROW_GDS)
+
 define vrf_stamp_rule
-$(VRF_BUILD)/$(1).stamp: $$(vrf_$(1)_inputs) vrf-always
+$(VRF_BUILD)/$(1).stamp: $$(filter-out $(VRF_VIEW_FILES),$$(vrf_$(1)_inputs)) vrf-always
 	@mkdir -p $(VRF_BUILD)/logs
 	@md5sum $$(vrf_$(1)_inputs) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(foreach stage,synth floorplan grid place picture,$(eval $(call vrf_stamp_rule,$(stage))))
+$(foreach stage,synth floorplan grid place picture scan cts repair global_route detail_route final gds route_picture,$(eval $(call vrf_stamp_rule,$(stage))))
 
 vrf-always:
 
@@ -87,3 +122,60 @@ $(VRF_BUILD)/place.odb: $(VRF_BUILD)/place.stamp
 $(VRF_BUILD)/place.png: $(VRF_BUILD)/picture.stamp
 	$(VRF_PICTURE) $(VRF_FLOW)/picture.tcl > $(VRF_BUILD)/logs/picture.log 2>&1 \
 	  || (tail -20 $(VRF_BUILD)/logs/picture.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Scan, clock tree, routing and final views
+# ----------------------------------------------------------------------------
+
+VRF_CORNERS := slow fast
+
+# $(1): stage, $(2): threads, $(3): extra openroad options
+define vrf_layout_stage
+$(VRF_BUILD)/$(1).odb: $(VRF_BUILD)/$(1).stamp
+	@echo "== vrf $(1)"
+	@start=$$$$(date +%s); \
+	  $(VRF_ENV) CORNERS="$(VRF_CORNERS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash $(3) -exit -threads $(2) $(VRF_FLOW)/$(1).tcl \
+	  > $(VRF_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -n 30 $(VRF_BUILD)/logs/$(1).log; exit 1; }; \
+	  echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(VRF_BUILD)/logs/runtimes.txt
+	@grep -E '^\[INFO FLW' $(VRF_BUILD)/logs/$(1).log || true
+endef
+
+$(eval $(call vrf_layout_stage,scan,$(VRF_THREADS)))
+$(eval $(call vrf_layout_stage,cts,$(VRF_THREADS)))
+$(eval $(call vrf_layout_stage,repair,$(VRF_THREADS)))
+$(eval $(call vrf_layout_stage,global_route,$(VRF_THREADS),-gui))
+$(eval $(call vrf_layout_stage,detail_route,8))
+$(eval $(call vrf_layout_stage,final,$(VRF_THREADS)))
+
+# The kit's cell layouts, the partition's layout merged as its own cell;
+# the macro inside the partition has no layout and stays a black box.
+VRF_ASAP7       := $(FLOW_HOME)/platforms/asap7
+VRF_GDS_LEFS    := $(VRF_ASAP7)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,L SL R,$(VRF_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(VRF_BUILD)/bankrow_routing.lef
+VRF_GDS_CELLS   := $(foreach vt,L SL R,$(VRF_ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(VRF_BUILD)/final.gds: $(VRF_BUILD)/gds.stamp
+	@echo "== vrf gds"
+	@start=$$(date +%s); \
+	  klayout -zz -r flow/common/stream_gds.py \
+	  -rd tech_file=$(VRF_ASAP7)/KLayout/asap7.lyt \
+	  -rd def_file=$(VRF_BUILD)/final.def \
+	  -rd lef_files="$(abspath $(VRF_GDS_LEFS))" \
+	  -rd gds_files="$(VRF_GDS_CELLS)" \
+	  -rd partition_gds=$(VRF_BANKROW_GDS) \
+	  -rd partition=bankrow \
+	  -rd empty_cells='fakeregfile_.*' \
+	  -rd short_wires=$(VRF_BUILD)/final_short_wires.txt \
+	  -rd design=vrf \
+	  -rd out_file=$(VRF_BUILD)/final.tmp.gds \
+	  > $(VRF_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(VRF_BUILD)/logs/gds.log; exit 1; }; \
+	  echo "gds $$(( $$(date +%s) - start )) s" >> $(VRF_BUILD)/logs/runtimes.txt
+	@mv -f $(VRF_BUILD)/final.tmp.gds $@
+
+$(VRF_BUILD)/final.png: $(VRF_BUILD)/route_picture.stamp
+	PICTURE_STAGE=final $(VRF_PICTURE) $(VRF_FLOW)/picture.tcl > $(VRF_BUILD)/logs/route_picture.log 2>&1 \
+	  || (tail -20 $(VRF_BUILD)/logs/route_picture.log; exit 1)
