@@ -1,7 +1,7 @@
 # ============================================================================
 # vrf.toml: sign-off configuration of the top level
 # ============================================================================
-include = "signoff/vrf.limits.toml"
+include = ["signoff/vrf.limits.toml", "signoff/vrf.bumps.toml"]
 design  = "designs/vrf.json"
 patience = 4
 

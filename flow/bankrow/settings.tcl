@@ -107,9 +107,10 @@ set m6_bus_zone        8.0
 
 set rail_width         0.018
 # M5 straps carry the current across the M6 bands, where the partition has
-# no M6 of its own: at 0.12 um the drop there was 1.1% against the 1.0%
-# share, at 0.216 um 0.66% (placed design, default activity).
-set m5_strap_width     0.216
+# no M6 of its own. At 0.216 um the routed partition dropped 1.001% of VSS
+# there under the workload (the exchange registers' clock buffers at the
+# spine edge), against the 1.0% share.
+set m5_strap_width     0.288
 set m5_strap_spacing   0.072
 set m5_strap_pitch     5.400
 set m6_strap_width     0.288
@@ -150,12 +151,12 @@ set macro_root_buffer  BUFx12_ASAP7_75t_L
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 
 # Repair after the tree, with both corners loaded. Hold gets a margin for
-# the difference between placement estimates and extracted wires (up to
-# 12 ps at the fast corner).
+# the difference between placement estimates and extracted wires (11 ps at
+# the fast corner from the tree to the global route in bankrow-signoff-3).
 set repair_corners     {slow fast}
 set electrical_margin  10
 set setup_margin       10
-set hold_margin        10
+set hold_margin        20
 
 # Every input has a minimum delay of 0 from the registers' mean arrival, and
 # its capture register sees 5% late derate on its own tree: about a thousand
@@ -170,9 +171,10 @@ set route_adjustment   0.25
 set route_end_iteration 64
 
 # Hold repair rounds on the routed design, each followed by a route of the
-# changed nets. Extracted wires leave only a small margin to cover.
+# changed nets. The margin covers hold inside the partition, which flat
+# timing reads a few ps worse than the partition's own.
 set route_repair_rounds     2
-set route_hold_margin       3
+set route_hold_margin       6
 set route_electrical_margin 5
 
 # ============================================================================

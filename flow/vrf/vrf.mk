@@ -28,7 +28,7 @@ VRF_OPENROAD := $(VRF_ENV) openroad -no_init -no_splash -exit -threads $(VRF_THR
 VRF_PICTURE  := $(VRF_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit
 
 .PHONY: vrf-synth vrf-floorplan vrf-grid vrf-place vrf-picture vrf-clean vrf-always
-.PHONY: vrf-scan vrf-cts vrf-repair vrf-global_route vrf-detail_route vrf-final vrf-gds
+.PHONY: vrf-bumps vrf-scan vrf-cts vrf-repair vrf-global_route vrf-detail_route vrf-final vrf-gds
 
 vrf-synth:     $(VRF_BUILD)/synth.v
 vrf-floorplan: $(VRF_BUILD)/floorplan.odb
@@ -175,6 +175,12 @@ $(VRF_BUILD)/final.gds: $(VRF_BUILD)/gds.stamp
 	  || { tail -n 20 $(VRF_BUILD)/logs/gds.log; exit 1; }; \
 	  echo "gds $$(( $$(date +%s) - start )) s" >> $(VRF_BUILD)/logs/runtimes.txt
 	@mv -f $(VRF_BUILD)/final.tmp.gds $@
+
+# The bump map that sign-off feeds the IR-drop analysis from, written into
+# signoff/ and committed there
+vrf-bumps: $(VRF_BUILD)/grid.odb
+	$(VRF_ENV) openroad -no_init -no_splash -exit $(VRF_FLOW)/bumps.tcl > $(VRF_BUILD)/logs/bumps.log 2>&1 \
+	  || { tail -n 20 $(VRF_BUILD)/logs/bumps.log; exit 1; }
 
 $(VRF_BUILD)/final.png: $(VRF_BUILD)/route_picture.stamp
 	PICTURE_STAGE=final $(VRF_PICTURE) $(VRF_FLOW)/picture.tcl > $(VRF_BUILD)/logs/route_picture.log 2>&1 \
