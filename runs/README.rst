@@ -23,6 +23,9 @@ vrf-cts-1              2c0658e  vrf         clock tree, repair  -7.5      -13.6 
 vrf-route-1            2c0658e  vrf         global route        --        --        --         >0    stopped
 bankrow-signoff-1      16f485d  bankrow     sign-off (whole)    +49.0     0         +8.4       --    see record
 bankrow-signoff-2      caee79d  bankrow     sign-off (whole)    +48.1     0         +8.5       --    DRC pass
+bankrow-signoff-3      00685c2  bankrow     sign-off (whole)    +39.0     0         +2.9       --    DRC pass
+vrf-route-2            00685c2  vrf         global route        +46.0     0         +3.6       0     --
+vrf-route-2 (detail)   00685c2  vrf         detailed route      --        --        --         --    3,002, stopped
 =====================  =======  ==========  ==================  ========  ========  =========  ====  =============
 
 Stage figures of bankrow-final-1 come from the flow's detailed-route
@@ -43,3 +46,6 @@ yet; its figures are estimates.
   reservation (design review finding R5).
 * ``bankrow_signoff_1.rst``: the first whole sign-off run of the partition.
 * ``bankrow_signoff_2.rst``: the second, after its fixes.
+* ``bankrow_signoff_3.rst``: the third, with power and IR measured.
+* ``vrf_global_route.rst``: the top's global route, the probes that set the
+  spine's width and the control strip, and the first detailed route.

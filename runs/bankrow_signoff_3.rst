@@ -62,7 +62,8 @@ without power.macro_mw.
 3. Next
 =======
 
-The M5 straps are widened to 0.288 um for the drop in the bands. Hold at
+The M5 straps are widened to 0.312 um, the next width that the kit allows on M5, for the drop in the bands. Hold at
 FF is +2.9 ps, which flat timing is expected to read a few ps worse inside
-the partition, so the hold margins of the tree's repair and of the routed
-rounds rise to 20 ps and 6 ps.
+the partition, so the hold margin of the routed rounds rises from 3 ps to
+6 ps. A margin of 20 ps in the tree's repair, tried first, stopped at the
+repair's buffer limit (RSZ-0060, 9,417 buffers).

@@ -46,3 +46,25 @@ without overflow in 11 s, as the router reported:
 
 The picture ``images/vrf_global_route_M5.png`` shows the use of M5, the
 busiest vertical layer, in that run (red is full).
+
+4. Detailed route
+=================
+
+The detailed route of vrf-route-2 was stopped after its seventh pass, with
+the markers nearly flat from the fourth pass on (3,354, 3,177, 3,058,
+3,002). Most lay on M6 and on the cuts and wires next to it:
+
+::
+
+  Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  Metal Spacing        5      0     10      0      2      0      0      0    270      0     24
+  Rect Only            0      0      0      0      0      0      0      0   1332      0      0
+  Short               12      1     20      0     10      1      3      0    172    349    380
+
+The mirrored partitions (MX and R180) had all 442 of their M6 pins 8 nm off
+the top's M6 tracks, since the kit's M4 and M6 tracks start 4 nm apart and
+a mirror turns that into -4 nm. A wire on the track then meets the pin in a
+shape that is not a rectangle. Both levels now start their M6 tracks 4 nm
+higher, so that M4 and M6 are 8 nm apart; a mirror keeps that offset, and
+every pin of every orientation can be on track. The partition is rebuilt
+with the new tracks and the top routed again.

@@ -17,7 +17,7 @@ initialize_floorplan \
   -core_area [list $core_left $core_bottom $core_right $core_top] \
   -site      $site_name
 
-source $platform_dir/openRoad/make_tracks.tcl
+make_routing_tracks
 set_parasitics
 
 report_design_area

@@ -110,7 +110,7 @@ set rail_width         0.018
 # no M6 of its own. At 0.216 um the routed partition dropped 1.001% of VSS
 # there under the workload (the exchange registers' clock buffers at the
 # spine edge), against the 1.0% share.
-set m5_strap_width     0.288
+set m5_strap_width     0.312
 set m5_strap_spacing   0.072
 set m5_strap_pitch     5.400
 set m6_strap_width     0.288
@@ -153,10 +153,12 @@ set macro_clock_buffer BUFx8_ASAP7_75t_L
 # Repair after the tree, with both corners loaded. Hold gets a margin for
 # the difference between placement estimates and extracted wires (11 ps at
 # the fast corner from the tree to the global route in bankrow-signoff-3).
+# At 20 ps nearly every input needed buffers and the repair stopped at its
+# buffer limit (RSZ-0060, 9,417 buffers).
 set repair_corners     {slow fast}
 set electrical_margin  10
 set setup_margin       10
-set hold_margin        20
+set hold_margin        10
 
 # Every input has a minimum delay of 0 from the registers' mean arrival, and
 # its capture register sees 5% late derate on its own tree: about a thousand

@@ -92,3 +92,22 @@ set dont_use_patterns {
   DHL*
   DLL*
 }
+
+# ============================================================================
+# Routing tracks
+# ============================================================================
+
+# The kit's M4 and M6 tracks start 4 nm apart on a common step of 16 nm. A
+# mirrored partition turns that offset into -4 nm, so one of its two pin
+# layers landed 8 nm off the top's tracks (1,332 rect-only markers on M6
+# in the top's first detailed route). With M6 4 nm higher at both levels
+# the offset is 8 nm, which a mirror keeps, and every pin of every
+# orientation can be on track.
+proc make_routing_tracks {} {
+  global platform_dir
+  source $platform_dir/openRoad/make_tracks.tcl
+  set block [ord::get_db_block]
+  set m6 [[ord::get_db_tech] findLayer M6]
+  odb::dbTrackGrid_destroy [$block findTrackGrid $m6]
+  make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.020 -y_pitch 0.064
+}

@@ -59,7 +59,7 @@ initialize_floorplan \
   -die_area  "0 0 $die_width $die_height" \
   -core_area "0 $pair_height $die_width [expr {$die_height - $pair_height}]" \
   -site      $site_name
-source $platform_dir/openRoad/make_tracks.tcl
+make_routing_tracks
 set_parasitics
 
 puts [format "partition %.3f x %.3f um, die %.3f x %.3f um" \
