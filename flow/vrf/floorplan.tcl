@@ -73,11 +73,10 @@ puts [format "spine %.3f um, channel %.3f um, lane margins %.3f um, end margins 
 # Partition placement
 # ============================================================================
 
-# The kit's M4 and M6 tracks start 4 nm apart on a common step of 16 nm, and
-# a mirror turns that offset into -4 nm, so a mirrored partition cannot have
-# the pins of both layers on track. Each partition row therefore takes the
-# position, within one common track period above its planned place, that
-# puts the most pin shapes on the top's tracks; x stays on the site grid.
+# Each partition row takes the position, within one common track period
+# above its planned place, that puts the most pin shapes on the top's
+# tracks; x stays on the site grid. With the M6 tracks of make_routing_tracks
+# every pin shape of both rows can be on track.
 proc best_track_y {master orient planned_y} {
   set block   [ord::get_db_block]
   set height  [$master getHeight]
