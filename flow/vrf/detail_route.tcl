@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/vrf/settings.tcl
+source flow/common/route_repair.tcl
 
 open_checkpoint global_route
 set_parasitics
@@ -44,61 +45,15 @@ proc extracted_slacks {} {
   return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
 }
 
-set block [ord::get_db_block]
-set route_repair_rounds 2
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   lassign [extracted_slacks] setup_slack hold_slack
+  set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   report_corners detail_route_round$round
-  if {$hold_slack >= 0} {
+  utl::info FLW 123 "round $round: $electrical_misses slew and capacitance misses"
+  if {$hold_slack >= 0 && $electrical_misses == 0} {
     break
   }
-
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getPlacementStatus]
-  }
-
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
-
-  set added {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-    } else {
-      lappend added $inst
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
-      $inst setPlacementStatus [dict get $before [$inst getName]]
-    }
-  }
-  global_connect
-
-  set nets [dict create]
-  foreach inst $added {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::info FLW 122 "round $round: [llength $added] hold buffers, [dict size $nets] nets routed again"
-
-  global_route -end_incremental
-  detailed_route \
-    -output_drc      $report_dir/detail_route_drc.rpt \
-    -droute_end_iter $route_end_iteration \
-    -verbose         1
+  repair_routed $round $electrical_misses global_connect
 }
 
 extracted_slacks

@@ -223,9 +223,11 @@ set hold_buffer_percent 40
 # Routing
 # ============================================================================
 
-set route_threads       8
-set route_end_iteration 64
-set route_hold_margin   3
+set route_threads           8
+set route_end_iteration     64
+set route_repair_rounds     2
+set route_hold_margin       3
+set route_electrical_margin 5
 
 # The spine's own cells are sparse (a tenth of its rows), so its vertical
 # layers keep nearly all their tracks for the through traffic; M2 keeps a

@@ -73,7 +73,8 @@ vrf_repair_inputs       := $(VRF_BUILD)/cts.odb $(VRF_FLOW)/settings.tcl $(VRF_F
 vrf_global_route_inputs := $(VRF_BUILD)/repair.odb $(VRF_FLOW)/settings.tcl $(VRF_FLOW)/global_route.tcl \
                            constraints/vrf.func.sdc
 vrf_detail_route_inputs := $(VRF_BUILD)/global_route.odb $(VRF_FLOW)/settings.tcl \
-                           $(VRF_FLOW)/detail_route.tcl $(VRF_FLOW)/extract.tcl constraints/vrf.func.sdc
+                           $(VRF_FLOW)/detail_route.tcl $(VRF_FLOW)/extract.tcl flow/common/route_repair.tcl \
+                           constraints/vrf.func.sdc
 vrf_final_inputs        := $(VRF_BUILD)/detail_route.odb $(VRF_FLOW)/settings.tcl $(VRF_FLOW)/final.tcl \
                            flow/common/short_wires.tcl \
                            constraints/vrf.func.sdc

@@ -1,0 +1,71 @@
+# ============================================================================
+# route_repair.tcl: slew, load and hold repair on a routed design
+# ============================================================================
+
+# One round on extracted parasitics: slew and load repair where extraction
+# found misses, hold repair, then legalization of the new and resized cells
+# alone and a route of their nets. Old cells stay where they are. The
+# command in connect joins the new cells to the supplies.
+proc repair_routed {round electrical_misses connect} {
+  global route_hold_margin route_electrical_margin hold_buffer_percent
+  global report_dir route_end_iteration
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
+  }
+
+  # Extracted wires run longer than the estimates that the tree's repair
+  # saw, so a few long nets need a buffer more.
+  global_route -start_incremental
+  if {$electrical_misses > 0} {
+    repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin -verbose
+  }
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend changed $inst
+    } elseif {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } else {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 0]
+    }
+  }
+  eval $connect
+
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 82 "round $round: [llength $changed] cells added or resized, [dict size $nets] nets routed again"
+
+  # The new buffers crowd a few global cells; the detailed router clears
+  # such local overflow, so it is reported and not stopped on.
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $report_dir/overflow_markers_round$round.rpt
+  detailed_route \
+    -output_drc      $report_dir/detail_route_drc.rpt \
+    -droute_end_iter $route_end_iteration \
+    -verbose         1
+}
