@@ -90,7 +90,9 @@ M8, M9     top power grid, fed from bumps on M9
 =========  ===================================================================
 
 The top uses signal layers up to M7, and M8 and M9 carry power only.
+Both levels start their M6 tracks at 20 nm with a 64 nm pitch, 4 nm above the kit's default, so that the pins of the mirrored placements land on the top's tracks. A parent that routes to the block's M6 must use the same tracks.
 The static IR-drop limit of 3% per rail is split as 1.0% in each partition and 2.0% at the top. The chip's grid must deliver the supply at the block's M9 bumps.
+Each rail has a bump on every second M9 strap of its own, 43.2 um apart in both directions, with the VSS rows half a pitch below the VDD rows (40 VDD and 35 VSS bumps). The sign-off analysis feeds each bump at three points along its strap, 6 um apart, and the list is generated from the top's grid into ``signoff/vrf.bumps.toml``.
 Each of the 32 macros is assumed to draw 3 mW, which is an estimate.
 
 7 M6 reservation
