@@ -35,7 +35,7 @@ proc extracted_slacks {} {
   save_checkpoint $copy
   exec env INPUT=$copy OUTPUT=$spef \
     openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-    $::env(FLOW_DIR)/common/extract.tcl > $level_dir/logs/detail_route_extract.log 2>&1
+    $::env(FLOW_DIR)/common/extract.tcl > $level_dir/logs/detail_route_extract.log 2>@1
   file delete $copy
   foreach corner $corners {
     read_spef -corner $corner $spef

@@ -37,7 +37,7 @@ proc extracted_slacks {} {
   save_checkpoint detail_route_work
   exec env INPUT=$copy OUTPUT=$spef \
     openroad -no_init -no_splash -exit -threads [thread_count] \
-    flow/vrf/extract.tcl > $build_dir/logs/detail_route_extract.log 2>&1
+    flow/vrf/extract.tcl > $build_dir/logs/detail_route_extract.log 2>@1
   file delete $copy
   foreach corner $corners {
     read_spef -corner $corner $spef

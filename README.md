@@ -2,11 +2,11 @@
 
 Portulaca-VRF is the polymorphic 2D vector register file of a matrix-vector core. It holds 16 KB of 64-bit elements in a 4x4 array of banks, each bank two copies of the ASAP7 1R1W macro `fakeregfile_128x64`. Eight 2D registers of 16x16 elements are read and written as rows, columns, the main diagonal, 4x4 blocks and transposed blocks, with 32 elements read and 16 written every cycle and a read latency of 9 cycles. The design is implemented in ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as four hardened bank-row partitions (`bankrow`, u_bankrow0 to u_bankrow3) around a top level (`vrf`) that holds the view decoder, the AXI4-Lite configuration registers and the exchange stations in a vertical spine.
 
-**Status: not signed off.** Both levels are placed at full size, the partition is routed to GDS with its hand-off views, and the top is in the back end. The open items are listed in `signoff/pending` and in section 3 below.
+**Status: not signed off.** Both levels are implemented at full size and routed. The partition has run the sign-off command whole four times; the top is routed to GDS with its partitions merged. The open items are listed in `signoff/pending` and in section 3 below.
 
 ![bankrow, routed](runs/images/bankrow_final.png)
 
-The picture shows the routed partition master (north-west place, spine on the east edge), from the final database of run bankrow-final-1 in `runs/README.rst`, before the fixes of bankrow-signoff-2.
+The picture shows the routed partition master (north-west place, spine on the east edge), from the final database of run bankrow-final-1 in `runs/README.rst`.
 
 ## 1. Targets and results
 
