@@ -17,15 +17,15 @@ The requirements' targets are set against the measured figures in the following 
 | Read throughput | 32 elements per cycle | 32 | bench `test=workload` |
 | Write throughput | 16 elements per cycle | 16 | bench `test=workload` |
 | Read latency | at most 9 cycles | 9 | bench `test=workload` |
-| Setup at 943 ps, SS, 5% OCV, 28 ps uncertainty | 0 ps or more | bankrow +48.1 ps (sign-off, extracted); vrf -7.5 ps after its clock tree, not routed | bankrow-signoff-2, vrf-cts-1 |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | bankrow +8.5 ps (sign-off); vrf +8.0 ps at FF after its clock tree | bankrow-signoff-2, vrf-cts-1 |
+| Setup at 943 ps, SS, 5% OCV, 28 ps uncertainty | 0 ps or more | bankrow +34.1 ps (sign-off, extracted); vrf +46.0 ps at global route | bankrow-signoff-4, vrf-route-2 |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | bankrow +6.2 ps (sign-off); vrf +3.6 ps at FF at global route | bankrow-signoff-4, vrf-route-2 |
 | Partition starting utilization | 46% | 46.3% | bankrow-place-1 |
 | Partition outline | about 1:2 | 76.25 um x 150.12 um (1:1.97) | bankrow-place-1 |
-| SLVT share | at most 28% of cells | bankrow 0.5%, vrf 0.8% | bankrow-final-1, vrf-cts-1 |
-| Channel between partitions | at most 10 um | 9.77 um | vrf-place-2 |
+| SLVT share | at most 28% of cells | bankrow 0.5%, vrf 0.8% | bankrow-signoff-4, vrf-route-2 |
+| Channel between partitions | at most 10 um | 9.72 um | vrf-route-2 |
 | M6 tracks left to the top | one third | 41.9%, measured on the placed partition only | bankrow-place-1 |
-| Global-route overflow, bankrow with the M6 bands | 0 | 0 | bankrow-route-1 |
-| Static IR drop | 1.0% partition, 2.0% top | not yet measured (the partition's power run stopped on its parasitics) | bankrow-signoff-2 |
+| Global-route overflow | 0 | bankrow 0, vrf 0 | bankrow-route-1, vrf-route-2 |
+| Static IR drop | 1.0% partition, 2.0% top | bankrow 0.875% (sign-off, workload activity); vrf not yet measured | bankrow-signoff-4 |
 | Line and branch coverage | 90% | 100% | CI |
 | Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | CI |
 | Cells | about 95,000 and 32 macros (estimate) | 79,330 and 32 macros at synthesis | trial synthesis |
@@ -52,11 +52,10 @@ Each flow stage writes a checkpoint and is redone only when the content of its i
 
 The items that are not yet met are listed in `signoff/pending` with their figures. In short:
 
-* The top is not routed. Its global route had not converged when this revision was taken: the spine carries about 2,050 north-south nets, and the top now keeps M7 over the partitions free for them (trial overflow from 41,700 to 1,630). Its sign-off, GDS, flat timing across both levels and the top's IR drop are not yet run.
-* The partition's second whole sign-off run (`runs/bankrow_signoff_2.rst`) passed every check but four: parasitics (nine macro clock nets without full parasitics), power and ir (which stop on those parasitics, so the 1.0% IR share is not measured) and record. Routing, DRC, LVS, electrical, gate-level simulation, equivalence and crossings pass.
-* The scan shift simulation, clock slew and flat timing checks need the final netlists and SPEF of both levels and fail until those exist.
+* The partition's fourth whole sign-off run (`runs/bankrow_signoff_4.rst`) passed 25 checks, IR drop included, and failed two: three clock pins over the 60 ps clock slew limit at TT (67.3 ps) and three data pins over the 320 ps slew limit at SS (383 ps), all at the bank write registers.
+* The top's floorplan was widened to a 40 um spine with a control strip above the north partitions, after the 30 um spine left global-route overflow (`runs/vrf_global_route.rst`). Its global route now ends without overflow. The mirrored partitions' M6 pins, 8 nm off the top's tracks in the first detailed route, are on track since both levels moved their M6 tracks.
+* The top's sign-off, flat timing across both levels, the scan shift through the top's chains and the top's IR drop need the routed top and are listed as not yet run.
 * Four mutants survive, each with an outcome that the ports cannot show: a write enable without the strobe OR when the bit mask is zero (two draws), a lost reset on one read-pipeline fetch flag, and the explicit reset values of the applied copy when both resets overlap, which the AXI side already supplies. The bars are met (29 of 30, 17 of 20).
-* The partition's lane pins and M6 pins after MX and R180 sit 8 nm off the top's M6 tracks, inside the pin shape.
 
 ## 4. Layout of the repository
 
