@@ -31,7 +31,7 @@ Finding E came from the top's first global route rather than from the review, an
      - medium
      - The project's own read-first model with the Liberty's pin names and bit mask stands behind the SRAM wrapper, and the kit's model is in no file list.
      - ``test=strobes``, ``test=random,seed=1``, gate-level simulation of both netlists
-     - bench runs pass; gate-level simulation passes on the synthesized partition netlist, final netlists open
+     - bench runs pass; gate-level simulation passes on the partition's final netlist (bankrow-signoff-4); the top's final netlist open
    * - R2
      - A write with strobe 0x00 on one lane, met by a read three cycles later at the same bank address, forwarded the write bus to the read although the element was never written.
      - medium
@@ -55,7 +55,7 @@ Finding E came from the top's first global route rather than from the review, an
      - high
      - A channel of about 6 um between the tile rows carries the west tiles' buses, and the reserved M6 bands lie outside the tile rows.
      - global route of ``bankrow`` with the M6 reservation and no overflow, recorded in ``runs/``
-     - passed (global route of bankrow, no overflow)
+     - passed (global route of bankrow without overflow; routed partition with no router violation and an abstract with the three M6 bands free, bankrow-signoff-4)
    * - R6
      - 3,168 um2 of cells and 2,247 um2 of macros in a 75 um x 150 um core gave 48.1%, above the 46% starting utilization.
      - medium

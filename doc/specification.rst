@@ -264,7 +264,8 @@ Die, with a 1.08 um margin                           76.248 um x 150.120 um
 ===================================================  ====================
 
 The height is 1.97 times the width.
-The outline is derived once more at RTL freeze.
+The RTL is frozen at commit 3f08f1b, whose synthesis gives the counts above, so this outline is the partition's outline at RTL freeze.
+From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 6.2 Placements
 --------------

@@ -30,6 +30,8 @@ The requirements' targets are set against the measured figures in the following 
 | Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | CI |
 | Cells | about 95,000 and 32 macros (estimate) | 79,330 and 32 macros at synthesis | trial synthesis |
 
+RTL freeze is declared at commit 3f08f1b, the last change to `rtl/`, after both levels had run the sign-off command whole; the partition outline above is the outline at freeze. An RTL change after it needs a reason from a report, a review or a failing test, named in its commit.
+
 ## 2. Using the repository
 
 The tools that the project needs are Yosys (with its built-in `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, Python 3, GNU make and the machine's `signoff` command, which is the project's sign-off. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`, and no kit file is copied here.
