@@ -27,6 +27,7 @@ bankrow-signoff-3      00685c2  bankrow     sign-off (whole)    +39.0     0     
 vrf-route-2            00685c2  vrf         global route        +46.0     0         +3.6       0     --
 vrf-route-2 (detail)   00685c2  vrf         detailed route      --        --        --         --    3,002, stopped
 bankrow-signoff-4      4dd7082  bankrow     sign-off (whole)    +34.1     0         +6.2       --    DRC pass
+vrf-route-3            a616ab8  vrf         detailed route      -18.7     -56.2     -83.4      0     0, stopped
 =====================  =======  ==========  ==================  ========  ========  =========  ====  =============
 
 Stage figures of bankrow-final-1 come from the flow's detailed-route
@@ -49,5 +50,7 @@ yet; its figures are estimates.
 * ``bankrow_signoff_2.rst``: the second, after its fixes.
 * ``bankrow_signoff_3.rst``: the third, with power and IR measured.
 * ``bankrow_signoff_4.rst``: the fourth, with IR met and three slew misses.
+* ``vrf_route_3.rst``: the first routed top on the new floorplan, its
+  hold misses from the register clock tree, and the stopped repair round.
 * ``vrf_global_route.rst``: the top's global route, the probes that set the
   spine's width and the control strip, and the first detailed route.
