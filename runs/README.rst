@@ -27,7 +27,7 @@ bankrow-signoff-3      00685c2  bankrow     sign-off (whole)    +39.0     0     
 vrf-route-2            00685c2  vrf         global route        +46.0     0         +3.6       0     --
 vrf-route-2 (detail)   00685c2  vrf         detailed route      --        --        --         --    3,002, stopped
 bankrow-signoff-4      4dd7082  bankrow     sign-off (whole)    +34.1     0         +6.2       --    DRC pass
-vrf-route-3            a616ab8  vrf         detailed route      -18.7     -56.2     -83.4      0     0, stopped
+vrf-route-3            a616ab8  vrf         detailed route      -18.7     -56.2     -76.2      0     0, stopped
 =====================  =======  ==========  ==================  ========  ========  =========  ====  =============
 
 Stage figures of bankrow-final-1 come from the flow's detailed-route
