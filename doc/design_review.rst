@@ -109,4 +109,4 @@ Finding E came from the top's first global route rather than from the review, an
      - high
      - The spine is 40 um wide, and the control logic sits in a 15 um strip above the north partitions. The die is 202.6 um x 330.5 um, the partition is unchanged.
      - global route of the top without overflow, recorded in ``runs/``
-     - open: routed top not yet signed off
+     - passed (vrf-route-2 and vrf-route-3 without overflow, and a detailed route with no router marker in vrf-route-3)
