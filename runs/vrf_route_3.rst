@@ -47,8 +47,14 @@ root and leaf buffers took 66 ps and 64 ps on their routed nets:
          9.3    1.1  320.1 ^ g_source[2].g_slot[2].u_station.u_rd1.data_out[24]$_DFF_P_/CLK
 
 The register tree was balanced to the partitions' insertion delay on
-estimated clock wires, and its routed wires run about 100 ps slower. The
-cause lies in the tree and its routing, not in the data paths.
+estimated clock wires, and its routed wires run about 100 ps slower. In
+the extracted parasitics most of a trunk net's capacitance is coupling to
+the signal wires beside it in the spine: 14.4 of 17.5 fF on
+``clknet_0_clk`` and 19.4 of 24.4 fF on the 118 um M5 run from the port's
+delay chain down the spine (``net3920``). The double-spacing rule that the
+tree gives its nets, taken off before global routing to let the router
+converge (``vrf_global_route.rst``), is what would have kept those
+neighbours away; putting it back on the trunk nets alone is the next step.
 
 3. Repair round
 ===============
