@@ -16,9 +16,13 @@ gui::set_display_controls "Misc/Instances/*"      visible false
 gui::set_display_controls "Nets/*"                visible false
 gui::set_display_controls "Shape Types/Routing/*" visible false
 if {$stage ne "place"} {
-  gui::set_display_controls "Nets/Signal"                visible true
-  gui::set_display_controls "Nets/Clock"                 visible true
-  gui::set_display_controls "Shape Types/Routing/Wires"  visible true
+  gui::set_display_controls "Nets/*"                     visible true
+  gui::set_display_controls "Nets/Power"                 visible false
+  gui::set_display_controls "Nets/Ground"                visible false
+  gui::set_display_controls "Layers/*"                   visible true
+  gui::set_display_controls "Layers/M1"                  visible false
+  gui::set_display_controls "Layers/M2"                  visible false
+  gui::set_display_controls "Tracks/*"                   visible false
   gui::set_display_controls "Instances/Physical/*"       visible false
 }
 
