@@ -46,21 +46,38 @@ root and leaf buffers took 66 ps and 64 ps on their routed nets:
    9.6   15.1   63.5  266.9 ^ clkbuf_leaf_10_clk/Y (BUFx8_ASAP7_75t_L)
          9.3    1.1  320.1 ^ g_source[2].g_slot[2].u_station.u_rd1.data_out[24]$_DFF_P_/CLK
 
-The register tree was balanced to the partitions' insertion delay on
-estimated clock wires, and its routed wires run about 100 ps slower. In
-the extracted parasitics most of a trunk net's capacitance is coupling to
-the signal wires beside it in the spine: 14.4 of 17.5 fF on
-``clknet_0_clk`` and 19.4 of 24.4 fF on the 118 um M5 run from the port's
-delay chain down the spine (``net3920``). The double-spacing rule that the
-tree gives its nets, taken off before global routing to let the router
-converge (``vrf_global_route.rst``), is what would have kept those
-neighbours away; putting it back on the trunk nets alone is the next step.
+The first reading blamed the register tree, whose trunk nets carry mostly
+coupling capacitance in the spine (14.4 of 17.5 fF on ``clknet_0_clk``).
+The cause was elsewhere. The clock tree's delay buffers and the partitions'
+clock branches (``partition_clock_root``, ``u_bankrowN_clock_1`` to ``_3``)
+drive nets named like the buffers themselves. A SPEF read by name then
+leaves those nets without parasitics, so each partition's clock pin was
+timed as reached at 67 ps over ideal wires, while the station registers got
+their full routed tree. Sign-off found the same 29 nets without parasitics,
+and its Verilog reader stopped on the duplicated names:
+
+::
+
+  fail SS: 29 of 21284 loaded nets have no or partial parasitics (unrouted or open?): partition_clock_root, u_bankrow0_clock_1, ...
+  ERROR: Cannot add cell `\axi_clk_register_delay_1' because a signal with the same name was already created
+
+The final stage now gives every such net a suffix before it writes the
+database, the netlist and the parasitics. With the names apart, the same
+routed top reads the following slacks (final stage, vrf-final-1):
+
+::
+
+  final slow   setup worst     73.2 ps  total        0.0 ps
+  final slow   hold  worst     15.4 ps  total        0.0 ps
+  final fast   hold  worst    -12.5 ps  total    -2789.3 ps
 
 3. Repair round
 ===============
 
-The round added or resized 5,090 cells for hold and slew and routed 9,558
-nets again. The detailed router's first pass then reported 45,583 markers,
-and the run was stopped. The routed repair rounds of the top are off until
-the register tree is built against routed wires, so that the top reaches
-GDS and sign-off with its hold misses listed.
+The round, misled by the missing parasitics, added or resized 5,090 cells
+for hold and slew and routed 9,558 nets again. The detailed router's first
+pass then reported 45,583 markers, and the run was stopped. The routed
+repair rounds of the top were turned off for the run that reached GDS
+(vrf-final-1). They read the same misnamed nets, so they come back once the
+clock tree names its nets apart from its buffers, as the partition's tree
+already does; the 12.5 ps of hold at FF is theirs to mend.

@@ -25,6 +25,17 @@ global_connect
 # Database, DEF and netlist
 # ============================================================================
 
+# A net that bears the name of an instance (the clock tree's delay buffers
+# and partition branches drive nets named like themselves) stops Verilog
+# readers and leaves the net without parasitics in a SPEF read by name, so
+# such nets take a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # Both layouts are written before extraction, which drops the router's
 # patches.
 save_checkpoint final

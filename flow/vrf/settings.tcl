@@ -225,11 +225,10 @@ set hold_buffer_percent 40
 
 set route_threads           8
 set route_end_iteration     64
-# The routed top read hold misses of up to 83 ps (-118 ns in total at FF),
-# from a register clock tree about 100 ps slower than its estimate (run
-# vrf-route-3). Buffers cannot mend that in a routed round (the
-# first added 5,090 cells and left 45,583 router markers), so the rounds
-# stay off until the tree is rebuilt against routed wires.
+# The rounds are off: the first one read hold misses of up to 83 ps that
+# came from nets named like the tree's buffers, which lost their parasitics
+# in the SPEF (run vrf-route-3). They come back once the tree names its nets
+# apart from its buffers.
 set route_repair_rounds     0
 set route_hold_margin       3
 set route_electrical_margin 5
