@@ -31,7 +31,7 @@ Finding E came from the top's first global route rather than from the review, an
      - medium
      - The project's own read-first model with the Liberty's pin names and bit mask stands behind the SRAM wrapper, and the kit's model is in no file list.
      - ``test=strobes``, ``test=random,seed=1``, gate-level simulation of both netlists
-     - bench runs pass; gate-level simulation passes on the partition's final netlist (bankrow-signoff-4); the top's final netlist open
+     - passed (bench runs; gate-level simulation of both final netlists in bankrow-signoff-4 and vrf-signoff-1)
    * - R2
      - A write with strobe 0x00 on one lane, met by a read three cycles later at the same bank address, forwarded the write bus to the read although the element was never written.
      - medium
@@ -79,7 +79,7 @@ Finding E came from the top's first global route rather than from the review, an
      - medium
      - ``axi_clk`` arrives 0 to 60 ps after ``clk``, applied in the func SDC as early and late source latency.
      - sign-off timing in func at SS and FF, with the crossing paths in a run record
-     - open: sign-off timing of the top not yet run
+     - passed (worst crossing hold +14.2 ps at FF, setup +334.2 ps at SS, flat timing of vrf-signoff-1)
    * - A
      - No reset sequence gave MAP and GEOM a known value, because each single-domain reset reloads its copy from the other.
      - high

@@ -28,6 +28,8 @@ vrf-route-2            00685c2  vrf         global route        +46.0     0     
 vrf-route-2 (detail)   00685c2  vrf         detailed route      --        --        --         --    3,002, stopped
 bankrow-signoff-4      4dd7082  bankrow     sign-off (whole)    +34.1     0         +6.2       --    DRC pass
 vrf-route-3            a616ab8  vrf         detailed route      -18.7     -56.2     -76.2      0     0, stopped
+vrf-final-1            4b243b1  vrf         GDS                 +73.2     0         -12.5      0     1 / 2,199 um2
+vrf-signoff-1          4b243b1  vrf         sign-off (whole)    +73.2     0         -12.5      --    72 markers
 =====================  =======  ==========  ==================  ========  ========  =========  ====  =============
 
 Stage figures of bankrow-final-1 come from the flow's detailed-route
@@ -52,5 +54,7 @@ yet; its figures are estimates.
 * ``bankrow_signoff_4.rst``: the fourth, with IR met and three slew misses.
 * ``vrf_route_3.rst``: the first routed top on the new floorplan, its
   hold misses from the register clock tree, and the stopped repair round.
+* ``vrf_signoff_1.rst``: the first whole sign-off of the top, the project's
+  checks on both levels' final netlists, and the clk to axi_clk crossings.
 * ``vrf_global_route.rst``: the top's global route, the probes that set the
   spine's width and the control strip, and the first detailed route.
