@@ -17,16 +17,16 @@ The views handed to chip integration are given in the following table.
 =============  ==========================  ===========================  ==========================================
 View           Levels                      Corners or modes             State
 =============  ==========================  ===========================  ==========================================
-GDS            vrf, with bankrow inside    none                         bankrow built, not signed off; vrf not yet
+GDS            vrf, with bankrow inside    none                         both built, not signed off
 LEF abstract   bankrow, vrf                none                         bankrow built (M6 bands free); vrf not yet
-Liberty        bankrow, vrf                SS, TT, FF                   bankrow SS built; others not yet
-Netlist        bankrow, vrf                none                         bankrow built, not signed off; vrf not yet
-SPEF           bankrow, vrf                SS, TT, FF                   bankrow built; vrf not yet
+Liberty        bankrow, vrf                SS, TT, FF                   bankrow built; vrf not yet
+Netlist        bankrow, vrf                none                         both built, not signed off
+SPEF           bankrow, vrf                SS, TT, FF                   bankrow all three, vrf SS and FF
 SDC            bankrow, vrf                func, shift                  committed under ``constraints/``
 =============  ==========================  ===========================  ==========================================
 
 The views are built by make from the routed databases (``make bankrow-final bankrow-views``, ``make vrf-final``).
-The partition reaches GDS and its first whole sign-off run has failed items, and the top has its clock tree but is not routed.
+Both levels reach GDS and have run the sign-off command whole, with failed items on each.
 The open items and their figures stand in ``signoff/pending``, and no view is signed off.
 The macro timing and power figures of the specification are estimates from the typical-only SRAM model.
 
