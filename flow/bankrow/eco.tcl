@@ -342,41 +342,25 @@ for {set attempt 1} {1} {incr attempt} {
 # Repair on extracted wires
 # ============================================================================
 
-# Extraction runs in a session of its own on a saved copy: it drops the
-# router's patches from the database that this session goes on to save.
-proc extracted_slacks {} {
-  global level_dir corners
-  set copy $level_dir/eco_work.odb
-  set spef $level_dir/eco.spef
-  save_checkpoint $copy
-  exec env INPUT=$copy OUTPUT=$spef \
-    openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-    $::env(FLOW_DIR)/common/extract.tcl > $level_dir/logs/eco_extract.log 2>@1
-  file delete $copy
-  estimate_parasitics -placement
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
-  return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
-}
-
-# With hold met, a round is run only while it still removes slew and load
-# misses: each one costs a detailed route of the whole partition.
+# With hold at its target, a round is run only while it still removes slew
+# and load misses: each one costs a detailed route of the whole partition.
 set previous_misses ""
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
-  lassign [extracted_slacks] setup_slack hold_slack
+  lassign [extracted_slacks eco] setup_slack hold_slack
   set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   report_corners eco_round$round
   utl::info FLW 146 "round $round: $electrical_misses slew and capacitance misses"
-  if {$hold_slack >= 0 && ($electrical_misses == 0
+  if {$hold_slack >= [sta::time_ui_sta $route_hold_target] && ($electrical_misses == 0
       || ($previous_misses ne "" && $electrical_misses >= $previous_misses))} {
     break
   }
   set previous_misses $electrical_misses
-  repair_routed $round $electrical_misses connect_supplies
+  if {[repair_routed $round $electrical_misses connect_supplies] == 0} {
+    break
+  }
 }
 
-extracted_slacks
+extracted_slacks eco
 report_corners eco
 report_clock_tree eco
 

@@ -179,10 +179,14 @@ set route_adjustment   0.25
 set route_end_iteration 64
 
 # Hold repair rounds on the routed design, each followed by a route of the
-# changed nets. The margin covers hold inside the partition, which flat
-# timing reads a few ps worse than the partition's own.
+# changed nets. Hold inside the partition must end at 6 ps or more, since
+# flat timing reads it 4 to 6 ps worse than the partition's own; rounds go
+# on until it does. The repair aims 2 ps higher, for the change that the
+# route of the new buffers brings (bankrow-signoff-6 stopped at +4.4 ps,
+# when its rounds still stopped at any positive hold).
 set route_repair_rounds     3
-set route_hold_margin       6
+set route_hold_target       6
+set route_hold_margin       8
 set route_electrical_margin 5
 
 # ============================================================================

@@ -18,74 +18,33 @@ set block [ord::get_db_block]
 # so setup is repaired here on extracted wires, with the slew misses that
 # the last round left, in the same way: only new and resized cells move,
 # only their nets are routed again.
-proc extracted_slacks {} {
-  global level_dir corners
-  set copy $level_dir/setup_repair_work.odb
-  set spef $level_dir/setup_repair.spef
-  save_checkpoint $copy
-  exec env INPUT=$copy OUTPUT=$spef \
-    openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-    $::env(FLOW_DIR)/common/extract.tcl > $level_dir/logs/setup_repair_extract.log 2>@1
-  file delete $copy
-  estimate_parasitics -placement
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
-  return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
-}
 
 # Drivers of nets over their output's capacitance limit, one size up, and
-# every cell of the barred x1p5 sizes. The routed rounds' slew repair sizes
-# up by the database and took NAND2x1p5, which the flow bars: it allows
-# only 23 fF where the NAND2x1 allowed 46, and five of them drove 23 to
-# 30 fF of routed wire (one 0.09 fF over at sign-off, bankrow-signoff-5).
+# every cell of the barred x1p5 sizes. The routed rounds' slew repair of
+# bankrow-signoff-5 sized up by the database and took NAND2x1p5, which
+# allows only 23 fF where the NAND2x1 allowed 46; five of them drove 23 to
+# 30 fF of routed wire (one 0.09 fF over at sign-off).
 proc upsize_loaded_drivers {} {
-  set block [ord::get_db_block]
   set instances {}
-  tee -variable report -quiet {report_check_types -max_capacitance -violators}
-  foreach line [split $report "\n"] {
-    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
-      continue
-    }
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-    if {$inst eq "NULL"} {
-      utl::warn FLW 96 "capacitance miss at $inst_name/$pin_name: instance not found"
-      continue
-    }
-    lappend instances $inst
+  foreach miss [violating_instances -max_capacitance] {
+    lappend instances [lindex $miss 0]
   }
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[string match *x1p5_ASAP7_* [[$inst getMaster] getName]] && $inst ni $instances} {
       lappend instances $inst
     }
   }
+  upsize_instances $instances 98
+}
 
-  foreach inst $instances {
-    set master [$inst getMaster]
-    if {![regexp {^(.*)x(p?[0-9]+(?:p[0-9]+)?)(_ASAP7_.*)$} [$master getName] -> family size flavour]} {
-      continue
+proc barred_count {} {
+  set barred 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *x1p5_ASAP7_* [[$inst getMaster] getName]]} {
+      incr barred
     }
-    set strength [string map {p .} [regsub {^p} $size {0p}]]
-    set best ""
-    foreach lib [[ord::get_db] getLibs] {
-      foreach candidate [$lib getMasters] {
-        if {![regexp "^${family}x(p?\[0-9\]+(?:p\[0-9\]+)?)$flavour\$" [$candidate getName] -> other]
-            || [string match *x1p5_* [$candidate getName]]} {
-          continue
-        }
-        set other_strength [string map {p .} [regsub {^p} $other {0p}]]
-        if {$other_strength > $strength && ($best eq "" || $other_strength < [lindex $best 0])} {
-          set best [list $other_strength $candidate]
-        }
-      }
-    }
-    if {$best eq ""} {
-      utl::warn FLW 97 "no larger size of [$master getName] for [$inst getName]"
-      continue
-    }
-    $inst swapMaster [lindex $best 1]
-    utl::info FLW 98 "[$inst getName]: [$master getName] to [[lindex $best 1] getName]"
   }
+  return $barred
 }
 
 # Two rounds at most; the margin covers the next extraction's change.
@@ -93,25 +52,16 @@ set setup_repair_rounds 2
 set route_setup_margin  5
 
 for {set round 1} {$round <= $setup_repair_rounds} {incr round} {
-  lassign [extracted_slacks] setup_slack hold_slack
+  lassign [extracted_slacks setup_repair] setup_slack hold_slack
   set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   report_corners setup_repair_round$round
   utl::info FLW 93 "setup round $round: $electrical_misses slew and capacitance misses"
-  set barred 0
-  foreach inst [$block getInsts] {
-    if {[string match *x1p5_ASAP7_* [[$inst getMaster] getName]]} {
-      incr barred
-    }
-  }
-  if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_misses == 0 && $barred == 0} {
+  if {[routed_closed $setup_slack $hold_slack $route_hold_target $electrical_misses]
+      && [barred_count] == 0} {
     break
   }
 
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
-  }
-
+  set before [cell_snapshot]
   global_route -start_incremental
   tee -file $report_dir/setup_repair_round$round.rpt -quiet {
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
@@ -124,58 +74,13 @@ for {set round 1} {$round <= $setup_repair_rounds} {incr round} {
   upsize_loaded_drivers
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
-
-  # Old cells stay where they are; new and resized ones are legalized
-  # around them.
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]
-        || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } else {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus [lindex [dict get $before $name] 0]
-    }
-  }
-  if {[llength $changed] == 0} {
-    utl::info FLW 99 "setup round $round: nothing left that the repair can change"
+  if {[reroute_changed $before connect_supplies "setup round $round" \
+         $report_dir/overflow_markers_setup$round.rpt $report_dir/setup_repair_drc.rpt] == 0} {
     break
   }
-  connect_supplies
-
-  set nets [dict create]
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::info FLW 94 "setup round $round: [llength $changed] cells added or resized, [dict size $nets] nets routed again"
-
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $report_dir/overflow_markers_setup$round.rpt
-  detailed_route \
-    -output_drc      $report_dir/setup_repair_drc.rpt \
-    -droute_end_iter $route_end_iteration \
-    -verbose         1
 }
 
-extracted_slacks
+extracted_slacks setup_repair
 report_clock_tree setup_repair
 report_corners setup_repair
 
