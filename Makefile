@@ -193,6 +193,8 @@ $(bankrow_DIR)/bankrow_$(2).lib: $(bankrow_DIR)/views_$(2).md5
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(FLOW_DIR)/bankrow/views.tcl \
 	  > $(bankrow_DIR)/logs/views_$(2).log 2>&1 \
 	  || { tail -n 40 $(bankrow_DIR)/logs/views_$(2).log; exit 1; }
+
+$(bankrow_DIR)/bankrow_$(2).latency: $(bankrow_DIR)/bankrow_$(2).lib
 endef
 
 $(eval $(call bankrow_view,slow,SS))
@@ -213,7 +215,7 @@ $(bankrow_DIR)/bankrow.lef: $(bankrow_DIR)/abstract.md5
 $(bankrow_DIR)/bankrow.v: $(bankrow_DIR)/bankrow.lef
 $(bankrow_DIR)/bankrow.sdc: $(bankrow_DIR)/final.odb
 
-bankrow-views: $(foreach tag,SS TT FF,$(bankrow_DIR)/bankrow_$(tag).lib) \
+bankrow-views: $(foreach tag,SS TT FF,$(bankrow_DIR)/bankrow_$(tag).lib $(bankrow_DIR)/bankrow_$(tag).latency) \
                $(bankrow_DIR)/bankrow.lef $(bankrow_DIR)/bankrow.v $(bankrow_DIR)/bankrow.sdc
 
 bankrow-image: $(bankrow_DIR)/place.png

@@ -88,6 +88,8 @@ module vrf (
   logic [2:0]             axi_status_clear;
   logic [1:0]             key_row;
   logic [1:0]             key_col;
+  logic [3:0][1:0]        partition_key_row;
+  logic [3:0][1:0]        partition_key_col;
   logic [3:0]             geom;
   logic [2:0]             status;
 
@@ -223,6 +225,8 @@ module vrf (
     .error_event        (error_event),
     .key_row            (key_row),
     .key_col            (key_col),
+    .partition_key_row  (partition_key_row),
+    .partition_key_col  (partition_key_col),
     .geom               (geom),
     .status             (status)
   );
@@ -260,8 +264,8 @@ module vrf (
     .clk            (clk),
     .rst_n          (partition_reset_n),
     .cfg_row        (2'd0),
-    .cfg_key_row    (key_row),
-    .cfg_key_col    (key_col),
+    .cfg_key_row    (partition_key_row[0]),
+    .cfg_key_col    (partition_key_col[0]),
     .cmd_rd0_valid  (view_valid[0]),
     .cmd_rd0_null   (view_null[0]),
     .cmd_rd0_kind   (view_kind[0]),
@@ -305,8 +309,8 @@ module vrf (
     .clk            (clk),
     .rst_n          (partition_reset_n),
     .cfg_row        (2'd1),
-    .cfg_key_row    (key_row),
-    .cfg_key_col    (key_col),
+    .cfg_key_row    (partition_key_row[1]),
+    .cfg_key_col    (partition_key_col[1]),
     .cmd_rd0_valid  (view_valid[0]),
     .cmd_rd0_null   (view_null[0]),
     .cmd_rd0_kind   (view_kind[0]),
@@ -350,8 +354,8 @@ module vrf (
     .clk            (clk),
     .rst_n          (partition_reset_n),
     .cfg_row        (2'd2),
-    .cfg_key_row    (key_row),
-    .cfg_key_col    (key_col),
+    .cfg_key_row    (partition_key_row[2]),
+    .cfg_key_col    (partition_key_col[2]),
     .cmd_rd0_valid  (view_valid[0]),
     .cmd_rd0_null   (view_null[0]),
     .cmd_rd0_kind   (view_kind[0]),
@@ -395,8 +399,8 @@ module vrf (
     .clk            (clk),
     .rst_n          (partition_reset_n),
     .cfg_row        (2'd3),
-    .cfg_key_row    (key_row),
-    .cfg_key_col    (key_col),
+    .cfg_key_row    (partition_key_row[3]),
+    .cfg_key_col    (partition_key_col[3]),
     .cmd_rd0_valid  (view_valid[0]),
     .cmd_rd0_null   (view_null[0]),
     .cmd_rd0_kind   (view_kind[0]),

@@ -21,6 +21,8 @@ module vrf_config_apply (
 
   output logic [1:0] key_row,
   output logic [1:0] key_col,
+  output logic [3:0][1:0] partition_key_row,
+  output logic [3:0][1:0] partition_key_col,
   output logic [3:0] geom,
   output logic [2:0] status
 );
@@ -49,6 +51,7 @@ module vrf_config_apply (
   // A core reset alone reloads the applied copy from the AXI copy and
   // completes a pending change, so the mapping survives it. With the AXI
   // domain in reset as well both copies take their reset values.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!core_reset_n && axi_in_reset) begin
       key_row            <= MAP_RESET[1:0];
@@ -60,6 +63,26 @@ module vrf_config_apply (
       key_col            <= axi_map[3:2];
       geom               <= axi_geom;
       change_acknowledge <= change_request;
+    end
+  end
+
+  // ==========================================================================
+  // Partition keys
+  // ==========================================================================
+
+  // Each partition gets its own copy of the keys, placed beside its pins,
+  // since one register cannot reach the four partitions within their input
+  // budget. keep stops synthesis from merging the copies.
+  for (genvar p = 0; p < 4; p++) begin : g_partition
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!core_reset_n && axi_in_reset) begin
+        partition_key_row[p] <= MAP_RESET[1:0];
+        partition_key_col[p] <= MAP_RESET[3:2];
+      end else if (!core_reset_n || apply) begin
+        partition_key_row[p] <= axi_map[1:0];
+        partition_key_col[p] <= axi_map[3:2];
+      end
     end
   end
 

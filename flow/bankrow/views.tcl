@@ -31,3 +31,15 @@ extract_wires $level_dir/${design}_$tag.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$tag -cell_name $design $level_dir/${design}_$tag.lib
+
+# ============================================================================
+# Mean register latency
+# ============================================================================
+
+# The model gives the shortest and longest tree paths only. The far
+# registers' own buffers lengthen the longest, so their midpoint lay 25 ps
+# above the registers' mean (274 against 249 ps at SS), and the top, which
+# balances its registers to the partition's, clocked them that much late.
+set channel [open $level_dir/${design}_$tag.latency w]
+puts $channel [format "%.1f" [mean_clock_arrival clk]]
+close $channel

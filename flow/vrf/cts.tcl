@@ -94,24 +94,23 @@ proc pin_arrivals {name} {
   return $result
 }
 
-# The partition's insertion delay at each corner: the mean of the rising
-# minimum and maximum clock tree paths of its timing view.
+# The partition's insertion delay at each corner: the mean clock latency of
+# its registers, which the partition flow writes beside each timing view.
 proc partition_latencies {} {
   global bankrow_lib corners
   set result [dict create]
   foreach corner $corners {
-    set channel [open $bankrow_lib($corner)]
-    set text [read $channel]
-    close $channel
-    set values {}
-    foreach kind {min max} {
-      set pattern [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\(\w+\)\s*\{\s*values\("([0-9.]+)"\)} $kind]
-      if {![regexp $pattern $text -> value]} {
-        utl::error FLW 30 "no $kind clock tree path in $bankrow_lib($corner)"
-      }
-      lappend values $value
+    set file [file rootname $bankrow_lib($corner)].latency
+    if {![file exists $file]} {
+      utl::error FLW 30 "no register latency $file beside the $corner timing view"
     }
-    dict set result $corner [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+    set channel [open $file]
+    set value [string trim [read $channel]]
+    close $channel
+    if {![string is double -strict $value]} {
+      utl::error FLW 34 "$file holds no latency: $value"
+    }
+    dict set result $corner $value
   }
   return $result
 }

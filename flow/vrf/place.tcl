@@ -206,11 +206,46 @@ foreach inst [$block getInsts] {
 puts "[llength $guided] station cells placed beside their source pins in [expr {[clock seconds] - $guide_start}] s"
 
 # ============================================================================
+# Key registers
+# ============================================================================
+
+# Each partition has its own copy of the applied keys, which drives only its
+# cfg_key pins. From the control strip the south partitions' pins were
+# 300 um away, beyond the 450 ps input budget (vrf-signoff-2, -2.9 ps), so
+# each copy is held beside its pins during global placement like a station.
+# Its D input, which changes only when a configuration is applied, takes the
+# long wire from the strip.
+set key_registers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_config_apply\.partition_key_(row|col)\\?\[([0-7])\\?\]} [$inst getName] -> kind index]
+      || ![[$inst getMaster] isSequential]} continue
+  set partition [$block findInst u_bankrow[expr {$index / 2}]]
+  set pin [$partition findITerm "cfg_key_${kind}\[[expr {$index % 2}]\]"]
+  lassign [pin_center $pin] x y
+  set x [expr {min(max($x, $spine_west), $spine_east)}]
+  set spot [nearest_free $x $y [[$inst getMaster] getWidth]]
+  if {$spot eq ""} {
+    utl::error FLW 13 "no free site near [$partition getName]/[[$pin getMTerm] getName] for [$inst getName]"
+  }
+  lassign $spot left bottom
+  lappend row_used($bottom) [list $left [expr {$left + [[$inst getMaster] getWidth]}]]
+  $inst setOrient $row_orient($bottom)
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus FIRM
+  lappend guided $inst
+  lappend key_registers $inst
+}
+if {[llength $key_registers] != 16} {
+  utl::error FLW 14 "[llength $key_registers] partition key registers found, not 16"
+}
+puts "[llength $key_registers] key registers placed beside their partition pins"
+
+# ============================================================================
 # Control region
 # ============================================================================
 
-# The registers of the command, decoder, configuration and reset logic are
-# kept in the strip above the north partitions, under the ports that feed
+# The other registers of the command, decoder, configuration and reset logic
+# are kept in the strip above the north partitions, under the ports that feed
 # them and clear of the spine, whose tracks the exchange needs (in the spine
 # they overflowed it at its north end). The strip reaches a third of a
 # partition width either side of the spine. The region admits other cells,
@@ -218,7 +253,7 @@ puts "[llength $guided] station cells placed beside their source pins in [expr {
 set control_registers {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_(command|decoder|config|config_apply|inflight|reset)\.} [$inst getName]]
-      && [[$inst getMaster] isSequential]} {
+      && [[$inst getMaster] isSequential] && $inst ni $key_registers} {
     lappend control_registers $inst
   }
 }
@@ -290,9 +325,8 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 estimate_parasitics -placement
-set path_fields {slew capacitance fanout}
 tee -file $report_dir/place_timing.rpt -quiet {
-  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields $path_fields -digits 1
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
 }
 tee -file $report_dir/place_checks.rpt -quiet {
   report_check_types -max_slew -max_capacitance -max_fanout -violators

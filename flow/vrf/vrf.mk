@@ -67,7 +67,8 @@ vrf_picture_inputs   := $(VRF_BUILD)/place.odb $(VRF_FLOW)/settings.tcl $(VRF_FL
 vrf_scan_inputs         := $(VRF_BUILD)/place.odb $(VRF_FLOW)/settings.tcl $(VRF_FLOW)/scan.tcl \
                            constraints/vrf.func.sdc
 vrf_cts_inputs          := $(VRF_BUILD)/scan.odb $(VRF_FLOW)/settings.tcl $(VRF_FLOW)/cts.tcl \
-                           constraints/vrf.func.sdc $(VRF_BANKROW_LIB_SLOW) $(VRF_BANKROW_LIB_FAST)
+                           constraints/vrf.func.sdc $(VRF_BANKROW_LIB_SLOW) $(VRF_BANKROW_LIB_FAST) \
+                           $(VRF_BANKROW_LIB_SLOW:.lib=.latency) $(VRF_BANKROW_LIB_FAST:.lib=.latency)
 vrf_repair_inputs       := $(VRF_BUILD)/cts.odb $(VRF_FLOW)/settings.tcl $(VRF_FLOW)/repair.tcl \
                            constraints/vrf.func.sdc
 vrf_global_route_inputs := $(VRF_BUILD)/repair.odb $(VRF_FLOW)/settings.tcl $(VRF_FLOW)/global_route.tcl \
@@ -84,7 +85,8 @@ vrf_route_picture_inputs := $(VRF_BUILD)/final.odb $(VRF_FLOW)/settings.tcl $(VR
 # The partition's views are checksummed but are no prerequisites: they are
 # the partition flow's products, and naming them here would let a top
 # target start the partition's own stages.
-VRF_VIEW_FILES := $(VRF_BANKROW_LEF) $(VRF_BANKROW_LIB_SLOW) $(VRF_BANKROW_LIB_FAST) $(VRF_BANKROW_GDS)
+VRF_VIEW_FILES := $(VRF_BANKROW_LEF) $(VRF_BANKROW_LIB_SLOW) $(VRF_BANKROW_LIB_FAST) $(VRF_BANKROW_GDS) \
+                  $(VRF_BANKROW_LIB_SLOW:.lib=.latency) $(VRF_BANKROW_LIB_FAST:.lib=.latency)
 
 define vrf_stamp_rule
 $(VRF_BUILD)/$(1).stamp: $$(filter-out $(VRF_VIEW_FILES),$$(vrf_$(1)_inputs)) vrf-always
