@@ -96,12 +96,13 @@ The lane budget is the top's 377 ps plus one port buffer and the 5 um lane margi
 The stations lie 60 to 133 um from the exchange pins in the four placements.
 The top needs about 180 ps of its 450 ps for an exchange path (55 ps clock to output, 100 ps of buffered wire and 25 ps setup), and the partition needs about 90 ps of the 465 ps left to it.
 The command and reset pins are driven from the decoder's register, up to 255 um from the south partitions with a fan-out to four, which takes about 320 ps at the top, and the partition registers them beside the pins.
-The configuration keys come from the applied configuration registers beside the decoder, also about 320 ps away, and feed the address generators ahead of the read address registers, about 280 ps inside the partition.
+Each partition's configuration keys come from a copy of the applied keys of its own, which is placed beside its ``cfg_key`` pins, and feed the address generators ahead of the read address registers, about 280 ps inside the partition.
 The scan inputs sit with the command pins, and ``scan_out`` feeds the top's part of its chain.
 In shift mode the top may use 4 ns of the 10 ns period on either side of every port.
 
 The partition's delays are measured from the mean clock arrival of its own registers.
-The top therefore feeds the four partition clock pins by a branch of their own from the clock port, and delays its own register trees to the partitions' insertion delay, the mean of the minimum and maximum clock tree paths of their timing views.
+The top therefore feeds the four partition clock pins by a branch of their own from the clock port, and delays its own register trees to the partitions' insertion delay.
+That delay is the mean clock latency of the partition's registers, which the partition flow writes beside each timing view (``bankrow_SS.latency``, ``bankrow_FF.latency``), since a view holds only the shortest and longest clock tree paths.
 
 Flat timing across both levels with extracted parasitics does not yet meet these budgets everywhere.
 In vrf-signoff-1 it missed setup by 62.7 ps at SS on a path from the top's ``u_config_apply.key_col[1]`` through 393 ps of wire and input buffer into a write register of ``u_bankrow2``. The partition's view of its ``cfg_key`` inputs is optimistic against its netlist on this path.

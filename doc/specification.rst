@@ -114,7 +114,7 @@ The units are listed in the following table.
      - Accepts the rd0, rd1 and wr channels, checks each command, and forms for each partition and port the view fields and the selects of both realignment stages. It drains the pipelines before a configuration change is applied.
    * - Configuration registers
      - vrf
-     - AXI4-Lite slave on ``axi_clk`` holding ID, MAP, GEOM and STATUS, with the applied copy of MAP and GEOM in the ``clk`` domain.
+     - AXI4-Lite slave on ``axi_clk`` holding ID, MAP, GEOM and STATUS, with the applied copy of MAP and GEOM in the ``clk`` domain and a copy of the applied keys for each partition.
    * - Exchange stations
      - vrf
      - One register stage for each ordered partition pair p to p^d (d = 1..3) and each port.
@@ -344,6 +344,8 @@ Pins                                                      Edge         Position
 The top die is 202.554 um x 330.480 um: two partition widths, a 40.014 um spine and 5.022 um margins across, and two partition heights, a 9.72 um channel, a 5.40 um margin at the south edge and a 15.12 um control strip at the north edge down, each rounded to the placement grid.
 The channel between the north and south partitions of a column is at most 10 um wide, and a margin of about 5 um on the west and east edges holds the lane port buffers.
 The decoder, the configuration registers and the reset logic sit in the control strip, above the north partitions and the spine, where the command and AXI4-Lite ports enter on the north edge.
+The partitions' copies of the applied keys are the exception. Each sits in the spine beside its partition's ``cfg_key`` pins, because from the strip the south partitions' pins lie about 300 um away, beyond the 450 ps ``cfg`` input budget (vrf-signoff-2).
+A copy is loaded at the same edge and under the same conditions as the applied keys, and the path to it from the strip has a cycle of its own.
 The lane ports are on the west and east edges.
 Each station sits beside its source partition's exchange-out pin, so the stations spread along the spine as the pins do and each long spine wire is driven by a top-level register.
 
