@@ -9,6 +9,7 @@ open_checkpoint $::env(INPUT)
 set ::clock_tree_built 1
 read_constraints
 set_parasitics
+set_cell_limits
 
 set block [ord::get_db_block]
 file mkdir $level_dir/logs
