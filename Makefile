@@ -186,15 +186,13 @@ define bankrow_view
 $(bankrow_DIR)/views_$(2).md5: $(bankrow_DIR)/final.odb FORCE
 	$$(call stamp,$(bankrow_DIR)/final.odb $(FLOW_DIR)/bankrow/views.tcl $$(COMMON_SCRIPTS) $$(bankrow_SETTINGS) $$(bankrow_SDC),$(1))
 
-$(bankrow_DIR)/bankrow_$(2).lib: $(bankrow_DIR)/views_$(2).md5
+$(bankrow_DIR)/bankrow_$(2).lib $(bankrow_DIR)/bankrow_$(2).latency &: $(bankrow_DIR)/views_$(2).md5
 	@echo "== bankrow views $(2)"
 	@DESIGN=bankrow LEVEL_DIR=$(bankrow_DIR) INPUT=$(bankrow_DIR)/final.odb \
 	  SDC_FILE=$(bankrow_SDC) CORNERS=$(1) \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(FLOW_DIR)/bankrow/views.tcl \
 	  > $(bankrow_DIR)/logs/views_$(2).log 2>&1 \
 	  || { tail -n 40 $(bankrow_DIR)/logs/views_$(2).log; exit 1; }
-
-$(bankrow_DIR)/bankrow_$(2).latency: $(bankrow_DIR)/bankrow_$(2).lib
 endef
 
 $(eval $(call bankrow_view,slow,SS))

@@ -40,6 +40,10 @@ write_timing_model -library_name ${design}_$tag -cell_name $design $level_dir/${
 # registers' own buffers lengthen the longest, so their midpoint lay 25 ps
 # above the registers' mean (274 against 249 ps at SS), and the top, which
 # balances its registers to the partition's, clocked them that much late.
+set latency [mean_clock_arrival clk]
+if {$latency <= 0} {
+  utl::error FLW 94 "mean register latency of $latency: the clock is not propagated"
+}
 set channel [open $level_dir/${design}_$tag.latency w]
-puts $channel [format "%.1f" [mean_clock_arrival clk]]
+puts $channel [format "%.1f" $latency]
 close $channel

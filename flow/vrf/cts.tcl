@@ -107,7 +107,7 @@ proc partition_latencies {} {
     set channel [open $file]
     set value [string trim [read $channel]]
     close $channel
-    if {![string is double -strict $value]} {
+    if {![string is double -strict $value] || $value <= 0} {
       utl::error FLW 34 "$file holds no latency: $value"
     }
     dict set result $corner $value
@@ -239,15 +239,14 @@ for {set round 0} {$round < 12} {incr round} {
   set stage_delay [expr {max(5.0, [tcl::mathfunc::min {*}$steps])}]
 }
 
-set arrivals [partition_arrivals]
-set partition_arrival [tcl::mathfunc::max {*}[dict values $arrivals]]
-set target [expr {$partition_arrival + [dict get $inside slow]}]
-utl::info FLW 31 [format "partitions clocked at %.1f to %.1f ps, their registers at %.1f ps (slow)" \
-  [tcl::mathfunc::min {*}[dict values $arrivals]] $partition_arrival $target]
-
 # Register trees next: a chain of delay stages beside the clock port, in
-# front of the tree's root. One stage is measured, the rest are added at
-# once and the count is then trimmed to the nearest stage.
+# front of the tree's root. The first stage takes the register trees off
+# the port net and is measured; the rest are added at once and the count
+# is then trimmed to the nearest stage.
+array set tree_net {}
+array set tree_mean {}
+array set tree_step {}
+array set tree_place {}
 foreach clock {clk axi_clk} {
   set bterm [$block findBTerm $clock]
   lassign [pin_centre [[lindex [$bterm getBPins] 0] getBBox]] x y
@@ -256,29 +255,43 @@ foreach clock {clk axi_clk} {
   set before [dict get [register_means $clock] slow]
 
   # The partition branch stays on the port net.
-  set tree_net [odb::dbNet_create $block ${clock}_register_tree]
-  $tree_net setSigType CLOCK
+  set tree_net($clock) [odb::dbNet_create $block ${clock}_register_tree]
+  $tree_net($clock) setSigType CLOCK
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "partition_clock_root"} {
       $iterm disconnect
-      $iterm connect $tree_net
+      $iterm connect $tree_net($clock)
     }
   }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] ${clock}_register_delay_0]
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $tree_net
-  set mean [dict get [register_means $clock] slow]
-  set step [expr {max(5.0, $mean - $before)}]
+  [$inst findITerm Y] connect $tree_net($clock)
+  set tree_mean($clock)  [dict get [register_means $clock] slow]
+  set tree_step($clock)  [expr {max(5.0, $tree_mean($clock) - $before)}]
+  set tree_place($clock) [list $x $y]
+}
 
+# The partitions' pins are measured only now: with the register trees on
+# the port net, its load delayed them about 28 ps more than the final tree
+# does, and the top's registers ended that much late.
+set arrivals [partition_arrivals]
+set partition_arrival [tcl::mathfunc::max {*}[dict values $arrivals]]
+set target [expr {$partition_arrival + [dict get $inside slow]}]
+utl::info FLW 31 [format "partitions clocked at %.1f to %.1f ps, their registers at %.1f ps (slow)" \
+  [tcl::mathfunc::min {*}[dict values $arrivals]] $partition_arrival $target]
+
+foreach clock {clk axi_clk} {
+  lassign $tree_place($clock) x y
+  set mean $tree_mean($clock)
   set stage 0
   for {set round 0} {$round < 4} {incr round} {
-    set missing [expr {int(round(($target - $mean) / $step))}]
+    set missing [expr {int(round(($target - $mean) / $tree_step($clock)))}]
     if {$missing <= 0} break
     for {set k 0} {$k < $missing} {incr k} {
       set x [expr {$x + 0.5}]
-      set tree_net [delay_stage $tree_net ${clock}_register_delay_[incr stage] $x $y]
+      set tree_net($clock) [delay_stage $tree_net($clock) ${clock}_register_delay_[incr stage] $x $y]
     }
     set mean [dict get [register_means $clock] slow]
   }

@@ -212,8 +212,8 @@ set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # The partitions' clock pins are fed by a branch of their own from the clock
 # port, and every register tree is delayed to the partitions' own insertion
-# delay, the mean of the minimum and maximum clock tree paths of their
-# timing views. Delay chains use the small buffer.
+# delay, the mean clock latency of their registers. Delay chains use the
+# small buffer.
 set partition_clock_buffer BUFx12_ASAP7_75t_L
 set delay_buffer           BUFx4_ASAP7_75t_L
 
