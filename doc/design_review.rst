@@ -16,6 +16,7 @@ The findings are given in the following table.
 The status gives the result of the covering test or run in the runs recorded under ``runs/``; a row stays open until it has passed.
 Finding E came from the top's first global route rather than from the review, and its fix changed the top floorplan.
 Findings F1 to F8 were found in the first whole sign-off runs of both levels (bankrow-signoff-4, vrf-signoff-1) and in the records made from them.
+Finding H is the review of a later change to the top, the partition copies of the applied keys, worked against configuration changes, resets of each domain alone and together, the drain, scan and the four placements.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +166,9 @@ Findings F1 to F8 were found in the first whole sign-off runs of both levels (ba
      - The derivation is marked as an estimate that the measurement overrides, and each full run measures the drop again. Routability of the spine with the new straps is judged at global route of the next full top run. The integration note gives the new grid and bump map.
      - vrf sign-off, ir, of the next full run; global route of the top on the new grid
      - passed for routability and drop (vrf-final-2: 0 overflow, 0 router markers; vrf-signoff-2: VDD 1.03%, VSS 1.13%); the derivation stays an estimate
+   * - H
+     - The applied keys in the control strip drove the ``cfg_key`` pins of all four partitions through one buffer tree that also fed the decoder. The south partitions' pins lay about 300 um away, and setup missed by 2.9 ps against the 450 ps ``cfg`` input budget (vrf-signoff-2). The review of the fix found no functional fault, and two flow faults: the register latency file had a make rule without a recipe, so a missing file was not rebuilt, and a latency of 0 from a clock without propagation would have passed.
+     - medium
+     - Each partition gets a copy of the applied keys, loaded at the same edge under the same conditions and placed beside its pins, with no change of latency. The latency file is made together with its view, and a latency of 0 or less stops the flow.
+     - vrf sign-off, slack; check-flat-timing; the bench's configuration and reset runs
+     - open (a top trial on the views of bankrow-signoff-6 reached global route with setup +62.8 ps at SS and no overflow; the routed top is not yet signed off)
