@@ -228,6 +228,29 @@ $(TRIAL_DIR)/bankrow.lef: FORCE
 	  | $(OPENROAD) -no_init -no_splash -exit > $(@D)/bankrow.lef.log 2>&1
 
 # ============================================================================
+# Checks with the ECO partition
+# ============================================================================
+
+# Scan shift, flat timing and the IR split again, with the ECO partition's
+# netlist, parasitics and sign-off run in the frozen partition's place.
+ECO_CHECKS_DIR := $(BUILD_DIR)/checks_eco
+
+checks-eco: $(CELL_MODELS)
+	@mkdir -p $(ECO_CHECKS_DIR)/levels $(ECO_CHECKS_DIR)/runs
+	@ln -sfn $(abspath $(BUILD_DIR)/vrf) $(ECO_CHECKS_DIR)/levels/vrf
+	@ln -sfn $(abspath $(BUILD_DIR)/bankrow_eco) $(ECO_CHECKS_DIR)/levels/bankrow
+	@ln -sfn $(abspath $(BUILD_DIR)/signoff/vrf_eco) $(ECO_CHECKS_DIR)/runs/vrf
+	@ln -sfn $(abspath $(BUILD_DIR)/signoff/bankrow_eco) $(ECO_CHECKS_DIR)/runs/bankrow
+	@status=0; \
+	$(MAKE) -k check-scan-shift check-flat-timing CHECKS_DIR=$(ECO_CHECKS_DIR) CELL_MODELS=$(CELL_MODELS) \
+	  BANKROW_FINAL_V=$(BUILD_DIR)/bankrow_eco/bankrow.v \
+	  SPEF_PATTERN=$(ECO_CHECKS_DIR)/levels/LEVEL/LEVEL_CORNER.spef || status=1; \
+	$(PYTHON) scripts/check_ir_split.py --runs $(ECO_CHECKS_DIR)/runs || status=1; \
+	exit $$status
+
+.PHONY: checks-eco
+
+# ============================================================================
 # Cells added after synthesis
 # ============================================================================
 
