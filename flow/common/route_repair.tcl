@@ -19,7 +19,7 @@ proc cell_snapshot {} {
 # Legalizes and routes again the cells that are new or resized since the
 # snapshot `before`; the command in `connect` joins them to the supplies.
 # The incremental global route must have been started ahead of the repair.
-# Returns the number of cells changed; with none, nothing is routed.
+# Returns the number of nets routed again; with none, nothing is routed.
 proc reroute_changed {before connect tag markers_report drc_report} {
   global route_end_iteration
   set block [ord::get_db_block]
@@ -40,10 +40,6 @@ proc reroute_changed {before connect tag markers_report drc_report} {
       $inst setPlacementStatus [lindex [dict get $before $name] 0]
     }
   }
-  if {[llength $changed] == 0} {
-    utl::info FLW 89 "$tag: nothing left that the repair can change"
-    return 0
-  }
   eval $connect
 
   set nets [dict create]
@@ -61,7 +57,23 @@ proc reroute_changed {before connect tag markers_report drc_report} {
       odb::dbWire_destroy $wire
     }
   }
-  utl::info FLW 82 "$tag: [llength $changed] cells added or resized, [dict size $nets] nets routed again"
+
+  # A repair that undoes its own moves leaves the nets it touched without
+  # wires, though no cell differs (round 3 of the first run of this flow:
+  # no cell changed, and the stage stopped on unrouted nets).
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $nets [$net getName]]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    dict set nets [$net getName] $net
+    incr unwired
+  }
+  if {[dict size $nets] == 0} {
+    global_route -end_incremental -allow_congestion -congestion_report_file $markers_report
+    utl::info FLW 89 "$tag: nothing left that the repair can change"
+    return 0
+  }
+  utl::info FLW 82 "$tag: [llength $changed] cells added or resized, [dict size $nets] nets routed again, $unwired of them without a wire"
 
   # The new buffers crowd a few global cells; the detailed router clears
   # such local overflow, so it is reported and not stopped on.
@@ -71,7 +83,7 @@ proc reroute_changed {before connect tag markers_report drc_report} {
     -output_drc      $drc_report \
     -droute_end_iter $route_end_iteration \
     -verbose         1
-  return [llength $changed]
+  return [dict size $nets]
 }
 
 # Extraction of the partition in a session of its own, on a saved copy,
