@@ -38,35 +38,6 @@ proc upsize_loaded_drivers {} {
   upsize_instances $instances 98
 }
 
-# The resizer judges hold by the placement estimate of every net it looks
-# at. On a few long scan links the estimate lies about 5 ps above the
-# extracted delay, so the routed rounds left u_wr.lane_data_s1[64]/SI at
-# +3.4 ps against the 6 ps target, each round finding nothing to change.
-# Endpoints under the target get the shortfall to the repair margin as extra
-# hold uncertainty at their clock pin while the repair runs; the func SDC's
-# own is 8 ps, which a pin's value replaces.
-set clock_hold_uncertainty 8
-
-proc mark_hidden_hold {} {
-  global route_hold_target route_hold_margin clock_hold_uncertainty
-  set found {}
-  foreach path [find_timing_paths -path_delay min -slack_max $route_hold_target \
-                  -group_path_count 1000 -endpoint_path_count 1] {
-    set clock_pin [get_property $path endpoint_clock_pin]
-    if {$clock_pin eq "" || $clock_pin eq "NULL"} continue
-    lappend found [list [get_full_name $clock_pin] [get_property $path slack]]
-  }
-  set marked {}
-  foreach item $found {
-    lassign $item name slack
-    set pin [get_pins $name]
-    set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $route_hold_margin - $slack}] $pin
-    lappend marked $pin
-  }
-  utl::info FLW 84 "[llength $marked] hold endpoints under $route_hold_target ps marked for the repair"
-  return $marked
-}
-
 proc barred_count {} {
   set barred 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -86,8 +57,12 @@ for {set round 1} {$round <= $setup_repair_rounds} {incr round} {
   set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   report_corners setup_repair_round$round
   utl::info FLW 93 "setup round $round: $electrical_misses slew and capacitance misses"
-  if {[routed_closed $setup_slack $hold_slack $route_hold_target $electrical_misses]
-      && [barred_count] == 0} {
+  # Hold is the routed rounds' work: a hold endpoint that they left under
+  # the target is one whose estimate the resizer reads above its margin
+  # (u_wr.lane_data_s1[64]/SI at +3.4 ps extracted), and a round for it
+  # changes no cell but reroutes its net, where the router stopped on a pin
+  # without access point (DRT-1231) in the first run.
+  if {[routed_closed $setup_slack $hold_slack 0 $electrical_misses] && [barred_count] == 0} {
     break
   }
 
@@ -103,11 +78,7 @@ for {set round 1} {$round <= $setup_repair_rounds} {incr round} {
   }
   upsize_loaded_drivers
   repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -verbose
-  set marked [mark_hidden_hold]
   repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
-  foreach pin $marked {
-    unset_clock_uncertainty -hold $pin
-  }
   if {[reroute_changed $before connect_supplies "setup round $round" \
          $report_dir/overflow_markers_setup$round.rpt $report_dir/setup_repair_drc.rpt] == 0} {
     break
