@@ -312,8 +312,18 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $report_dir/eco_overflow_markers.rpt
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
-# that the patch did not touch. That net's wire is released too and the
-# router runs again.
+# that the patch did not touch (u_wr.lane_data_s0[0]/SE, the scan enable,
+# in the first ECO run on bankrow-signoff-7). The error carries only its
+# number, so the pins are read from the stage's log, whose lines the logger
+# flushes one by one; their nets' wires are released too and the router
+# runs again.
+proc access_point_misses {} {
+  set channel [open $::env(STAGE_LOG)]
+  set text [read $channel]
+  close $channel
+  return [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text]
+}
+
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route \
       -output_drc      $report_dir/eco_route_drc.rpt \
@@ -322,7 +332,7 @@ for {set attempt 1} {1} {incr attempt} {
     break
   }
   set released 0
-  foreach {match inst_name pin_name} [regexp -all -inline {([^\s/()]+)/([^\s/()]+)} $message] {
+  foreach {match inst_name pin_name} [access_point_misses] {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
       continue
