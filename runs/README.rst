@@ -36,6 +36,9 @@ bankrow-signoff-5      (a)      bankrow     sign-off (whole)    +19.9     0     
 bankrow-signoff-6      990bb98  bankrow     sign-off (whole)    +20.4     0         +4.4       0     DRC pass
 vrf-final-2            0d1483b  vrf         GDS                 -2.9      -2.9      +10.6      0     0 / 3,296 um2
 vrf-signoff-2          0d1483b  vrf         sign-off (whole)    -2.9      -2.9      +10.6      --    DRC pass
+bankrow-final-7a       1efb9c6  bankrow     detailed route      +28.7     0         +3.4       0     stopped
+bankrow-final-7b       e2f5c07  bankrow     setup repair        +28.7     0         +3.4       0     stopped
+bankrow-signoff-7      41fdfef  bankrow     sign-off (whole)    +26.8     0         +3.4       0     DRC pass
 =====================  =======  ==========  ==================  ========  ========  =========  ====  =============
 
 Stage figures of bankrow-final-1 come from the flow's detailed-route
@@ -89,3 +92,6 @@ yet; its figures are estimates.
 * ``bankrow_signoff_5.rst``: the fifth and sixth partition sign-offs, with
   their slew fixes, the regression of the far-register buffer and the IR
   drop.
+* ``bankrow_signoff_7.rst``: the seventh partition sign-off, with the
+  clock fixed and the IR drop moved to row ends beside two macros, and its
+  two stopped attempts.
