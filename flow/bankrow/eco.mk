@@ -45,7 +45,7 @@ $(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(1).md5
 	@mkdir -p $(ECO_DIR)/logs
 	@echo "== bankrow eco $(1)"
 	@start=$$$$(date +%s); \
-	  DESIGN=bankrow LEVEL_DIR=$(ECO_DIR) INPUT=$(3) OUTPUT=$$@ STAGE_LOG=$(ECO_DIR)/logs/$(1).log \
+	  DESIGN=bankrow LEVEL_DIR=$(ECO_DIR) INPUT=$(3) OUTPUT=$$@ \
 	  FROZEN_NETLIST=$$(ECO_FROZEN) NETLIST=$(ECO_DIR)/synth.v \
 	  SDC_FILE=$$(bankrow_SDC) CORNERS="$$(ECO_CORNERS)" NUM_CORES=$$(NUM_CORES) \
 	  $$(OPENROAD) -no_init -no_splash -exit -threads $$(NUM_CORES) $(2) \

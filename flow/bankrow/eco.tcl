@@ -312,18 +312,12 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $report_dir/eco_overflow_markers.rpt
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
-# that the patch did not touch (u_wr.lane_data_s0[0]/SE, the scan enable,
-# in the first ECO run on bankrow-signoff-7). The error carries only its
-# number, so the pins are read from the stage's log, whose lines the logger
-# flushes one by one; their nets' wires are released too and the router
-# runs again.
-proc access_point_misses {} {
-  set channel [open $::env(STAGE_LOG)]
-  set text [read $channel]
-  close $channel
-  return [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text]
-}
-
+# that the patch did not touch. In a session that opens a routed database
+# it met a new pin each time the named nets were released (the scan enable
+# of u_wr.lane_data_s0[0], then a data input of u_data_s5, in the second
+# ECO run on bankrow-signoff-7), while a session that has routed the whole
+# partition reroutes its changes cleanly. After such a stop every signal
+# net is therefore routed again on its guides.
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route \
       -output_drc      $report_dir/eco_route_drc.rpt \
@@ -331,22 +325,17 @@ for {set attempt 1} {1} {incr attempt} {
       -verbose         1} message]} {
     break
   }
+  if {$attempt == 2} {
+    error $message
+  }
   set released 0
-  foreach {match inst_name pin_name} [access_point_misses] {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-      continue
-    }
-    set net [[$inst findITerm $pin_name] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr released
     }
   }
-  if {$released == 0 || $attempt == 3} {
-    error $message
-  }
-  utl::warn FLW 145 "detailed route attempt $attempt stopped, $released more nets released: $message"
+  utl::warn FLW 145 "detailed route attempt $attempt stopped ($message), all $released routed nets released"
 }
 
 # ============================================================================
