@@ -117,13 +117,13 @@ Finding H is the review of a later change to the top, the partition copies of th
      - medium
      - Registers more than 40 um from their tree buffer get a buffer of their own. The routed rounds load placement estimates ahead of the extracted parasitics, size up the driver of every pin still over the slew limit, and run up to three times.
      - bankrow sign-off, clocks and electrical
-     - open (bankrow-signoff-6: data slew and capacitance pass; the far-register buffer gave 146 ps of port skew and 111 ps of clock slew at TT, and its move beside the tree buffer is not yet routed)
+     - passed (bankrow-signoff-7: clocks and electrical pass, with the far-register buffer beside the tree buffer); hold inside the block ends at +3.4 ps on one scan link, under the 6 ps target, see bankrow-signoff-7
    * - F2
      - The top's IR drop was 8.75% on VDD and 10.48% on VSS against its 2.0% share: the grid above M6 was not derived from the current of four partitions at about 77 mW each.
      - high
      - The top grid is derived from the current in Portulaca-VRF Specification, section 7.
      - vrf sign-off, ir; ir_split
-     - passed for the top (vrf-signoff-2: VDD 1.03%, VSS 1.13%); ir_split open on the partition's 1.22% (bankrow-signoff-6)
+     - passed for the top (vrf-signoff-2: VDD 1.03%, VSS 1.13%); ir_split open on the partition's 1.18% (bankrow-signoff-7)
    * - F3
      - With the routed repair rounds off, the top missed hold by 12.5 ps at FF on 755 exchange paths and had 763 pins over the slew limit, on spine nets of up to 280 um driven by a station's INVx2.
      - high
