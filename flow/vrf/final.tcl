@@ -5,7 +5,7 @@
 source flow/vrf/settings.tcl
 source flow/common/short_wires.tcl
 
-open_checkpoint route_fix
+open_checkpoint hold_fix
 set_parasitics
 set ::clock_tree_built 1
 read_constraints

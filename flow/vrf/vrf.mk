@@ -28,7 +28,7 @@ VRF_OPENROAD := $(VRF_ENV) openroad -no_init -no_splash -exit -threads $(VRF_THR
 VRF_PICTURE  := $(VRF_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit
 
 .PHONY: vrf-synth vrf-floorplan vrf-grid vrf-place vrf-picture vrf-clean vrf-always
-.PHONY: vrf-bumps vrf-scan vrf-cts vrf-repair vrf-global_route vrf-detail_route vrf-route_fix vrf-final vrf-gds
+.PHONY: vrf-bumps vrf-scan vrf-cts vrf-repair vrf-global_route vrf-detail_route vrf-route_fix vrf-hold_fix vrf-final vrf-gds
 
 vrf-synth:     $(VRF_BUILD)/synth.v
 vrf-floorplan: $(VRF_BUILD)/floorplan.odb
@@ -41,6 +41,7 @@ vrf-repair:       $(VRF_BUILD)/repair.odb
 vrf-global_route: $(VRF_BUILD)/global_route.odb
 vrf-detail_route: $(VRF_BUILD)/detail_route.odb
 vrf-route_fix:    $(VRF_BUILD)/route_fix.odb
+vrf-hold_fix:     $(VRF_BUILD)/hold_fix.odb
 vrf-final:        $(VRF_BUILD)/final.odb $(VRF_BUILD)/final.gds $(VRF_BUILD)/final.png
 vrf-gds:          $(VRF_BUILD)/final.gds
 
@@ -79,7 +80,10 @@ vrf_detail_route_inputs := $(VRF_BUILD)/global_route.odb $(VRF_FLOW)/settings.tc
                            constraints/vrf.func.sdc
 vrf_route_fix_inputs    := $(VRF_BUILD)/detail_route.odb $(VRF_FLOW)/settings.tcl $(VRF_FLOW)/route_fix.tcl \
                            constraints/vrf.func.sdc
-vrf_final_inputs        := $(VRF_BUILD)/route_fix.odb $(VRF_FLOW)/settings.tcl $(VRF_FLOW)/final.tcl \
+vrf_hold_fix_inputs     := $(VRF_BUILD)/route_fix.odb $(VRF_FLOW)/settings.tcl $(VRF_FLOW)/hold_fix.tcl \
+                           $(VRF_FLOW)/extract.tcl flow/common/route_repair.tcl constraints/vrf.func.sdc \
+                           $(VRF_BANKROW_LIB_SLOW) $(VRF_BANKROW_LIB_FAST)
+vrf_final_inputs        := $(VRF_BUILD)/hold_fix.odb $(VRF_FLOW)/settings.tcl $(VRF_FLOW)/final.tcl \
                            flow/common/short_wires.tcl \
                            constraints/vrf.func.sdc
 vrf_gds_inputs          := $(VRF_BUILD)/final.odb flow/common/stream_gds.py $(VRF_BANKROW_GDS)
@@ -98,7 +102,7 @@ $(VRF_BUILD)/$(1).stamp: $$(filter-out $(VRF_VIEW_FILES),$$(vrf_$(1)_inputs)) vr
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(foreach stage,synth floorplan grid place picture scan cts repair global_route detail_route route_fix final gds route_picture,$(eval $(call vrf_stamp_rule,$(stage))))
+$(foreach stage,synth floorplan grid place picture scan cts repair global_route detail_route route_fix hold_fix final gds route_picture,$(eval $(call vrf_stamp_rule,$(stage))))
 
 vrf-always:
 
@@ -154,6 +158,7 @@ $(eval $(call vrf_layout_stage,repair,$(VRF_THREADS)))
 $(eval $(call vrf_layout_stage,global_route,$(VRF_THREADS),-gui))
 $(eval $(call vrf_layout_stage,detail_route,8))
 $(eval $(call vrf_layout_stage,route_fix,8))
+$(eval $(call vrf_layout_stage,hold_fix,8))
 $(eval $(call vrf_layout_stage,final,$(VRF_THREADS)))
 
 # The kit's cell layouts, the partition's layout merged as its own cell;
