@@ -17,15 +17,15 @@ bankrow,wire_length_um,242090
 vrf,bench_read_elements_per_cycle,32
 vrf,bench_read_latency_cycles,9
 vrf,bench_write_elements_per_cycle,16
-vrf,cell_area_um2,3296.13
+vrf,cell_area_um2,3096.34
 vrf,core_area_um2,66721.3
 vrf,die_area_um2,66940
 vrf,excepted_endpoints,0
 vrf,exceptions,2
-vrf,hold_slack_ns,0.010612
+vrf,hold_slack_ns,-0.001446
 vrf,period_ns,0.943
-vrf,power_mw,342.909
-vrf,setup_slack_ns,-0.002942
-vrf,synth_cells,7326
-vrf,timed_endpoints,23002
-vrf,wire_length_um,546258
+vrf,power_mw,341.742
+vrf,setup_slack_ns,0.057951
+vrf,synth_cells,7390
+vrf,timed_endpoints,23066
+vrf,wire_length_um,543204
