@@ -39,6 +39,9 @@ vrf-signoff-2          0d1483b  vrf         sign-off (whole)    -2.9      -2.9  
 bankrow-final-7a       1efb9c6  bankrow     detailed route      +28.7     0         +3.4       0     stopped
 bankrow-final-7b       e2f5c07  bankrow     setup repair        +28.7     0         +3.4       0     stopped
 bankrow-signoff-7      41fdfef  bankrow     sign-off (whole)    +26.8     0         +3.4       0     DRC pass
+vrf-final-3a           41fdfef  vrf         GDS                 +49.7     0         +9.3       0     0 / 3,096 um2
+vrf-final-3            41fdfef  vrf         detailed route      +59.0     0         -8.9       0     stopped
+vrf-signoff-3          41fdfef  vrf         sign-off (whole)    +58.0     0         -1.4       --    DRC pass
 =====================  =======  ==========  ==================  ========  ========  =========  ====  =============
 
 Stage figures of bankrow-final-1 come from the flow's detailed-route
@@ -95,3 +98,7 @@ yet; its figures are estimates.
 * ``bankrow_signoff_7.rst``: the seventh partition sign-off, with the
   clock fixed and the IR drop moved to row ends beside two macros, and its
   two stopped attempts.
+* ``vrf_signoff_3.rst``: the third top run, with the partition copies of
+  the keys and the trees balanced to the partition's mean register
+  latency, placed on the views of bankrow-signoff-6 and signed off with
+  those of bankrow-signoff-7.
