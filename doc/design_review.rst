@@ -129,19 +129,19 @@ Finding H is the review of a later change to the top, the partition copies of th
      - high
      - The clock tree names its nets apart from its buffers, so no later stage renames one, and the routed rounds are on with a 12 ps hold margin. Nets over 100 um get repeaters at placement (Portulaca-VRF Specification, section 6.6), and hold is repaired with the kit's hold buffers.
      - vrf sign-off, slack and electrical
-     - passed (vrf-signoff-2: electrical passes and hold is met; one setup miss of 2.9 ps on a key path stays open under F4)
+     - open (vrf-signoff-3: electrical passes; hold misses by 1.4 ps on 4 exchange endpoints, since the top's rounds saw older partition views; the hold fix stage reruns them with the final views)
    * - F4
      - Flat timing missed setup by 62.7 ps from ``u_config_apply.key_col[1]`` into a south partition: one buffer drove the key into all four copies at 722 ps of slew, and the partition's views, written without input drivers, model every input at an ideal slew (flat-vs-views-1).
      - high
      - The key nets get repeaters with every other net over 100 um. The table of views against flat slack for each port class and placement is in the run record flat-vs-views-1.
      - check-flat-timing, flat-vs-views-1
-     - open (vrf-signoff-2: setup -2.9 ps on a key path; flat setup -52.1 ps into the partition's late-clocked far registers)
+     - passed for setup (vrf-signoff-3: +58.0 ps at sign-off and +38.5 ps flat, with a key copy beside each partition, finding H); the table of views against flat slack was not run again
    * - F5
      - The top's GDS had 72 M4.W.3 markers at the partitions' lane edges. They were lone M4 enclosures of M4-M5 vias inside the partition, where its first M5 pair crossed the west macros' edge, since the pair's offset search had found no offset clear of every edge and kept 0.
      - medium
      - The partition's M5 pairs clear every macro edge by at least 0.2 um (0.59 um found), and among such offsets keep away from row ends.
      - vrf sign-off, drc
-     - passed (drc of bankrow-signoff-6 and vrf-signoff-2)
+     - passed (drc of bankrow-signoff-7 and vrf-signoff-3); a single M6 short to a partition obstruction came back in vrf-final-3a and is now rerouted by the route fix stage
    * - F6
      - The structure check listed 20 constant outputs and 35 unread inputs of the AXI4-Lite port that no [[allow]] named.
      - low
@@ -171,4 +171,4 @@ Finding H is the review of a later change to the top, the partition copies of th
      - medium
      - Each partition gets a copy of the applied keys, loaded at the same edge under the same conditions and placed beside its pins, with no change of latency. The latency file is made together with its view, and a latency of 0 or less stops the flow.
      - vrf sign-off, slack; check-flat-timing; the bench's configuration and reset runs
-     - open (a top trial on the views of bankrow-signoff-6 reached global route with setup +62.8 ps at SS and no overflow; the routed top is not yet signed off)
+     - passed for timing (vrf-signoff-3: setup +58.0 ps; flat setup +38.5 ps against -52.1 ps); the bench and mutants pass in CI
