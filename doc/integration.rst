@@ -12,8 +12,9 @@ The block has 3,357 signal ports (Portulaca-VRF Interface, section 1.1) and the 
 Its behaviour at the ports is specified in Portulaca-VRF Interface, and the partition is integrated only inside ``vrf``.
 
 Neither level is signed off.
-The partition's last sign-off run (bankrow-signoff-6, commit 990bb98) fails on its IR drop (1.22% against its 1.0% share) and on the clock of its far write registers.
-The top's last sign-off run (vrf-signoff-2, commit 0d1483b) misses setup by 2.9 ps on one configuration key path and fails its levels check with the partition's run; its other checks pass.
+The partition's last sign-off run (bankrow-signoff-7, commit 41fdfef) fails only on its IR drop (1.18% against its 1.0% share).
+The top's last sign-off run (vrf-signoff-3, commit 41fdfef) misses hold by 1.4 ps on 4 exchange endpoints, has one LVS short into a partition and 44 clock pins over the slew limit at TT, and fails its levels check with the partition's run.
+Its layout was placed and routed on the views of bankrow-signoff-6 and judged with those of bankrow-signoff-7 (runs/vrf_signoff_3.rst).
 The open items and their figures are listed in ``signoff/pending``, and every figure below names the run that produced it.
 
 2 Pin plan
@@ -156,14 +157,14 @@ The chains are given in the following table.
 =======  ========  ==============  ==========  ===========  ================
 Chain    Clock     Partition       Top flops   Length       Inversions
 =======  ========  ==============  ==========  ===========  ================
-0        clk       4,636           784         5,420        even
-1        clk       4,636           710         5,346        even
-2        clk       4,636           600         5,236        even
-3        clk       4,636           600         5,236        even
+0        clk       4,636           793         5,429        even
+1        clk       4,636           709         5,345        even
+2        clk       4,636           604         5,240        even
+3        clk       4,636           604         5,240        even
 4        axi_clk   none            39          39           odd
 =======  ========  ==============  ==========  ===========  ================
 
-The counts are those of vrf-final-2 (commit 0d1483b), whose netlists passed the scan shift check of vrf-signoff-2 with 128 bits through every chain.
+The counts are those of vrf-final-3a (commit 41fdfef), whose netlists passed the scan shift check with 128 bits through every chain (vrf-signoff-3 checks).
 Every flop inverts, because SDFH has only a QN output. A bit therefore leaves ``scan_out[4]`` inverted and the other chains unchanged.
 From commit b4cb098 on, each chain enters its partition at its own port and the top's flops follow the partition's scan_out.
 
@@ -193,14 +194,14 @@ The figures of each level are given in the following table.
 =============  ==========  ===========  ==========  =================  ==================
 Level          Power       Current      IR share    IR measured        Run
 =============  ==========  ===========  ==========  =================  ==================
-``bankrow``    77.0 mW     110 mA       1.0%        VDD 1.156%,        bankrow-signoff-6
-                                                    VSS 1.223%
-``vrf``        342.9 mW    490 mA       2.0%        VDD 1.03%,         vrf-signoff-2
-                                                    VSS 1.13%
+``bankrow``    76.8 mW     110 mA       1.0%        VDD 1.179%,        bankrow-signoff-7
+                                                    VSS 1.137%
+``vrf``        341.7 mW    488 mA       2.0%        VDD 0.87%,         vrf-signoff-3
+                                                    VSS 1.05%
 =============  ==========  ===========  ==========  =================  ==================
 
-Of the block's 335.5 mW, the four partitions draw 307.3 mW at the figure of their own run, and the top's own cells 28.2 mW.
-The top misses its share, because its M7 straps cannot carry the current of each partition, and the IR limit of the whole block is not yet met.
+Of the block's 341.7 mW, the four partitions draw 307.4 mW at the figure of their own run, and the top's own cells 34.3 mW.
+The top meets its share. The partition misses its own by 0.18%, so the drops of both levels add to 2.23%, within the rail's 3%, while the partition's share is not met.
 
 8 Layers and the M6 reservation
 ===============================
