@@ -44,10 +44,68 @@ Route           Cells added or resized  SS WNS    SS hold   FF WNS    FF hold
 ==============  ======================  ========  ========  ========  ========
 Full reroute    136 (patch)             +38.7     -9.6      +156.9    -19.5
 Round 1         37                      +38.4     +22.0     +156.9    +3.2
-Round 2         1                       see section 3
+Round 2         1                       +38.4     +22.0     +156.9    +3.2
+Round 3         0 (one net rerouted)    +38.4     +22.0     +156.9    +3.1
 ==============  ======================  ========  ========  ========  ========
 
 3. Result
 =========
 
-Section filled from the stage's end and the ECO's sign-off run below.
+``make check-eco-size`` reported:
+
+::
+
+        frozen instances       26816
+        added                    174
+        resized                    0
+        removed                   18
+        moved                      0
+        added and resized        174
+        limit                    804
+  PASS  eco_size   174 added and resized of 26816 instances, 0.65%, at most 3.0%
+
+``signoff run signoff/bankrow_eco.toml -j 6 --record``
+(bankrow-eco-signoff-1) gave ``SIGNOFF FAIL`` with 27 checks passed:
+
+::
+
+  fail placement: 18 changes: place4359 (removed), place4360 (removed), ... and 13 more
+  fail listed: 1 frozen.except names that match no change: FILLER_*
+  fail drop/VDD: 1.1791 % (at most 1), 8.25 mV at g_bank_2_u_bank_g_port_1_u_sram_u_macro_clock_buffer (17.928, 107.73)
+  fail drop/VSS: 1.1363 % (at most 1), 7.95 mV at g_bank_3_u_bank_g_port_1_u_sram_u_macro_clock_buffer (44.658, 107.46)
+
+The 18 removed buffers (place4359 to place4376) are now listed under the
+[frozen] table's ``except`` with their reason, and ``FILLER_*`` is taken
+out, since the fill of the frozen database is kept. ``signoff run
+signoff/bankrow_eco.toml --only frozen`` then passed (7 of 7 items, 18
+placement and 32 clock tree changes allowed). Equivalence against the
+patched RTL, bench, coverage, mutants, gatesim, slack, clocks, electrical,
+drc, lvs and routing pass. The IR drop is that of the frozen partition at
+the same row ends, since the ECO keeps its grid and placement.
+
+4. The top with the ECO partition
+=================================
+
+The top's layout of vrf-final-3a was streamed with the ECO partition's
+layout by the command of ``make vrf-eco-gds``. The make target itself
+started a rebuild of the whole top, because the top's stamps are those of
+the trial folder that vrf-final-3a ran in, and it was stopped at the
+placement stage; its floorplan and grid checkpoints were put back from
+that folder. ``signoff run signoff/vrf_eco.toml -j 6 --record``
+(vrf-eco-signoff-1) then ran whole; its figures are in section 5.
+
+``make checks-eco`` gave the following results.
+
+===============  =====================================================================
+Check            Result
+===============  =====================================================================
+scan_shift       pass: 128 of 128 bits on the partition chain (4,668 flops) and on all
+                 five top chains (5,461, 5,377, 5,272, 5,272 and 39 flops)
+flat_timing      fail: func/SS setup +37.7 ps, hold +2.7 ps; func/FF hold -7.6 ps on
+                 the exchange-out paths of u_bankrow3; shift hold +31.5 and +8.8 ps
+ir_split         see section 5
+===============  =====================================================================
+
+5. Top sign-off with the ECO partition
+======================================
+

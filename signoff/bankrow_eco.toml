@@ -95,7 +95,24 @@ reason = "the chain is stitched after placement; the RTL ties scan_out low"
 start  = "build/bankrow/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "FILLER_*",
+  "place4359",
+  "place4360",
+  "place4361",
+  "place4362",
+  "place4363",
+  "place4364",
+  "place4365",
+  "place4366",
+  "place4367",
+  "place4368",
+  "place4369",
+  "place4370",
+  "place4371",
+  "place4372",
+  "place4373",
+  "place4374",
+  "place4375",
+  "place4376",
   "g_bank*.u_bank.u_written_s7.data_out[64]*",
   "g_bank*.u_bank.u_written_s7.data_out[65]*",
   "g_bank*.u_bank.u_written_s7.data_out[66]*",
@@ -105,7 +122,7 @@ except = [
   "g_bank*.u_bank.u_written_s7.data_out[70]*",
   "g_bank*.u_bank.u_written_s7.data_out[71]*",
 ]
-reason = "Fill cells are removed where the new cells go and are inserted again after routing. The merge holds the eight write strobes of each bank in u_written_s7 bits 64 to 71, which adds 32 flip-flops as sinks of that stage's existing clock gate."
+reason = "The merge holds the eight write strobes of each bank in u_written_s7 bits 64 to 71, which adds 32 flip-flops as sinks of that stage's existing clock gate. The 18 buffers place4359 to place4376 of the frozen design are left without loads by the patch and are removed."
 
 # ----------------------------------------------------------------------------
 # ECO size
