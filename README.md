@@ -61,7 +61,7 @@ The items that are not yet met are listed in `signoff/pending` with their figure
 * The partition (`runs/bankrow_signoff_7.rst`) misses its IR share at row ends beside the macros of banks 2 and 3, where the macro clock buffers sit. Its clock misses of run 6 are fixed. Hold inside the block ends at +3.4 ps on one scan link, under the 6 ps that flat timing needs, because the resizer reads that link on its placement estimate; a delay cell inserted by name is the next fix.
 * The top (`runs/vrf_signoff_3.rst`) was routed against the partition abstract of bankrow-signoff-6. One of its wires now shorts into bankrow-signoff-7's M6 shapes (LVS), and its hold repair saw the older views (4 exchange endpoints at -1.4 ps, -6.2 ps flat). A top run on the final views (`make vrf-final`), which now ends with a hold fix stage, is the fix for both and has not run to its end. 44 clock pins are over the 60 ps slew limit at TT; the cause is not yet traced.
 * The configuration key path of vrf-signoff-2 is closed: each partition has its own copy of the keys beside its pins (design review finding H), and flat setup went from -52.1 ps to +38.5 ps. The top's register trees are now balanced to the partition's mean register latency, which removed the reset input's flat hold misses.
-* The bypass ECO ran on the routed partition of bankrow-signoff-7 (`runs/bankrow_eco.rst`). The top with the ECO partition (`signoff/vrf_eco.toml`), the checks with it (`make checks-eco`) and `make handoff` were not run in this revision.
+* The bypass ECO ran on the routed partition of bankrow-signoff-7, the best routed partition, which misses only its IR share (`runs/bankrow_eco.rst`). It added 174 instances and resized none of 26,816 (0.65% against 3%), keeps outline, pins and macros (`frozen` passes), and its own sign-off misses only the same IR drop. The top with the ECO partition (vrf-eco-signoff-1) has the misses of vrf-signoff-3, and `make checks-eco` passes scan shift and misses flat hold by 7.6 ps on the same exchange paths. `make handoff` and `signoff run --release` were not run.
 * Mutants: on the frozen configuration the bars are met (29 of 30, 17 of 20). On the ECO configuration the control class is at its bar (14 of 20), with three survivors in the strobe OR of the write enable that the merge no longer lets reach an output.
 * Of the cells added after synthesis, most are hold buffers (`runs/cells_added.rst`); stitching the partition's chain one gated clock at a time and minimum input delays of 35 ps and 90 ps are proposed and not yet run.
 
