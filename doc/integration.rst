@@ -290,11 +290,12 @@ The state of each level's views is given in the following table.
 =================  =======================  ==================================================
 Level              Database                 State
 =================  =======================  ==================================================
-``bankrow``        bankrow-signoff-6        written, not signed off (IR drop and the far
-                                            registers' clock)
-``bankrow_eco``    to be measured           waits for the first run of ``make bankrow-eco``
-``vrf``            vrf-final-2              written, not signed off (vrf-signoff-2)
+``bankrow``        bankrow-signoff-7        written, not signed off (IR drop)
+``bankrow_eco``    bankrow-eco-signoff-1    written, not signed off (IR drop of the frozen
+                                            partition)
+``vrf``            vrf-final-3a             written, not signed off (vrf-signoff-3: hold,
+                                            one LVS short, clock slew at TT)
 =================  =======================  ==================================================
 
-The top of vrf-final-2 holds the partition of bankrow-signoff-6 and was placed with the views of bankrow-signoff-5.
-All four placements must use the ECO partition, and the views of the top that holds it are to be measured.
+The top of vrf-final-3a was placed and routed with the views of bankrow-signoff-6, and its layout holds the partition of bankrow-signoff-7 (vrf-signoff-3) or of the ECO (vrf-eco-signoff-1).
+All four placements must use the ECO partition. The hand-off views of this revision were not built by ``make handoff``.
