@@ -42,6 +42,11 @@ bankrow-signoff-7      41fdfef  bankrow     sign-off (whole)    +26.8     0     
 vrf-final-3a           41fdfef  vrf         GDS                 +49.7     0         +9.3       0     0 / 3,096 um2
 vrf-final-3            41fdfef  vrf         detailed route      +59.0     0         -8.9       0     stopped
 vrf-signoff-3          41fdfef  vrf         sign-off (whole)    +58.0     0         -1.4       --    DRC pass
+eco-1                  41fdfef  bankrow_eco detailed route      --        --        --         --    stopped
+eco-2                  6f59517  bankrow_eco detailed route      --        --        --         --    stopped
+eco-3                  8d40511  bankrow_eco GDS, views          +38.4     0         +3.1       --    0 / 174 added
+bankrow-eco-signoff-1  8d40511  bankrow_eco sign-off (whole)    see record                           DRC pass
+vrf-eco-signoff-1      8d40511  vrf_eco     sign-off (whole)    see record                           see record
 =====================  =======  ==========  ==================  ========  ========  =========  ====  =============
 
 Stage figures of bankrow-final-1 come from the flow's detailed-route
@@ -102,3 +107,5 @@ yet; its figures are estimates.
   the keys and the trees balanced to the partition's mean register
   latency, placed on the views of bankrow-signoff-6 and signed off with
   those of bankrow-signoff-7.
+* ``bankrow_eco.rst``: the bypass ECO on the routed partition of
+  bankrow-signoff-7, its router stops, size, sign-off and the top with it.
