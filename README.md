@@ -2,7 +2,7 @@
 
 Portulaca-VRF is the polymorphic 2D vector register file of a matrix-vector core. It holds 16 KB of 64-bit elements in a 4x4 array of banks, each bank two copies of the ASAP7 1R1W macro `fakeregfile_128x64`. Eight 2D registers of 16x16 elements are read and written as rows, columns, the main diagonal, 4x4 blocks and transposed blocks, with 32 elements read and 16 written every cycle and a read latency of 9 cycles. The design is implemented in ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as four hardened bank-row partitions (`bankrow`, u_bankrow0 to u_bankrow3) around a top level (`vrf`) that holds the view decoder, the AXI4-Lite configuration registers and the exchange stations in a vertical spine.
 
-**Status: not signed off; release 1.0 is not made.** The partition's seventh sign-off run (bankrow-signoff-7, flow of commit 41fdfef) passes 26 checks and misses only its static IR drop (VDD 1.18%, VSS 1.14% against its 1.0% share) at row ends beside two macros. The top's third run (vrf-signoff-3) passes equivalence, the RTL comparison, IR (VDD 0.87%, VSS 1.05% against 2.0%), electrical, routing and setup, and misses hold by 1.4 ps on 4 exchange endpoints, clock slew at TT on 44 pins, LVS on one short into a partition, and its levels check with the partition's run. The top of that run was placed and routed on the partition views of bankrow-signoff-6 and signed off with those of bankrow-signoff-7 (`runs/vrf_signoff_3.rst`); `make vrf-final` on the new views was started and stopped in its detailed route for time. Flat timing across both levels now meets setup (+38.5 ps at SS) and misses hold by 6.2 ps at FF on the same exchange endpoints. The bypass ECO ran on the routed partition of bankrow-signoff-7; its status is in section 3. The open items are listed in `signoff/pending`.
+**Status: not signed off; release 1.0 is not made.** The partition's seventh sign-off run (bankrow-signoff-7, flow of commit 41fdfef) passes 26 checks and misses only its static IR drop (VDD 1.18%, VSS 1.14% against its 1.0% share) at row ends beside two macros. The top's third run (vrf-signoff-3) passes equivalence, the RTL comparison, IR (VDD 0.87%, VSS 1.05% against 2.0%), electrical, routing, DRC and setup, and misses hold by 1.4 ps on 4 exchange endpoints, clock slew at TT on 44 pins, LVS on one short into a partition, and its levels check with the partition's run. The top of that run was placed and routed on the partition views of bankrow-signoff-6 and signed off with those of bankrow-signoff-7 (`runs/vrf_signoff_3.rst`); `make vrf-final` on the new views was started and stopped in its detailed route for time. Flat timing across both levels now meets setup (+38.5 ps at SS) and misses hold by 6.2 ps at FF on the same exchange endpoints. The bypass ECO ran on the routed partition of bankrow-signoff-7; its status is in section 3. The open items are listed in `signoff/pending`.
 
 ![bankrow, routed](runs/images/bankrow_final.png)
 
