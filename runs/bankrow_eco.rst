@@ -103,9 +103,34 @@ scan_shift       pass: 128 of 128 bits on the partition chain (4,668 flops) and 
                  five top chains (5,461, 5,377, 5,272, 5,272 and 39 flops)
 flat_timing      fail: func/SS setup +37.7 ps, hold +2.7 ps; func/FF hold -7.6 ps on
                  the exchange-out paths of u_bankrow3; shift hold +31.5 and +8.8 ps
-ir_split         see section 5
+ir_split         pass: 1.18% bankrow_eco and 1.05% vrf_eco, 2.23% of the 3.0% rail limit
 ===============  =====================================================================
 
 5. Top sign-off with the ECO partition
 ======================================
 
+vrf-eco-signoff-1 gave ``SIGNOFF FAIL`` with 23 checks passed. Its slack,
+lvs and clocks misses are those of vrf-signoff-3 on the same top layout:
+
+::
+
+  fail hold/func/FF: -0.002873 ns (at least 0), u_bankrow3/xout_rd0_data[14] to g_source[3].g_slot[1].u_station.u_rd0.data_out[14]$_DFF_P_/D; 8 of 9448 endpoints miss, by 0.007703 ns in all
+  fail shorts: 1 shorts: net4380 to the inside of u_bankrow0
+  fail slew/func/TT: 85.543 ps (at most 60), u_inflight.write_valid[5]$_SDFF_PN0_/CLK; 44 of 2749 pins over
+
+Its power, ir and levels checks stopped with ``macro.report: there is no
+file build/signoff/bankrow_eco/report.json``, because the ECO partition's
+own run, started at the same time, had not yet written its report.
+``signoff run signoff/vrf_eco.toml --only power,ir,levels --out
+build/signoff/vrf_eco_power`` then gave power 342.1 mW and passed ir (VDD
+0.87%, VSS 1.05%), with levels open on the ECO partition's IR drop. setup
+is met (+58.2 ps), and equivalence, rtl, bench, coverage, mutants,
+gatesim, drc, routing and electrical pass.
+
+6. Not run
+==========
+
+``make handoff`` and ``signoff run --release`` were not run. The ECO has
+not yet run on a partition that passes sign-off; the router's stops show
+that every ECO route in a new session should plan for a full reroute on
+the guides.
