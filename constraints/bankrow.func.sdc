@@ -75,10 +75,10 @@ set_output_delay {*}$outside -min 0   [get_ports xout_*]
 set_input_delay  {*}$outside -max 600 [get_ports {cmd_* rst_n}]
 set_input_delay  {*}$outside -min 0   [get_ports {cmd_* rst_n}]
 
-# Keys come from the top's applied configuration registers beside the
-# decoder (cfg_row is tied): the same 320 ps at the top. Inside, they feed
-# the address generators ahead of the read address registers (about 280 ps),
-# so they get 450 ps.
+# Keys come from the top's copy of the applied configuration registers for
+# this partition, placed beside its cfg_key pins (cfg_row is tied). Inside,
+# they feed the address generators ahead of the read address registers
+# (about 280 ps), so they get 450 ps.
 set_input_delay  {*}$outside -max 450 [get_ports cfg_*]
 set_input_delay  {*}$outside -min 0   [get_ports cfg_*]
 

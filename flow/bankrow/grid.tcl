@@ -56,9 +56,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 # An M5 pair over a macro's edge lands a lone M4-M5 via enclosure on the
 # edge, which the deck reads as an M4 width error (M4.W.3), so no pair may
-# cross a macro edge. Row ends beside the macros lose the rails' vias, so
-# among the offsets that clear every macro edge the pair keeps farthest
-# from them. pdngen centres the first strap on the offset.
+# cross a macro edge. Among the offsets that clear every macro edge the
+# pair keeps farthest from the row ends beside the macros, where a strap
+# lost its rail vias while the macro grid had a halo on the sides (see the
+# macro grid below). pdngen centres the first strap on the offset.
 set macro_edges {}
 set row_ends {}
 foreach inst [$block getInsts] {
@@ -147,12 +148,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Macro grid
 # ============================================================================
 
-# The rails of the rows next to a macro's north and south edges lie on the
-# edge of its row halo, and pdngen drops their vias to the M5 straps inside
-# a macro grid's halo (27 um of one VSS rail had none), so the halo covers
-# the macro's sides only.
+# pdngen drops the core grid's rail vias inside a macro grid's halo. With
+# the row halo on the north and south edges, 27 um of one VSS rail had
+# none; with it on the sides, an M5 strap that crossed a row end lost all
+# its vias to the rails there, and the row ends beside banks 2 and 3 drew
+# their current over 5 um of rail (IR drop VDD 1.18%, VSS 1.14% in
+# bankrow-signoff-7). The macro grid has no halo: the same database with
+# this grid gave VDD 0.84% and VSS 0.78% (ir-probe-1).
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_master \
-  -orient {R0 MY MX R180} -halo [list $row_halo_x 0 $row_halo_x 0]
+  -orient {R0 MY MX R180} -halo {0 0 0 0}
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen

@@ -189,6 +189,10 @@ set route_hold_target       6
 set route_hold_margin       8
 set route_electrical_margin 5
 
+# The kit's hold buffers, kept out of every repair but the routed rounds'
+# hold repair, where one stands for two or three plain buffers.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # ============================================================================
 # Fill
 # ============================================================================
