@@ -40,26 +40,134 @@ set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b ge
 # Register trees
 # ============================================================================
 
-# Placement's repair may have buffered the long clock port nets as if they
-# carried data; those buffers go, so that the tree starts at the port.
-set port_buffers {}
-foreach port {clk axi_clk} {
-  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
-      lappend port_buffers [[$iterm getInst] getName]
+# Placement's repair buffered the long clock nets as if they carried data:
+# repeaters every max_wire_length, behind which the tree builder saw one
+# sink instead of the registers (the partition key copies hung on two such
+# repeaters, 63 to 70 ps of clock slew at TT in vrf-signoff-3). Every buffer
+# in a clock port's fanout goes, so that the tree starts at the port and
+# reaches each register.
+proc clock_fanout_buffers {port} {
+  global block
+  set found {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+          && [$inst getName] ni $found} {
+        lappend found [$inst getName]
+        lappend nets [[$inst findITerm Y] getNet]
+      }
     }
   }
+  return $found
+}
+
+set port_buffers {}
+foreach port {clk axi_clk} {
+  lappend port_buffers {*}[clock_fanout_buffers $port]
 }
 if {[llength $port_buffers]} {
   remove_buffers {*}$port_buffers
 }
+utl::info FLW 35 "[llength $port_buffers] buffers taken out of the clock nets before the tree"
 
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
   -repair_clock_nets
+
+# ============================================================================
+# Far register groups
+# ============================================================================
+
+# The tree builder leaves a leaf buffer at its branch point of the H-tree:
+# two of them drove 16 registers each 55 um away (85.5 ps of clock slew at
+# TT in vrf-signoff-3, against 60), and a repeater of the tree drove four
+# partition key copies 80 um away (70 ps). On each clock net the registers
+# are grouped by distance, and a group farther than the reach from the
+# net's driver gets a buffer of its own at its centre: the long wire then
+# drives one buffer input, the registers a short net. On the trial
+# folder's placement, moving the driver to its registers instead made the
+# net in front of it 170 um long and clocked the key copies 45 ps later,
+# and splitting every clock wire at 50 um spread the station registers'
+# insertion delay from 40 to 100 ps.
+set far_groups 0
+set far_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $sinks]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+
+  # Groups: each register joins the first group whose first register lies
+  # within the group radius, or starts a group of its own.
+  set groups {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set placed 0
+    for {set k 0} {$k < [llength $groups]} {incr k} {
+      lassign [lindex $groups $k] seed_x seed_y members
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= [dbu $clock_group_radius]} {
+        lset groups $k 2 [concat $members [list [list $iterm $x $y]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list [list $iterm $x $y]]]
+    }
+  }
+
+  foreach group $groups {
+    set members [lindex $group 2]
+    set far 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      lassign $member iterm x y
+      set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    if {$far <= [dbu $clock_leaf_reach]} {
+      continue
+    }
+    incr far_groups
+    set name far_register_clock_$far_groups
+    set master [[ord::get_db] findMaster $clock_group_buffer]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {int($sum_x / [llength $members] - [$master getWidth] / 2)}] \
+      [expr {int($sum_y / [llength $members] - [$master getHeight] / 2)}]
+    $buffer setPlacementStatus PLACED
+    set group_net [odb::dbNet_create $block ${name}_net]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $group_net
+      incr far_registers
+    }
+  }
+}
+utl::info FLW 36 "$far_groups far register groups ($far_registers registers) clocked by a buffer of their own"
 
 # ============================================================================
 # Arrivals
@@ -342,6 +450,20 @@ foreach corner $corners {
       $corner $name $arrival [expr {$arrival + [dict get $inside $corner]}]]
   }
 }
+# Worst clock slew at a register's clock pin, for the 60 ps limit at TT
+# (get_property gives it in the session's unit, ps)
+set worst_slew 0.0
+set worst_pin ""
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+lappend lines [format "worst register clock slew %.1f ps at %s (placement estimate, worst corner)" \
+  $worst_slew $worst_pin]
+
 set channel [open $report_dir/cts_clock.rpt w]
 puts $channel [join $lines "\n"]
 close $channel

@@ -74,12 +74,25 @@ foreach layer {M3 M5 M7} {
 # Timing on routed estimates
 # ============================================================================
 
-# Setup misses are repaired here and the design is routed again from
-# scratch. Hold is left to the tree's repair and the routed design.
+# Setup misses are repaired here, and hold up to the routed rounds' margin:
+# on the routed wires fast hold read 6 ps worse than on these estimates
+# (vrf-final-3: -2.6 ps here, -8.9 ps after detailed routing), and the
+# first routed round then changed 459 cells and rerouted 1,014 nets, a
+# route that did not settle (175 markers, then 949). The design is then
+# routed again from scratch.
 estimate_parasitics -global_routing
 report_corners global_route_start
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin $setup_margin -verbose
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack  [sta::worst_slack_cmd min]
+if {$setup_slack < 0 || $hold_slack < [sta::time_ui_sta $route_hold_margin]} {
+  if {$setup_slack < 0} {
+    repair_timing -setup -setup_margin $setup_margin -verbose
+  }
+  if {[sta::worst_slack_cmd min] < [sta::time_ui_sta $route_hold_margin]} {
+    unset_dont_use [get_lib_cells $hold_delay_cells]
+    repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+    set_dont_use [get_lib_cells $hold_delay_cells]
+  }
   global_connect
   detailed_placement
   tee -file $report_dir/global_route.rpt -append \

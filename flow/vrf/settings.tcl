@@ -210,6 +210,15 @@ proc read_constraints {} {
 set clock_root_buffer   BUFx12_ASAP7_75t_L
 set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
+# A group of registers on a clock net (within the radius of its first
+# register) that lies farther than the reach from the net's driver gets a
+# buffer of its own at its centre: 55 um to 16 registers gave 85.5 ps of
+# clock slew at TT (vrf-signoff-3), 80 um to 4 registers 70 ps, against
+# the 60 ps limit.
+set clock_leaf_reach   25.0
+set clock_group_radius 10.0
+set clock_group_buffer BUFx8_ASAP7_75t_L
+
 # The partitions' clock pins are fed by a branch of their own from the clock
 # port, and every register tree is delayed to the partitions' own insertion
 # delay, the mean clock latency of their registers. Delay chains use the
