@@ -17,6 +17,7 @@ The status gives the result of the covering test or run in the runs recorded und
 Finding E came from the top's first global route rather than from the review, and its fix changed the top floorplan.
 Findings F1 to F8 were found in the first whole sign-off runs of both levels (bankrow-signoff-4, vrf-signoff-1) and in the records made from them.
 Finding H is the review of a later change to the top, the partition copies of the applied keys, worked against configuration changes, resets of each domain alone and together, the drain, scan and the four placements.
+Finding I is the review of a later change to the partition's power grid, the macro grid without a halo, worked against the kit's DRC deck, the M6 reservation and the IR shares on the databases of the IR probe.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +173,9 @@ Finding H is the review of a later change to the top, the partition copies of th
      - Each partition gets a copy of the applied keys, loaded at the same edge under the same conditions and placed beside its pins, with no change of latency. The latency file is made together with its view, and a latency of 0 or less stops the flow.
      - vrf sign-off, slack; check-flat-timing; the bench's configuration and reset runs
      - passed for timing (vrf-signoff-3: setup +58.0 ps; flat setup +38.5 ps against -52.1 ps); the bench and mutants pass in CI
+   * - I
+     - The macro grid had the row halo on the macros' sides, and pdngen drops the core grid's rail vias inside a macro grid's halo. An M5 strap that crossed a row end beside a macro lost its rail vias there, and the rows beside banks 2 and 3 drew their current over about 5 um of rail (IR drop VDD 1.18%, VSS 1.14% against 1.0% in bankrow-signoff-7). The review of the fix found no DRC fault in the 250 new via stacks (the same stack already stands six times in the signed-off partition), and these weaknesses: the VDD strap west of the port-1 macros of banks 1 and 3 lies inside the halo and keeps no via there, so the fix is partial; the offset search's score for row ends is 0 for every legal offset and its comment claims an effect that it never has; the new stacks sit where the macros' pins escape, beside the wires of 209 signal nets in the probe database.
+     - medium
+     - The macro grid has no halo (IR probe: VDD 0.84%, VSS 0.78%). An M5 offset chosen by rail length from each row end is the next step if the share is not met; the dead score and its comment go with it.
+     - ir-probe-1; bankrow sign-off, ir, drc, lvs and routing of bankrow-signoff-8
+     - open (bankrow-signoff-8 not yet run)
