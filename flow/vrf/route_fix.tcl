@@ -34,6 +34,21 @@ proc marker_nets {report} {
   return $names
 }
 
+# Shorts with a partition obstruction, as {layer x0 y0 x1 y1} in um
+proc obstruction_shorts {report} {
+  set shorts {}
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  foreach marker [regexp -all -inline {violation type: Short[^\n]*\n[^\n]*obstruction[^\n]*\n[^\n]*} $text] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $marker \
+          -> x0 y0 x1 y1 layer]} {
+      lappend shorts [list $layer $x0 $y0 $x1 $y1]
+    }
+  }
+  return $shorts
+}
+
 proc marker_count {report} {
   set channel [open $report]
   set count [regexp -all -line {^\s*violation type} [read $channel]]
@@ -60,6 +75,20 @@ for {set attempt 1} {$markers > 0 && $attempt <= 3} {incr attempt} {
   }
   if {$released == 0} {
     utl::error FLW 127 "$markers routing violations, none on a signal net that can be routed again"
+  }
+
+  # Rerouting alone brought the same short back at the same place (three
+  # attempts on the trial top of bankrow-signoff-7's views): the wire took
+  # the free strip between a partition's M6 obstruction and its edge. A
+  # top blockage over the marker, 50 nm wider, keeps the new route off it;
+  # it is no metal, so GDS and LVS do not see it.
+  foreach short [obstruction_shorts $report] {
+    lassign $short layer_name x0 y0 x1 y1
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    odb::dbObstruction_create $block $layer \
+      [ord::microns_to_dbu [expr {$x0 - 0.05}]] [ord::microns_to_dbu [expr {$y0 - 0.05}]] \
+      [ord::microns_to_dbu [expr {$x1 + 0.05}]] [ord::microns_to_dbu [expr {$y1 + 0.05}]]
+    utl::info FLW 136 [format "blockage on %s at (%.3f, %.3f) - (%.3f, %.3f)" $layer_name $x0 $y0 $x1 $y1]
   }
   utl::info FLW 128 "attempt $attempt: $markers routing violations, $released nets routed again"
   set report $report_dir/route_fix_drc_$attempt.rpt
