@@ -47,6 +47,8 @@ eco-2                  6f59517  bankrow_eco detailed route      --        --    
 eco-3                  8d40511  bankrow_eco GDS, views          +38.4     0         +3.1       --    0 / 174 added
 bankrow-eco-signoff-1  8d40511  bankrow_eco sign-off (whole)    see record                           DRC pass
 vrf-eco-signoff-1      8d40511  vrf_eco     sign-off (whole)    see record                           see record
+ir-probe-1             61dc1dc  bankrow     IR probe (by hand)  --        --        --         --    VDD 0.84%
+bankrow-signoff-8      8ad8273  bankrow     sign-off (whole)    +41.6     0         +6.1       0     PASS
 =====================  =======  ==========  ==================  ========  ========  =========  ====  =============
 
 Stage figures of bankrow-final-1 come from the flow's detailed-route
@@ -109,3 +111,9 @@ yet; its figures are estimates.
   those of bankrow-signoff-7.
 * ``bankrow_eco.rst``: the bypass ECO on the routed partition of
   bankrow-signoff-7, its router stops, size, sign-off and the top with it.
+* ``bankrow_ir_probe.rst``: the partition's IR drop at row ends beside the
+  macros, and the probe of the macro grid without a halo (ir-probe-1).
+* ``vrf_clock_slew.rst``: the top's clock slew misses of vrf-signoff-3 and
+  the probes of the clock tree that chose a buffer for far register groups.
+* ``bankrow_signoff_8.rst``: the eighth partition sign-off, the first
+  whole run with ``SIGNOFF PASS``.
