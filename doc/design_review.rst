@@ -178,4 +178,4 @@ Finding I is the review of a later change to the partition's power grid, the mac
      - medium
      - The macro grid has no halo (IR probe: VDD 0.84%, VSS 0.78%). An M5 offset chosen by rail length from each row end is the next step if the share is not met; the dead score and its comment go with it.
      - ir-probe-1; bankrow sign-off, ir, drc, lvs and routing of bankrow-signoff-8
-     - open (bankrow-signoff-8 not yet run)
+     - passed (bankrow-signoff-8: IR VDD 0.851%, VSS 0.778%; drc, lvs and routing pass); the offset search is unchanged
