@@ -317,7 +317,10 @@ global_route -end_incremental -allow_congestion \
 # of u_wr.lane_data_s0[0], then a data input of u_data_s5, in the second
 # ECO run on bankrow-signoff-7), while a session that has routed the whole
 # partition reroutes its changes cleanly. After such a stop every signal
-# net is therefore routed again on its guides.
+# net is therefore routed again, from a global route of its own with the
+# partition's layer adjustment: on the guides of the incremental route the
+# router stayed at 445 markers for 30 iterations (eco-4 on
+# bankrow-signoff-8).
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route \
       -output_drc      $report_dir/eco_route_drc.rpt \
@@ -336,6 +339,8 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
   utl::warn FLW 145 "detailed route attempt $attempt stopped ($message), all $released routed nets released"
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+  global_route -congestion_report_file $report_dir/eco_overflow_markers_full.rpt -verbose
 }
 
 # ============================================================================
