@@ -49,6 +49,12 @@ bankrow-eco-signoff-1  8d40511  bankrow_eco sign-off (whole)    see record      
 vrf-eco-signoff-1      8d40511  vrf_eco     sign-off (whole)    see record                           see record
 ir-probe-1             61dc1dc  bankrow     IR probe (by hand)  --        --        --         --    VDD 0.84%
 bankrow-signoff-8      8ad8273  bankrow     sign-off (whole)    +41.6     0         +6.1       0     PASS
+vrf-trial-4            23711ff  vrf         route fix           +47.7     0         +12.0      0     stopped (memory)
+vrf-final-4            0496fd7  vrf         GDS                 +46.1     0         +11.9      0     6 / 19,413 cells
+vrf-signoff-4          0496fd7  vrf         sign-off (whole)    +44.5     0         +11.9      --    DRC pass
+flat-vs-views-2        0496fd7  both        flat timing         +25.8     0         +7.0       --    see record
+eco-4                  c195a74  bankrow_eco detailed route      --        --        --         --    444, stopped
+eco-5                  c791c7a  bankrow_eco detailed route      --        --        --         --    444, stopped
 =====================  =======  ==========  ==================  ========  ========  =========  ====  =============
 
 Stage figures of bankrow-final-1 come from the flow's detailed-route
@@ -117,3 +123,6 @@ yet; its figures are estimates.
   the probes of the clock tree that chose a buffer for far register groups.
 * ``bankrow_signoff_8.rst``: the eighth partition sign-off, the first
   whole run with ``SIGNOFF PASS``.
+* ``vrf_signoff_4.rst``: the fourth top run, the first placed, routed and
+  signed off on the same partition views, with the clock slew and hold
+  closed and three router markers left at a partition edge.

@@ -134,3 +134,38 @@ gatesim, drc, routing and electrical pass.
 not yet run on a partition that passes sign-off; the router's stops show
 that every ECO route in a new session should plan for a full reroute on
 the guides.
+
+7. ECO on bankrow-signoff-8
+===========================
+
+The ECO was run again on the routed database of bankrow-signoff-8, the
+first partition that passes sign-off, with ``make eco-sources bankrow-eco
+check-eco-size NUM_CORES=6``. The patch was the same as on run 7 (136
+cells added, 194 nets edited, 32 flops into the scan chain, the same 18
+buffers removed). Both runs were stopped, as given in the following table.
+
+==========  =======  =================================================================
+Run         Commit   Result
+==========  =======  =================================================================
+eco-4       c195a74  the incremental route stopped on DRT-1231 as before; on the guides
+                     of the incremental global route all 27,978 nets were routed again
+                     and the router stayed at 444 to 448 markers from its 9th to its
+                     32nd iteration, where the run was stopped
+eco-5       c791c7a  after the stop, a full global route with the partition's layer
+                     adjustment, then the full reroute: the router stayed at 444
+                     markers from its 14th iteration to its 64th (141 shorts, 265
+                     metal spacing, 25 end-of-line keep-outs); the first routed round
+                     changed 176 cells, and the run was stopped
+==========  =======  =================================================================
+
+The markers of eco-5 lie in the tile logic columns beside the macros, most
+at x 35 to 45 um and 15 to 20 um, y 60 to 140 um, where the patch places
+its strobe flops and merge gates beside the bank write registers. Several
+are shorts of ECO nets with the VSS via stacks at x 18.03 and 39.63 um.
+The same patch routed cleanly on bankrow-signoff-7; the partition of run
+8 has 250 more M2-M5 via stacks at the row ends in these columns (design
+review finding I), and the whole-partition route of run 8 itself needed
+two routed rounds. The ECO's placement puts its cells into these columns
+without spreading; padding of the new cells or an M5 offset with fewer
+stacks there are the next attempts, and neither was run. The ECO
+partition of record stays eco-3 on bankrow-signoff-7 (sections 1 to 5).

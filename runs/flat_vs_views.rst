@@ -272,3 +272,71 @@ read the top's constraints only, so the macros carry 5% in place of the
 partition's 10% there, which does not touch port paths. The flat slack of a
 pin is taken at the first cell behind it, which leaves out the short wire
 from the pin to that cell.
+
+8. Second run on vrf-final-4 (flat-vs-views-2)
+==============================================
+
+The same script ran on the final netlists, SPEF and timing views of
+bankrow-signoff-8 and vrf-final-4, straight from ``build/``, without a
+list of pins:
+
+::
+
+  WORK=$H/cmpv TOP_NETLIST=build/vrf/vrf.v BLOCK_NETLIST=build/bankrow/bankrow.v \
+    SPEF_PATTERN=build/LEVEL/LEVEL_CORNER.spef BLOCK_LIBERTY_PATTERN=build/LEVEL/LEVEL_CORNER.lib \
+    bash scripts/compare_views.sh
+
+The worst slack of each class is given in the following table, in ps.
+Differences over 10 ps are flagged.
+
+=====  ==========  ========  ========  =======  =======  =======  =======  ===========
+Class  Copy        Setup     Setup     Diff     Hold     Hold     Diff     Flag
+                   views     flat               views    flat
+=====  ==========  ========  ========  =======  =======  =======  =======  ===========
+lane   u_bankrow0  282.7     277.8     -4.9     33.6     29.2     -4.5
+lane   u_bankrow1  291.0     285.8     -5.2     38.7     23.7     -15.0    hold
+lane   u_bankrow2  294.4     286.2     -8.2     28.8     7.6      -21.1    hold
+lane   u_bankrow3  290.4     281.8     -8.5     32.0     11.0     -21.0    hold
+xin    u_bankrow0  332.6     301.2     -31.3    119.1    114.1    -5.0     setup
+xin    u_bankrow1  331.3     309.7     -21.6    110.5    103.7    -6.8     setup
+xin    u_bankrow2  368.3     333.5     -34.8    91.6     85.4     -6.2     setup
+xin    u_bankrow3  348.5     307.3     -41.2    96.4     92.0     -4.4     setup
+xout   u_bankrow0  583.3     572.5     -10.8    12.0     7.7      -4.3     setup
+xout   u_bankrow1  597.1     586.5     -10.6    11.9     7.7      -4.1     setup
+xout   u_bankrow2  611.9     605.9     -5.9     20.1     15.3     -4.8
+xout   u_bankrow3  615.4     609.7     -5.7     16.2     11.1     -5.1
+cmd    u_bankrow0  433.9     410.2     -23.8    118.2    113.6    -4.6     setup
+cmd    u_bankrow1  438.2     417.0     -21.2    111.2    105.8    -5.4     setup
+cmd    u_bankrow2  319.8     290.7     -29.1    165.3    161.5    -3.8     setup
+cmd    u_bankrow3  318.1     290.6     -27.5    167.1    162.5    -4.6     setup
+cfg    u_bankrow0  372.8     331.2     -41.6    72.5     76.1     3.5      setup
+cfg    u_bankrow1  384.0     342.2     -41.8    64.6     67.7     3.1      setup
+cfg    u_bankrow2  290.2     245.6     -44.6    117.5    129.9    12.4     setup, hold
+cfg    u_bankrow3  295.9     251.3     -44.6    114.1    126.1    12.0     setup, hold
+rst    u_bankrow0  588.6     557.1     -31.5    98.6     94.6     -4.0     setup
+rst    u_bankrow1  536.8     513.6     -23.2    124.9    116.3    -8.6     setup
+rst    u_bankrow2  413.3     379.0     -34.3    193.2    187.6    -5.7     setup
+rst    u_bankrow3  411.5     378.0     -33.4    194.9    189.0    -5.9     setup
+scan   u_bankrow0  156.5     152.4     -4.1     46.7     41.1     -5.7
+scan   u_bankrow1  165.3     160.1     -5.2     55.8     50.2     -5.6
+scan   u_bankrow2  77.8      57.7      -20.1    56.1     49.9     -6.2     setup
+scan   u_bankrow3  45.0      25.8      -19.2    51.0     44.8     -6.2     setup
+=====  ==========  ========  ========  =======  =======  =======  =======  ===========
+
+Every class meets setup and hold flat in all four placements: the least
+flat setup is +25.8 ps (scan into ``u_bankrow3``) and the least flat hold
++7.6 ps (lane into ``u_bankrow2``). The setup differences of run 1 from
+input slew are much smaller, since the top now buffers its long nets at
+placement; views stay optimistic by 20 to 45 ps on cfg, cmd, rst and xin,
+with 245 ps or more of flat slack left on each. The lane hold difference of
+the south placements (-21 ps) is the class that run 1 traced to the
+reference register of the port budgets and a hold constraint without
+derate; it was not traced again.
+
+The budget table of the same run shows the top using more than its share
+on lane inputs (456 to 464 ps against 400 ps) and on scan inputs (602 to
+726 ps against 600 ps) in all four placements, while the partition uses
+203 ps and 180 to 192 ps of its share; the total meets the period with the
+flat slack above. The budgets in ``signoff/bankrow.toml`` are therefore
+not shown valid for lane and scan inputs, and were not changed, since the
+partition is signed off with them.
