@@ -2,7 +2,7 @@
 
 Portulaca-VRF is the polymorphic 2D vector register file of a matrix-vector core. It holds 16 KB of 64-bit elements in a 4x4 array of banks, each bank two copies of the ASAP7 1R1W macro `fakeregfile_128x64`. Eight 2D registers of 16x16 elements are read and written as rows, columns, the main diagonal, 4x4 blocks and transposed blocks, with 32 elements read and 16 written every cycle and a read latency of 9 cycles. The design is implemented in ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as four hardened bank-row partitions (`bankrow`, u_bankrow0 to u_bankrow3) around a top level (`vrf`) that holds the view decoder, the AXI4-Lite configuration registers and the exchange stations in a vertical spine.
 
-**Status: the partition is signed off; the top is not; release 1.0 is not made.** The partition's eighth sign-off run (bankrow-signoff-8, flow of commit 8ad8273) gives `SIGNOFF PASS` with all 28 checks: setup +41.6 ps, hold +6.1 ps, IR drop VDD 0.85% and VSS 0.78% against its 1.0% share. The top's third run (vrf-signoff-3) passes equivalence, the RTL comparison, IR (VDD 0.87%, VSS 1.05% against 2.0%), electrical, routing, DRC and setup, and misses hold by 1.4 ps on 4 exchange endpoints, clock slew at TT on 44 pins, LVS on one short into a partition, and its levels check with the partition's run. The top of that run was placed and routed on the partition views of bankrow-signoff-6 and signed off with those of bankrow-signoff-7 (`runs/vrf_signoff_3.rst`). Flat timing across both levels meets setup (+38.5 ps at SS) and misses hold by 6.2 ps at FF on the same exchange endpoints. The bypass ECO ran on the routed partition of bankrow-signoff-7; its status is in section 3. The open items are listed in `signoff/pending`.
+**Status: the partition is signed off; the top misses one check; release 1.0 is not made.** The partition's eighth sign-off run (bankrow-signoff-8, flow of commit 8ad8273) gives `SIGNOFF PASS` with all 28 checks: setup +41.6 ps, hold +6.1 ps, IR drop VDD 0.85% and VSS 0.78% against its 1.0% share. The top's fourth run (vrf-signoff-4, placed and routed by `make vrf-final` on the views of bankrow-signoff-8) passes 28 checks, among them setup (+44.5 ps), hold (+11.9 ps), clocks (slew 32.9 ps at TT), IR (VDD 0.97%, VSS 1.05% against 2.0%), LVS, DRC and levels, and fails only its routing check on three router markers between top wires and the partition's M6 shapes at one partition edge (`runs/vrf_signoff_4.rst`). Flat timing across both levels passes in func and shift at SS and FF (setup +25.8 ps, hold +7.0 ps). The bypass ECO of record ran on the partition of bankrow-signoff-7; on the signed-off partition it has not yet routed (section 3). The open items are listed in `signoff/pending`.
 
 ![bankrow, routed](runs/images/bankrow_final.png)
 
@@ -17,20 +17,20 @@ The requirements' targets are set against the measured figures in the following 
 | Read throughput | 32 elements per cycle | 32 | bench `test=workload` |
 | Write throughput | 16 elements per cycle | 16 | bench `test=workload` |
 | Read latency | at most 9 cycles | 9 | bench `test=workload` |
-| Setup at 943 ps, SS, 5% OCV, 28 ps uncertainty | 0 ps or more | bankrow +41.6 ps, vrf met (sign-off, extracted); flat +38.5 ps | bankrow-signoff-8, vrf-signoff-3 |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | bankrow +6.1 ps, vrf -1.4 ps on 4 endpoints at FF (sign-off); flat -6.2 ps at FF in func, shift met | bankrow-signoff-8, vrf-signoff-3 |
+| Setup at 943 ps, SS, 5% OCV, 28 ps uncertainty | 0 ps or more | bankrow +41.6 ps, vrf +44.5 ps (sign-off, extracted); flat +25.8 ps | bankrow-signoff-8, vrf-signoff-4 |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | bankrow +6.1 ps, vrf +11.9 ps at FF (sign-off); flat +7.0 ps at FF in func, +9.1 ps in shift | bankrow-signoff-8, vrf-signoff-4 |
 | Partition starting utilization | 46% | 46.3% | bankrow-place-1 |
 | Partition outline | about 1:2, at most 11,447 um2 at freeze | 76.25 um x 150.12 um (1:1.97), 11,446 um2 | bankrow-signoff-8 |
-| SLVT share | at most 28% of cells | 0.5% of 126,507 cells (bankrow 0.5%, vrf 0.6%) | vrf-signoff-3 checks |
-| Channel between partitions | at most 10 um | 9.624 um | vrf-signoff-3 checks |
-| M6 tracks left to the top | one third | 36.6% on the routed partition | vrf-signoff-3 checks |
-| Global-route overflow | 0 | bankrow 0, vrf 0 | bankrow-signoff-8, vrf-final-3a |
-| Static IR drop | 1.0% partition, 2.0% top | bankrow 0.851% (VDD), vrf 1.05% (VSS) | bankrow-signoff-8, vrf-signoff-3 |
-| Scan shift through every chain | no wrong bit | the partition chain and all 5 top chains pass on the final netlists | vrf-signoff-2 checks |
+| SLVT share | at most 28% of cells | 0.5% of 127,605 cells (bankrow 0.5%, vrf 0.6%) | vrf-signoff-4 checks |
+| Channel between partitions | at most 10 um | 9.624 um | vrf-signoff-4 checks |
+| M6 tracks left to the top | one third | 36.6% on the routed partition | vrf-signoff-4 checks |
+| Global-route overflow | 0 | bankrow 0, vrf 0 | bankrow-signoff-8, vrf-final-4 |
+| Static IR drop | 1.0% partition, 2.0% top | bankrow 0.851% (VDD), vrf 1.05% (VSS) | bankrow-signoff-8, vrf-signoff-4 |
+| Scan shift through every chain | no wrong bit | the partition chain and all 5 top chains pass on the final netlists | vrf-signoff-4 checks |
 | Crossings clk and axi_clk, 0 to 60 ps | 0 ps or more | hold +14.2 ps at FF, setup +334.2 ps at SS | vrf-signoff-1 |
 | Line and branch coverage | 90% | 100% | CI |
 | Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 17 of 20 | CI |
-| Cells | about 95,000 and 32 macros (estimate) | 126,507 placed (top and four partition copies) and 32 macros | vrf-signoff-3 checks |
+| Cells | about 95,000 and 32 macros (estimate) | 127,605 placed (top and four partition copies) and 32 macros | vrf-signoff-4 checks |
 
 RTL freeze is declared at commit 3f08f1b, after both levels had run the sign-off command whole; the partition outline above is the outline at freeze. An RTL change after it needs a reason from a report, a review or a failing test, named in its commit. The one such change, commit 544df2f, gives each partition its own copy of the applied keys, with the setup miss of vrf-signoff-2 on a key path as its reason.
 
@@ -59,9 +59,9 @@ Each flow stage writes a checkpoint and is redone only when the content of its i
 The items that are not yet met are listed in `signoff/pending` with their figures. In short:
 
 * The partition is signed off (`runs/bankrow_signoff_8.rst`). Its IR drop at row ends beside the macros was caused by the macro grid's halo, inside which pdngen drops the rails' vias (`runs/bankrow_ir_probe.rst`, design review finding I); without the halo the drop is 0.85% (VDD) and 0.78% (VSS). The VDD strap west of the port-1 macros of banks 1 and 3 still has no rail via beside them, which leaves that spot as the worst. Hold inside the block is +6.1 ps, at the 6 ps that flat timing needs.
-* The top (`runs/vrf_signoff_3.rst`) was routed against the partition abstract of bankrow-signoff-6. One of its wires now shorts into bankrow-signoff-7's M6 shapes (LVS), and its hold repair saw the older views (4 exchange endpoints at -1.4 ps, -6.2 ps flat). A top run on the final views (`make vrf-final`), which now ends with a hold fix stage, is the fix for both and has not run to its end. 44 clock pins are over the 60 ps slew limit at TT; the cause is not yet traced.
+* The top (`runs/vrf_signoff_4.rst`) fails only its routing check: three router markers (M6 short and spacing) where top wires run in the free strip, about 0.2 um wide, between the partition's M6 shapes and the west edge of `u_bankrow3`. LVS and DRC on the GDS with the partition's own layout pass. A blockage over each marker only moved the wire along the edge; blockages over the whole strip beside each shape, before detailed routing, are the fix. The hold misses and the LVS short of vrf-signoff-3 are closed by routing on the final views, and the clock slew by a buffer for each far register group (`runs/vrf_clock_slew.rst`).
 * The configuration key path of vrf-signoff-2 is closed: each partition has its own copy of the keys beside its pins (design review finding H), and flat setup went from -52.1 ps to +38.5 ps. The top's register trees are now balanced to the partition's mean register latency, which removed the reset input's flat hold misses.
-* The bypass ECO ran on the routed partition of bankrow-signoff-7, the best routed partition, which misses only its IR share (`runs/bankrow_eco.rst`). It added 174 instances and resized none of 26,816 (0.65% against 3%), keeps outline, pins and macros (`frozen` passes), and its own sign-off misses only the same IR drop. The top with the ECO partition (vrf-eco-signoff-1) has the misses of vrf-signoff-3, and `make checks-eco` passes scan shift and misses flat hold by 7.6 ps on the same exchange paths. `make handoff` and `signoff run --release` were not run.
+* The bypass ECO of record (eco-3) ran on the routed partition of bankrow-signoff-7 (`runs/bankrow_eco.rst`). It added 174 instances and resized none of 26,816 (0.65% against 3%), keeps outline, pins and macros (`frozen` passes), and its own sign-off missed only the IR drop of that partition. The top with it (vrf-eco-signoff-1) was the layout of vrf-final-3a. On the signed-off partition of bankrow-signoff-8 the same patch did not route: the router stayed at 444 markers in the tile logic columns beside the macros, where run 8's grid has more via stacks (eco-4, eco-5, stopped). The ECO partition and the top with it are therefore not signed off, and `make handoff` and `signoff run --release` were not run.
 * Mutants: on the frozen configuration the bars are met (29 of 30, 17 of 20). On the ECO configuration the control class is at its bar (14 of 20), with three survivors in the strobe OR of the write enable that the merge no longer lets reach an output.
 * Of the cells added after synthesis, most are hold buffers (`runs/cells_added.rst`); stitching the partition's chain one gated clock at a time and minimum input delays of 35 ps and 90 ps are proposed and not yet run.
 
