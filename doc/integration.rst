@@ -11,10 +11,8 @@ The spine holds the exchange stations, and a control strip at the north end hold
 The block has 3,357 signal ports (Portulaca-VRF Interface, section 1.1) and the supply pins ``VDD`` and ``VSS``.
 Its behaviour at the ports is specified in Portulaca-VRF Interface, and the partition is integrated only inside ``vrf``.
 
-Neither level is signed off.
-The partition's last sign-off run (bankrow-signoff-7, commit 41fdfef) fails only on its IR drop (1.18% against its 1.0% share).
-The top's last sign-off run (vrf-signoff-3, commit 41fdfef) misses hold by 1.4 ps on 4 exchange endpoints, has one LVS short into a partition and 44 clock pins over the slew limit at TT, and fails its levels check with the partition's run.
-Its layout was placed and routed on the views of bankrow-signoff-6 and judged with those of bankrow-signoff-7 (runs/vrf_signoff_3.rst).
+The partition is signed off: its eighth sign-off run (bankrow-signoff-8, commit 8ad8273) gives ``SIGNOFF PASS``.
+The top's fourth sign-off run (vrf-signoff-4, commit 0496fd7), placed and routed on the views of bankrow-signoff-8, passes every check but routing, which finds three M6 markers between top wires and the partition's M6 shapes at the west edge of ``u_bankrow3``; LVS and DRC of its GDS pass (runs/vrf_signoff_4.rst).
 The open items and their figures are listed in ``signoff/pending``, and every figure below names the run that produced it.
 
 2 Pin plan
@@ -105,9 +103,8 @@ The partition's delays are measured from the mean clock arrival of its own regis
 The top therefore feeds the four partition clock pins by a branch of their own from the clock port, and delays its own register trees to the partitions' insertion delay.
 That delay is the mean clock latency of the partition's registers, which the partition flow writes beside each timing view (``bankrow_SS.latency``, ``bankrow_FF.latency``), since a view holds only the shortest and longest clock tree paths.
 
-Flat timing across both levels with extracted parasitics does not yet meet these budgets everywhere.
-In vrf-signoff-1 it missed setup by 62.7 ps at SS on a path from the top's ``u_config_apply.key_col[1]`` through 393 ps of wire and input buffer into a write register of ``u_bankrow2``. The partition's view of its ``cfg_key`` inputs is optimistic against its netlist on this path.
-The same run missed hold by 18.9 ps at FF in func and 2.1 ps in shift, on the exchange-out to station paths.
+Flat timing across both levels with extracted parasitics meets setup and hold in func and shift at SS and FF (vrf-signoff-4 checks: func setup +25.8 ps at SS, func hold +7.0 ps and shift hold +9.1 ps at FF).
+The budgets are not met at every port class, though. In flat-vs-views-2 (runs/flat_vs_views.rst) the top uses 456 to 464 ps of the 400 ps ``lane`` input budget and 602 to 726 ps of the 600 ps ``scan`` input budget in all four placements, while the partition uses about 203 ps and 190 ps of its share, so those two budgets are not shown valid and an integrator must not rely on them alone.
 
 4 Clocks
 ========
@@ -164,7 +161,7 @@ Chain    Clock     Partition       Top flops   Length       Inversions
 4        axi_clk   none            39          39           odd
 =======  ========  ==============  ==========  ===========  ================
 
-The counts are those of vrf-final-3a (commit 41fdfef), whose netlists passed the scan shift check with 128 bits through every chain (vrf-signoff-3 checks).
+The counts are those of vrf-final-4 (commit 0496fd7), whose netlists passed the scan shift check with 128 bits through every chain (vrf-signoff-4 checks).
 Every flop inverts, because SDFH has only a QN output. A bit therefore leaves ``scan_out[4]`` inverted and the other chains unchanged.
 From commit b4cb098 on, each chain enters its partition at its own port and the top's flops follow the partition's scan_out.
 
@@ -194,14 +191,14 @@ The figures of each level are given in the following table.
 =============  ==========  ===========  ==========  =================  ==================
 Level          Power       Current      IR share    IR measured        Run
 =============  ==========  ===========  ==========  =================  ==================
-``bankrow``    76.8 mW     110 mA       1.0%        VDD 1.179%,        bankrow-signoff-7
-                                                    VSS 1.137%
-``vrf``        341.7 mW    488 mA       2.0%        VDD 0.87%,         vrf-signoff-3
+``bankrow``    76.8 mW     110 mA       1.0%        VDD 0.851%,        bankrow-signoff-8
+                                                    VSS 0.778%
+``vrf``        341.9 mW    488 mA       2.0%        VDD 0.97%,         vrf-signoff-4
                                                     VSS 1.05%
 =============  ==========  ===========  ==========  =================  ==================
 
-Of the block's 341.7 mW, the four partitions draw 307.4 mW at the figure of their own run, and the top's own cells 34.3 mW.
-The top meets its share. The partition misses its own by 0.18%, so the drops of both levels add to 2.23%, within the rail's 3%, while the partition's share is not met.
+Of the block's 341.9 mW, the four partitions draw 307.4 mW at the figure of their own run, and the top's own cells 34.5 mW.
+Both levels meet their shares, and the drops of both levels add to 1.90% (IR split check of vrf-signoff-4), within the rail's 3%.
 
 8 Layers and the M6 reservation
 ===============================
@@ -290,12 +287,12 @@ The state of each level's views is given in the following table.
 =================  =======================  ==================================================
 Level              Database                 State
 =================  =======================  ==================================================
-``bankrow``        bankrow-signoff-7        written, not signed off (IR drop)
-``bankrow_eco``    bankrow-eco-signoff-1    written, not signed off (IR drop of the frozen
-                                            partition)
-``vrf``            vrf-final-3a             written, not signed off (vrf-signoff-3: hold,
-                                            one LVS short, clock slew at TT)
+``bankrow``        bankrow-signoff-8        written, signed off
+``bankrow_eco``    bankrow-eco-signoff-1    written on the partition of bankrow-signoff-7,
+                                            not signed off; not routed on bankrow-signoff-8
+``vrf``            vrf-final-4              written, not signed off (vrf-signoff-4: three
+                                            router markers at a partition edge)
 =================  =======================  ==================================================
 
-The top of vrf-final-3a was placed and routed with the views of bankrow-signoff-6, and its layout holds the partition of bankrow-signoff-7 (vrf-signoff-3) or of the ECO (vrf-eco-signoff-1).
+The top of vrf-final-4 was placed, routed and signed off with the views of bankrow-signoff-8. The ECO partition of record (eco-3) was made from bankrow-signoff-7 and was signed off only in the layout of vrf-final-3a (vrf-eco-signoff-1).
 All four placements must use the ECO partition. The hand-off views of this revision were not built by ``make handoff``.
