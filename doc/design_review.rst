@@ -118,31 +118,31 @@ Finding I is the review of a later change to the partition's power grid, the mac
      - medium
      - Registers more than 40 um from their tree buffer get a buffer of their own. The routed rounds load placement estimates ahead of the extracted parasitics, size up the driver of every pin still over the slew limit, and run up to three times.
      - bankrow sign-off, clocks and electrical
-     - passed (bankrow-signoff-7: clocks and electrical pass, with the far-register buffer beside the tree buffer); hold inside the block ends at +3.4 ps on one scan link, under the 6 ps target, see bankrow-signoff-7
+     - passed (bankrow-signoff-7: clocks and electrical pass, with the far-register buffer beside the tree buffer; bankrow-signoff-8: SIGNOFF PASS, hold inside the block +6.1 ps, at the 6 ps target)
    * - F2
      - The top's IR drop was 8.75% on VDD and 10.48% on VSS against its 2.0% share: the grid above M6 was not derived from the current of four partitions at about 77 mW each.
      - high
      - The top grid is derived from the current in Portulaca-VRF Specification, section 7.
      - vrf sign-off, ir; ir_split
-     - passed for the top (vrf-signoff-2: VDD 1.03%, VSS 1.13%); ir_split open on the partition's 1.18% (bankrow-signoff-7)
+     - passed (vrf-signoff-4: VDD 0.97%, VSS 1.05%; bankrow-signoff-8: 0.85%, 0.78%; IR split 1.90% of 3%)
    * - F3
      - With the routed repair rounds off, the top missed hold by 12.5 ps at FF on 755 exchange paths and had 763 pins over the slew limit, on spine nets of up to 280 um driven by a station's INVx2.
      - high
      - The clock tree names its nets apart from its buffers, so no later stage renames one, and the routed rounds are on with a 12 ps hold margin. Nets over 100 um get repeaters at placement (Portulaca-VRF Specification, section 6.6), and hold is repaired with the kit's hold buffers.
      - vrf sign-off, slack and electrical
-     - open (vrf-signoff-3: electrical passes; hold misses by 1.4 ps on 4 exchange endpoints, since the top's rounds saw older partition views; the hold fix stage reruns them with the final views)
+     - passed (vrf-signoff-4: hold +11.9 ps at FF and electrical pass on a top routed on the final partition views, with hold repaired to 12 ps at global route and in the routed rounds)
    * - F4
      - Flat timing missed setup by 62.7 ps from ``u_config_apply.key_col[1]`` into a south partition: one buffer drove the key into all four copies at 722 ps of slew, and the partition's views, written without input drivers, model every input at an ideal slew (flat-vs-views-1).
      - high
      - The key nets get repeaters with every other net over 100 um. The table of views against flat slack for each port class and placement is in the run record flat-vs-views-1.
      - check-flat-timing, flat-vs-views-1
-     - passed for setup (vrf-signoff-3: +58.0 ps at sign-off and +38.5 ps flat, with a key copy beside each partition, finding H); the table of views against flat slack was not run again
+     - passed for setup (vrf-signoff-4: +44.5 ps at sign-off and +25.8 ps flat, with a key copy beside each partition, finding H); flat-vs-views-2 shows every class met flat, views optimistic by 20 to 45 ps on cfg, cmd, rst and xin, and the lane and scan input budgets exceeded by the top in all four placements (open)
    * - F5
      - The top's GDS had 72 M4.W.3 markers at the partitions' lane edges. They were lone M4 enclosures of M4-M5 vias inside the partition, where its first M5 pair crossed the west macros' edge, since the pair's offset search had found no offset clear of every edge and kept 0.
      - medium
      - The partition's M5 pairs clear every macro edge by at least 0.2 um (0.59 um found), and among such offsets keep away from row ends.
      - vrf sign-off, drc
-     - passed (drc of bankrow-signoff-7 and vrf-signoff-3); a single M6 short to a partition obstruction came back in vrf-final-3a and is now rerouted by the route fix stage
+     - passed for DRC (bankrow-signoff-8, vrf-signoff-4); the M6 class is open: vrf-signoff-4's routing check finds 3 markers where top wires run in the free strip between the partition's M6 shapes and the edge of u_bankrow3, which rerouting with a blockage over each marker only moved, and LVS passes
    * - F6
      - The structure check listed 20 constant outputs and 35 unread inputs of the AXI4-Lite port that no [[allow]] named.
      - low
