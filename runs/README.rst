@@ -49,6 +49,7 @@ bankrow-eco-signoff-1  8d40511  bankrow_eco sign-off (whole)    see record      
 vrf-eco-signoff-1      8d40511  vrf_eco     sign-off (whole)    see record                           see record
 ir-probe-1             61dc1dc  bankrow     IR probe (by hand)  --        --        --         --    VDD 0.84%
 bankrow-signoff-8      8ad8273  bankrow     sign-off (whole)    +41.6     0         +6.1       0     PASS
+bankrow-release-1      f1e6343  bankrow     sign-off --release  +41.6     0         +6.1       --    PASS
 vrf-trial-4            23711ff  vrf         route fix           +47.7     0         +12.0      0     stopped (memory)
 vrf-final-4            0496fd7  vrf         GDS                 +46.1     0         +11.9      0     6 / 19,413 cells
 vrf-signoff-4          0496fd7  vrf         sign-off (whole)    +44.5     0         +11.9      --    DRC pass

@@ -68,3 +68,13 @@ The views of this database (abstract, Liberty at SS, TT and FF with their
 mean register latencies, netlist, SPEF) are the ones that the top's run
 vrf-final-4 and the ECO eco-4 start from. The delay cell by name for hold
 endpoints that the resizer leaves was not needed and was not written.
+
+4. Release run
+==============
+
+``signoff run signoff/bankrow.toml -j 6 --release`` ran whole on the same
+database at commit f1e6343 (no partition input changed since
+bankrow-signoff-8) and gave ``SIGNOFF PASS bankrow: 29 passed``; its
+``record`` check compared the 17 recorded figures of bankrow-signoff-8 in
+``runs/signoff.csv`` and passed. The release run was made on the working
+tree of this machine, not on a clean checkout.

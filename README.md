@@ -2,7 +2,7 @@
 
 Portulaca-VRF is the polymorphic 2D vector register file of a matrix-vector core. It holds 16 KB of 64-bit elements in a 4x4 array of banks, each bank two copies of the ASAP7 1R1W macro `fakeregfile_128x64`. Eight 2D registers of 16x16 elements are read and written as rows, columns, the main diagonal, 4x4 blocks and transposed blocks, with 32 elements read and 16 written every cycle and a read latency of 9 cycles. The design is implemented in ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as four hardened bank-row partitions (`bankrow`, u_bankrow0 to u_bankrow3) around a top level (`vrf`) that holds the view decoder, the AXI4-Lite configuration registers and the exchange stations in a vertical spine.
 
-**Status: the partition is signed off; the top misses one check; release 1.0 is not made.** The partition's eighth sign-off run (bankrow-signoff-8, flow of commit 8ad8273) gives `SIGNOFF PASS` with all 28 checks: setup +41.6 ps, hold +6.1 ps, IR drop VDD 0.85% and VSS 0.78% against its 1.0% share. The top's fourth run (vrf-signoff-4, placed and routed by `make vrf-final` on the views of bankrow-signoff-8) passes 28 checks, among them setup (+44.5 ps), hold (+11.9 ps), clocks (slew 32.9 ps at TT), IR (VDD 0.97%, VSS 1.05% against 2.0%), LVS, DRC and levels, and fails only its routing check on three router markers between top wires and the partition's M6 shapes at one partition edge (`runs/vrf_signoff_4.rst`). Flat timing across both levels passes in func and shift at SS and FF (setup +25.8 ps, hold +7.0 ps). The bypass ECO of record ran on the partition of bankrow-signoff-7; on the signed-off partition it has not yet routed (section 3). The open items are listed in `signoff/pending`.
+**Status: the partition is signed off; the top misses one check; release 1.0 is not made.** The partition's eighth sign-off run (bankrow-signoff-8, flow of commit 8ad8273) gives `SIGNOFF PASS` with all 28 checks: setup +41.6 ps, hold +6.1 ps, IR drop VDD 0.85% and VSS 0.78% against its 1.0% share, and `signoff run --release` passes on it (bankrow-release-1, on this machine's working tree, not a clean checkout). The top's fourth run (vrf-signoff-4, placed and routed by `make vrf-final` on the views of bankrow-signoff-8) passes 28 checks, among them setup (+44.5 ps), hold (+11.9 ps), clocks (slew 32.9 ps at TT), IR (VDD 0.97%, VSS 1.05% against 2.0%), LVS, DRC and levels, and fails only its routing check on three router markers between top wires and the partition's M6 shapes at one partition edge (`runs/vrf_signoff_4.rst`). Flat timing across both levels passes in func and shift at SS and FF (setup +25.8 ps, hold +7.0 ps). The bypass ECO of record ran on the partition of bankrow-signoff-7; on the signed-off partition it has not yet routed (section 3). The open items are listed in `signoff/pending`.
 
 ![bankrow, routed](runs/images/bankrow_final.png)
 
