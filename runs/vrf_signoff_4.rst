@@ -101,3 +101,22 @@ hold +7.0 ps at FF, shift hold +32.7 ps at SS and +9.1 ps at FF, over
 passes through all five chains (5,429, 5,345, 5,240, 5,240 and 39 flops).
 The flat-vs-views table of this run is flat-vs-views-2
 (``runs/flat_vs_views.rst``).
+
+5. Route fix with edge strips (stopped)
+=======================================
+
+The route fix stage was run again with a blockage over the whole free
+strip beside each partition M6 shape within 0.3 um of a partition edge,
+except across the partition's M6 pins (496 blockages). Existing top wires
+in those strips became 206 markers at the first iteration, and the router
+stayed at 201 after three more; the run was stopped and the change was
+not committed, and the databases of vrf-final-4 were put back. Such
+blockages must exist before global routing, which needs a full top run.
+
+6. Not run
+==========
+
+The top with the ECO partition (``signoff/vrf_eco.toml``), ``make
+checks-eco``, ``make handoff`` and ``signoff run --release`` for the top
+were not run on this layout, since the ECO did not route on the
+partition of bankrow-signoff-8 (``runs/bankrow_eco.rst``, section 7).
