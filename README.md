@@ -6,7 +6,7 @@ Portulaca-VRF is the polymorphic 2D vector register file of a matrix-vector core
 
 ![bankrow, routed](runs/images/bankrow_final.png)
 
-The picture shows the routed partition master (north-west place, spine on the east edge), from the final database of bankrow-signoff-8 (`flow/common/image.tcl`, reduced to 381 x 751 pixels). The routed top of vrf-final-2 is in `runs/images/vrf_final.png`.
+The picture shows the routed partition master (north-west place, spine on the east edge), from the final database of bankrow-signoff-8 (`flow/common/image.tcl`, reduced to 381 x 751 pixels). The routed top of vrf-final-4 (`flow/vrf/picture.tcl`) is in `runs/images/vrf_final.png`.
 
 ## 1. Targets and results
 
@@ -61,7 +61,7 @@ The items that are not yet met are listed in `signoff/pending` with their figure
 * The partition is signed off (`runs/bankrow_signoff_8.rst`). Its IR drop at row ends beside the macros was caused by the macro grid's halo, inside which pdngen drops the rails' vias (`runs/bankrow_ir_probe.rst`, design review finding I); without the halo the drop is 0.85% (VDD) and 0.78% (VSS). The VDD strap west of the port-1 macros of banks 1 and 3 still has no rail via beside them, which leaves that spot as the worst. Hold inside the block is +6.1 ps, at the 6 ps that flat timing needs.
 * The top (`runs/vrf_signoff_4.rst`) fails only its routing check: three router markers (M6 short and spacing) where top wires run in the free strip, about 0.2 um wide, between the partition's M6 shapes and the west edge of `u_bankrow3`. LVS and DRC on the GDS with the partition's own layout pass. A blockage over each marker only moved the wire along the edge; blockages over the whole strip beside each shape, before detailed routing, are the fix. The hold misses and the LVS short of vrf-signoff-3 are closed by routing on the final views, and the clock slew by a buffer for each far register group (`runs/vrf_clock_slew.rst`).
 * The configuration key path of vrf-signoff-2 is closed: each partition has its own copy of the keys beside its pins (design review finding H), and flat setup went from -52.1 ps to +38.5 ps. The top's register trees are now balanced to the partition's mean register latency, which removed the reset input's flat hold misses.
-* The bypass ECO of record (eco-3) ran on the routed partition of bankrow-signoff-7 (`runs/bankrow_eco.rst`). It added 174 instances and resized none of 26,816 (0.65% against 3%), keeps outline, pins and macros (`frozen` passes), and its own sign-off missed only the IR drop of that partition. The top with it (vrf-eco-signoff-1) was the layout of vrf-final-3a. On the signed-off partition of bankrow-signoff-8 the same patch did not route: the router stayed at 444 markers in the tile logic columns beside the macros, where run 8's grid has more via stacks (eco-4, eco-5, stopped). The ECO partition and the top with it are therefore not signed off, and `make handoff` and `signoff run --release` were not run.
+* The bypass ECO of record (eco-3) ran on the routed partition of bankrow-signoff-7 (`runs/bankrow_eco.rst`). It added 174 instances and resized none of 26,816 (0.65% against 3%), keeps outline, pins and macros (`frozen` passes), and its own sign-off missed only the IR drop of that partition. The top with it (vrf-eco-signoff-1) was the layout of vrf-final-3a. On the signed-off partition of bankrow-signoff-8 the same patch did not route: the router stayed at 444 markers in the tile logic columns beside the macros, where run 8's grid has more via stacks (eco-4, eco-5, stopped). The ECO partition and the top with it are therefore not signed off, and `make handoff` and `signoff run --release` for the top were not run.
 * Mutants: on the frozen configuration the bars are met (29 of 30, 17 of 20). On the ECO configuration the control class is at its bar (14 of 20), with three survivors in the strobe OR of the write enable that the merge no longer lets reach an output.
 * Of the cells added after synthesis, most are hold buffers (`runs/cells_added.rst`); stitching the partition's chain one gated clock at a time and minimum input delays of 35 ps and 90 ps are proposed and not yet run.
 
