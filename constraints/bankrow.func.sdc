@@ -51,39 +51,34 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Lane ports face the top's lane ports (377 ps outside the top) across a
-# 5 um margin with one top buffer (about 20 ps): 400 ps.
-set_input_delay  {*}$outside -max 400 [get_ports lane_wr_*]
+# The budgets of Portulaca-VRF Specification, section 9.3, from the top's
+# worst use in the four placements. Each minimum is the earliest arrival
+# that the top delivers at FF, less a margin, so the partition adds no hold
+# delay that the top's wire already gives.
+set_input_delay  {*}$outside -max 500 [get_ports lane_wr_*]
 set_input_delay  {*}$outside -min 0   [get_ports lane_wr_*]
-set_output_delay {*}$outside -max 400 [get_ports lane_rd*]
+set_output_delay {*}$outside -max 480 [get_ports lane_rd*]
 set_output_delay {*}$outside -min 0   [get_ports lane_rd*]
 
-# Exchange ports face station registers in the spine 60 to 133 um away in
-# the four placements. The top needs about 55 ps clock to output, 100 ps of
-# buffered wire and 25 ps setup; the partition needs about 90 ps between its
-# edge register and the pin. 450 ps each way leaves both sides over twice
-# their need.
 set_input_delay  {*}$outside -max 450 [get_ports xin_*]
-set_input_delay  {*}$outside -min 0   [get_ports xin_*]
+set_input_delay  {*}$outside -min 55  [get_ports xin_*]
 set_output_delay {*}$outside -max 450 [get_ports xout_*]
 set_output_delay {*}$outside -min 0   [get_ports xout_*]
 
-# Commands come from the top's decoder register, up to 255 um away for the
-# south partitions, with a fanout to four partitions: about 320 ps at the
-# top. The partition registers them next to the pins, and the reset from
-# the top's reset register likewise.
-set_input_delay  {*}$outside -max 600 [get_ports {cmd_* rst_n}]
-set_input_delay  {*}$outside -min 0   [get_ports {cmd_* rst_n}]
+set_input_delay  {*}$outside -max 480 [get_ports cmd_*]
+set_input_delay  {*}$outside -min 65  [get_ports cmd_*]
+set_input_delay  {*}$outside -max 480 [get_ports rst_n]
+set_input_delay  {*}$outside -min 55  [get_ports rst_n]
 
-# Keys come from the top's copy of the applied configuration registers for
-# this partition, placed beside its cfg_key pins (cfg_row is tied). Inside,
-# they feed the address generators ahead of the read address registers
-# (about 280 ps), so they get 450 ps.
-set_input_delay  {*}$outside -max 450 [get_ports cfg_*]
-set_input_delay  {*}$outside -min 0   [get_ports cfg_*]
+# cfg_row is tied at the top, and the key copies sit beside the cfg_key pins.
+set_input_delay  {*}$outside -max 350 [get_ports cfg_*]
+set_input_delay  {*}$outside -min 15  [get_ports cfg_*]
 
-# Scan ports sit with the command pins and chain to the top's scan path.
-set_input_delay  {*}$outside -max 600 [get_ports {scan_en scan_in}]
-set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in}]
+# scan_in carries the top's 470 ps port budget and its wire from the north
+# end of the spine, although the chain shifts only in shift mode.
+set_input_delay  {*}$outside -max 760 [get_ports scan_in]
+set_input_delay  {*}$outside -min 30  [get_ports scan_in]
+set_input_delay  {*}$outside -max 600 [get_ports scan_en]
+set_input_delay  {*}$outside -min 0   [get_ports scan_en]
 set_output_delay {*}$outside -max 450 [get_ports scan_out]
 set_output_delay {*}$outside -min 0   [get_ports scan_out]

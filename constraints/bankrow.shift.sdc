@@ -49,9 +49,14 @@ set outside [at_mean_arrival clk]
 
 # Scan data moves between partitions at 100 MHz; the top may use 4 ns of
 # the 10 ns period on either side.
-set data_inputs [get_ports {scan_in rst_n cfg_* cmd_* xin_* lane_wr_*}]
+set data_inputs [get_ports {rst_n cfg_* cmd_* xin_* lane_wr_*}]
 set_input_delay  {*}$outside -max 4000 $data_inputs
 set_input_delay  {*}$outside -min 0    $data_inputs
+
+# The top's scan wire to scan_in is the one of func mode, so the chain
+# input keeps the func minimum.
+set_input_delay  {*}$outside -max 4000 [get_ports scan_in]
+set_input_delay  {*}$outside -min 30   [get_ports scan_in]
 set_input_delay  {*}$outside -max 4000 [get_ports scan_en]
 set_input_delay  {*}$outside -min 0    [get_ports scan_en]
 set_output_delay {*}$outside -max 4000 [all_outputs]

@@ -12,7 +12,7 @@ set_parasitics
 
 # The routed rounds keep the flow's barred sizes out, as every other repair
 # does (without them they took x1p5 sizes and HB4xp67), and may use the
-# kit's hold buffers for hold alone.
+# kit's hold buffers, which their slew repair can also pick.
 set_cell_limits
 unset_dont_use [get_lib_cells $hold_delay_cells]
 

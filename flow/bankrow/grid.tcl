@@ -56,19 +56,26 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 # An M5 pair over a macro's edge lands a lone M4-M5 via enclosure on the
 # edge, which the deck reads as an M4 width error (M4.W.3), so no pair may
-# cross a macro edge. Among the offsets that clear every macro edge the
-# pair keeps farthest from the row ends beside the macros, where a strap
-# lost its rail vias while the macro grid had a halo on the sides (see the
-# macro grid below). pdngen centres the first strap on the offset.
+# cross a macro edge. A strap reaches the rails only where it lies over a
+# row, and the rows beside a macro drew their current over 5 um of rail
+# from the next strap (ir-probe-1). Among the offsets that clear every
+# macro edge the search therefore takes the one whose longest rail run,
+# from any row end to the nearest strap of each net over the same row,
+# is shortest. pdngen centres the first strap on the offset.
 set macro_edges {}
-set row_ends {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    foreach x [list [microns [$box xMin]] [microns [$box xMax]]] {
-      lappend macro_edges $x
-      lappend row_ends [expr {$x - $row_halo_x}] [expr {$x + $row_halo_x}]
-    }
+    lappend macro_edges [microns [$box xMin]] [microns [$box xMax]]
+  }
+}
+
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set span [list [microns [$box xMin]] [microns [$box xMax]]]
+  if {[lsearch -exact $row_spans $span] < 0} {
+    lappend row_spans $span
   }
 }
 
@@ -85,6 +92,36 @@ proc pair_clearance {edges offset} {
   return $clearance
 }
 
+# Longest run along a rail from a row end beside a macro to the nearest
+# strap of either net that overlaps the same row by enough for a via.
+set rail_via_overlap 0.10
+
+proc longest_rail_run {spans offset} {
+  global core_left m5_strap_width m5_strap_spacing m5_strap_pitch macro_edges row_halo_x rail_via_overlap
+  set half [expr {$m5_strap_width / 2}]
+  set longest 0.0
+  foreach centre [list $offset [expr {$offset + $m5_strap_width + $m5_strap_spacing}]] {
+    foreach span $spans {
+      lassign $span left right
+      set first [expr {ceil(($left + $rail_via_overlap - $half - $core_left - $centre) / $m5_strap_pitch)}]
+      set last  [expr {floor(($right - $rail_via_overlap + $half - $core_left - $centre) / $m5_strap_pitch)}]
+      set west_strap [expr {$core_left + $centre + $first * $m5_strap_pitch}]
+      set east_strap [expr {$core_left + $centre + $last * $m5_strap_pitch}]
+      foreach edge $macro_edges {
+        if {abs($edge - $row_halo_x - $right) < 0.1} {
+          set run [expr {$last < $first ? $right - $left : max(0.0, $right - $east_strap)}]
+          set longest [expr {max($longest, $run)}]
+        }
+        if {abs($edge + $row_halo_x - $left) < 0.1} {
+          set run [expr {$last < $first ? $right - $left : max(0.0, $west_strap - $left)}]
+          set longest [expr {max($longest, $run)}]
+        }
+      }
+    }
+  }
+  return $longest
+}
+
 # pdngen leaves out a strap that would cross the core's edge, and a pair
 # cut in half there left the spine edge 5 um from its nearest VDD strap
 # (bankrow-signoff-5), so every pair must lie wholly inside the core.
@@ -97,26 +134,27 @@ proc pairs_inside_core {offset} {
 }
 
 set m5_offset ""
-set best {-1.0 -1.0}
+set best_run ""
+set best_clearance ""
 for {set step 0} {$step * 0.01 < $m5_strap_pitch} {incr step} {
   set offset [expr {$step * 0.01}]
   set edge_clearance [pair_clearance $macro_edges $offset]
   if {$edge_clearance < $m5_edge_clearance || ![pairs_inside_core $offset]} {
     continue
   }
-  set score [list [pair_clearance $row_ends $offset] $edge_clearance]
-  if {[lindex $score 0] > [lindex $best 0]
-      || ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] > [lindex $best 1])} {
-    set best $score
+  set run [longest_rail_run $row_spans $offset]
+  if {$best_run eq "" || $run < $best_run - 0.001
+      || (abs($run - $best_run) <= 0.001 && $edge_clearance > $best_clearance)} {
+    set best_run $run
+    set best_clearance $edge_clearance
     set m5_offset $offset
   }
 }
-set best_clearance [lindex $best 0]
 if {$m5_offset eq ""} {
   utl::error FLW 22 "no M5 offset keeps the pairs $m5_edge_clearance um from every macro edge"
 }
-utl::info FLW 21 [format "M5 pairs at offset %.2f um, %.2f um from macro edges, %.2f um from the nearest row end" \
-  $m5_offset [pair_clearance $macro_edges $m5_offset] $best_clearance]
+utl::info FLW 21 [format "M5 pairs at offset %.2f um, %.2f um from macro edges, longest rail run %.2f um" \
+  $m5_offset $best_clearance $best_run]
 
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch [expr {2 * $row_height}] \
   -offset 0 -followpins

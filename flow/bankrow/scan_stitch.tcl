@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_stitch.tcl: bankrow scan chain stitched by location
+# scan_stitch.tcl: bankrow scan chain by gated clock
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/session.tcl
@@ -40,51 +40,104 @@ lassign [pin_centre $scan_out_port] out_x out_y
 # Order
 # ============================================================================
 
-# The chain runs as a ring from the scan pins on the spine edge: down the
-# east half to the south edge, up the whole west half, and down the east
-# half again to the scan pins. Each part is cut into strips that the chain
-# crosses in turn, each from the end nearer to the previous flop.
+# A link between flops of two gated clocks needs hold delay for the skew
+# between their trees, and stitching by place alone made 2,021 such links
+# (cells-added-1). The chain therefore visits one gated clock at a time.
+# The gated clocks are known before the tree: each flop's clock net, traced
+# up through buffers to a clock gate or the clock port.
+proc gated_clock {inst} {
+  global clock_gate_cell
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] eq $clock_gate_cell} {
+      return [$net getName]
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[llength $inputs] != 1} {
+      utl::error FLW 62 "clock net [$net getName] is driven by [$driver getName], not a buffer or a clock gate"
+    }
+    set net [lindex $inputs 0]
+  }
+}
+
+array set group {}
+foreach flop $flops {
+  lappend group([gated_clock [lindex $flop 0]]) $flop
+}
+
+# The groups follow a ring from the scan pins on the spine edge, by their
+# centres: down the east half to the south edge, up the whole west half,
+# and down the east half again to the scan pins. Inside a group the chain
+# crosses strips in turn, each from the end nearer to the previous flop.
 set split_x [expr {$die_width / 2}]
 set split_y [expr {($in_y + $out_y) / 2}]
 
 set east_south {}
 set west       {}
 set east_north {}
-foreach flop $flops {
-  lassign $flop inst x y
-  if {$x < $split_x} {
-    lappend west $flop
-  } elseif {$y < $split_y} {
-    lappend east_south $flop
+foreach name [array names group] {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach flop $group($name) {
+    set sum_x [expr {$sum_x + [lindex $flop 1]}]
+    set sum_y [expr {$sum_y + [lindex $flop 2]}]
+  }
+  set count [llength $group($name)]
+  set centre [list $name [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  if {[lindex $centre 1] < $split_x} {
+    lappend west $centre
+  } elseif {[lindex $centre 2] < $split_y} {
+    lappend east_south $centre
   } else {
-    lappend east_north $flop
+    lappend east_north $centre
   }
 }
+set group_order [concat \
+  [lsort -real -decreasing -index 2 $east_south] \
+  [lsort -real -increasing -index 2 $west] \
+  [lsort -real -decreasing -index 2 $east_north]]
 
-proc strips {flops descending} {
+proc strips {flops} {
   global scan_strip_height
   array set strip {}
   foreach flop $flops {
     lappend strip([expr {int(floor([lindex $flop 2] / $scan_strip_height))}]) $flop
   }
-  set order [expr {$descending ? "-decreasing" : "-increasing"}]
   set result {}
-  foreach index [lsort -integer $order [array names strip]] {
+  foreach index [lsort -integer [array names strip]] {
     lappend result [lsort -real -index 1 $strip($index)]
   }
   return $result
 }
 
+proc distance {flop x y} {
+  return [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+}
+
 set chain {}
 set here_x $in_x
 set here_y $in_y
-foreach part [list [strips $east_south 1] [strips $west 0] [strips $east_north 1]] {
-  foreach strip $part {
-    set first [lindex $strip 0]
-    set last  [lindex $strip end]
-    set to_first [expr {abs([lindex $first 1] - $here_x) + abs([lindex $first 2] - $here_y)}]
-    set to_last  [expr {abs([lindex $last 1] - $here_x) + abs([lindex $last 2] - $here_y)}]
-    if {$to_last < $to_first} {
+set group_count [llength $group_order]
+foreach centre $group_order {
+  set group_strips [strips $group([lindex $centre 0])]
+  set bottom [lindex $group_strips 0 0]
+  set top    [lindex $group_strips end 0]
+  if {[distance $top $here_x $here_y] < [distance $bottom $here_x $here_y]} {
+    set group_strips [lreverse $group_strips]
+  }
+  foreach strip $group_strips {
+    if {[distance [lindex $strip end] $here_x $here_y] < [distance [lindex $strip 0] $here_x $here_y]} {
       set strip [lreverse $strip]
     }
     lappend chain {*}$strip
@@ -153,6 +206,9 @@ foreach flop $chain {
   $si connect $previous
   set previous [[$inst findITerm QN] getNet]
   set hop [expr {abs($x - $here_x) + abs($y - $here_y)}]
+  if {$position == 0} {
+    set first_hop $hop
+  }
   set wire [expr {$wire + $hop}]
   set longest [expr {max($longest, $hop)}]
   set here_x $x
@@ -162,7 +218,8 @@ foreach flop $chain {
   incr position
 }
 [$out_buffer findITerm A] connect $previous
-set wire [expr {$wire + abs($out_x - $here_x) + abs($out_y - $here_y)}]
+set last_hop [expr {abs($out_x - $here_x) + abs($out_y - $here_y)}]
+set wire [expr {$wire + $last_hop}]
 set length [llength $chain]
 set output_parity [expr {$length % 2}]
 
@@ -187,10 +244,13 @@ puts $channel [format "%-28s %s" "last flop" [string map {\\ {}} [[lindex $chain
 puts $channel [format "%-28s %d" "scan_out parity" $output_parity]
 puts $channel [format "%-28s %.1f um" "stitch length (Manhattan)" $wire]
 puts $channel [format "%-28s %.1f um" "longest hop" $longest]
+puts $channel [format "%-28s %.1f um" "scan_in to first flop" $first_hop]
+puts $channel [format "%-28s %.1f um" "last flop to scan_out" $last_hop]
 puts $channel [format "%-28s %.2f um" "strip height" $scan_strip_height]
+puts $channel [format "%-28s %d" "gated clocks" $group_count]
 close $channel
-utl::info FLW 61 [format "chain of %d flops, %.0f um of stitch wire, longest hop %.1f um, scan_out parity %d" \
-  $length $wire $longest $output_parity]
+utl::info FLW 61 [format "chain of %d flops in %d gated clocks, %.0f um of stitch wire, longest hop %.1f um, scan_out parity %d" \
+  $length $group_count $wire $longest $output_parity]
 
 # ============================================================================
 # Legalize and repair

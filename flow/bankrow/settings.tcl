@@ -166,9 +166,10 @@ set electrical_margin  10
 set setup_margin       10
 set hold_margin        10
 
-# Every input has a minimum delay of 0 from the registers' mean arrival, and
-# its capture register sees 5% late derate on its own tree: about a thousand
-# inputs need two hold buffers each, beyond the repair's default share.
+# The lane inputs have a minimum delay of 0 from the registers' mean
+# arrival, and their capture registers see 5% late derate on their own
+# trees: about 300 inputs need two hold buffers each, beyond the repair's
+# default share.
 set hold_buffer_percent 40
 
 # ============================================================================
@@ -181,12 +182,13 @@ set route_end_iteration 64
 # Hold repair rounds on the routed design, each followed by a route of the
 # changed nets. Hold inside the partition must end at 6 ps or more, since
 # flat timing reads it 4 to 6 ps worse than the partition's own; rounds go
-# on until it does. The repair aims 2 ps higher, for the change that the
+# on until it does. The repair aims 4 ps higher, for the change that the
 # route of the new buffers brings (bankrow-signoff-6 stopped at +4.4 ps,
-# when its rounds still stopped at any positive hold).
-set route_repair_rounds     3
+# when its rounds still stopped at any positive hold; the ECO's third round
+# ended at +5.8 ps with a 2 ps aim in eco-7).
+set route_repair_rounds     4
 set route_hold_target       6
-set route_hold_margin       8
+set route_hold_margin       10
 set route_electrical_margin 5
 
 # The kit's hold buffers, kept out of every repair but the routed rounds'
