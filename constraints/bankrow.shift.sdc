@@ -49,15 +49,16 @@ set outside [at_mean_arrival clk]
 
 # Scan data moves between partitions at 100 MHz; the top may use 4 ns of
 # the 10 ns period on either side.
-set data_inputs [get_ports {rst_n cfg_* cmd_* xin_* lane_wr_*}]
-set_input_delay  {*}$outside -max 4000 $data_inputs
-set_input_delay  {*}$outside -min 0    $data_inputs
-
-# The top's scan wire to scan_in is the one of func mode, so the chain
-# input keeps the func minimum.
-set_input_delay  {*}$outside -max 4000 [get_ports scan_in]
-set_input_delay  {*}$outside -min 30   [get_ports scan_in]
-set_input_delay  {*}$outside -max 4000 [get_ports scan_en]
-set_input_delay  {*}$outside -min 0    [get_ports scan_en]
+set_input_delay  {*}$outside -max 4000 [get_ports {scan_in scan_en rst_n cfg_* cmd_* xin_* lane_wr_*}]
 set_output_delay {*}$outside -max 4000 [all_outputs]
-set_output_delay {*}$outside -min 0    [all_outputs]
+
+# Hold does not depend on the period, and the top drives every pin over
+# the same wires as in func mode, so the minimum delays are the func ones.
+# The flow repairs hold in func mode alone and leaves the D pins' hold to
+# them.
+set_input_delay  {*}$outside -min 0  [get_ports {lane_wr_* scan_en}]
+set_input_delay  {*}$outside -min 55 [get_ports {xin_* rst_n}]
+set_input_delay  {*}$outside -min 65 [get_ports cmd_*]
+set_input_delay  {*}$outside -min 15 [get_ports cfg_*]
+set_input_delay  {*}$outside -min 30 [get_ports scan_in]
+set_output_delay {*}$outside -min 0  [all_outputs]

@@ -76,36 +76,19 @@ The lane budget of 377 ps assumes that the lane logic of the core sits next to t
 3.2 Partition
 -------------
 
-The partition has one set of port budgets for all four placements, held in its sign-off configuration and in its constraints.
-Each exchange and command pin is a register pin inside the partition, and each budget splits one cycle of 943 ps, less 28 ps of setup uncertainty, between the top's path and the partition's.
-Because one budget serves all four placements, each is set by the longest top path of any placement.
-The budgets are given in the following table, with minimum delays of 0 ps, a BUFx4_ASAP7_75t_L driver and a load of 4 fF on every port.
-
-==========================  ========  =========  ========
-Ports                       func in   func out   shift
-==========================  ========  =========  ========
-``lane_*``                  400 ps    400 ps     4.0 ns
-``xin_*``, ``xout_*``       450 ps    450 ps     4.0 ns
-``cmd_*``, ``rst_n``        600 ps               4.0 ns
-``cfg_*``                   450 ps               4.0 ns
-``scan_en``, ``scan_in``    600 ps               4.0 ns
-``scan_out``                          450 ps     4.0 ns
-==========================  ========  =========  ========
-
-The lane budget is the top's 377 ps plus one port buffer and the 5 um lane margin, about 20 ps.
-The stations lie 60 to 133 um from the exchange pins in the four placements.
-The top needs about 180 ps of its 450 ps for an exchange path (55 ps clock to output, 100 ps of buffered wire and 25 ps setup), and the partition needs about 90 ps of the 465 ps left to it.
-The command and reset pins are driven from the decoder's register, up to 255 um from the south partitions with a fan-out to four, which takes about 320 ps at the top, and the partition registers them beside the pins.
-Each partition's configuration keys come from a copy of the applied keys of its own, which is placed beside its ``cfg_key`` pins, and feed the address generators ahead of the read address registers, about 280 ps inside the partition.
-The scan inputs sit with the command pins, and ``scan_out`` feeds the top's part of its chain.
-In shift mode the top may use 4 ns of the 10 ns period on either side of every port.
+The partition has one set of port budgets for all four placements, given with their derivation and margins in Portulaca-VRF Specification, section 9.3, and held in its constraints (``constraints/bankrow.func.sdc``, ``constraints/bankrow.shift.sdc``) and its sign-off configuration.
+Each budget is an external delay from the mean clock arrival of the partition's own registers, with a maximum for setup and a minimum for hold.
+A parent that places the partition must deliver every input no later than the maximum and no earlier than the minimum, at every corner, and must capture every output within the maximum.
+The minimum delays of ``xin``, ``cmd``, ``rst_n``, ``cfg`` and ``scan_in`` are positive, so the partition relies on the parent's wire for that much hold delay and adds none of its own.
 
 The partition's delays are measured from the mean clock arrival of its own registers.
 The top therefore feeds the four partition clock pins by a branch of their own from the clock port, and delays its own register trees to the partitions' insertion delay.
 That delay is the mean clock latency of the partition's registers, which the partition flow writes beside each timing view (``bankrow_SS.latency``, ``bankrow_FF.latency``), since a view holds only the shortest and longest clock tree paths.
 
+The timing views model every data input at the kit's slew limit of 320 ps for setup and at an ideal slew for hold, so a parent must keep the partition's input pins within 320 ps.
+
 Flat timing across both levels with extracted parasitics meets setup and hold in func and shift at SS and FF (checks of vrf-final-6: func setup +43.2 ps at SS, func hold +3.4 ps and shift hold +7.6 ps at FF; with the ECO partition +40.9 ps, +2.4 ps and +9.1 ps).
-The budgets are not met at every port class, though. In flat-vs-views-2 (runs/flat_vs_views.rst, on vrf-final-4, whose placement vrf-final-6 keeps; not measured again on vrf-final-6) the top uses 456 to 464 ps of the 400 ps ``lane`` input budget and 602 to 726 ps of the 600 ps ``scan`` input budget in all four placements, while the partition uses about 203 ps and 190 ps of its share, so those two budgets are not shown valid and an integrator must not rely on them alone.
+Those figures come from the partition built with the earlier budgets (bankrow-signoff-8), under which the top used 456 to 464 ps of a 400 ps ``lane`` input budget and 602 to 726 ps of a 600 ps ``scan`` input budget (run flat-vs-views-2). The budgets of section 9.3 are derived from that run and are not yet shown valid by a run on a partition built with them.
 
 4 Clocks
 ========

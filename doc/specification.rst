@@ -588,8 +588,51 @@ Ports                                  func max       Clock        shift max
 ---------------------
 
 Each exchange and command pin of the partition is registered on both sides, and each lane pin is a register pin inside the partition.
-The partition's port budgets are derived once for all four placements and are held in the partition's sign-off configuration.
-Flat timing across both levels is closed with extracted parasitics.
+One set of port budgets serves all four placements.
+A budget is an external delay counted from the mean clock arrival of the partition's own registers, with a BUFx4_ASAP7_75t_L driver and a 4 fF load.
+The maximum is the top's share of the 943 ps cycle, and the partition keeps the rest, less 28 ps of setup uncertainty.
+The minimum is the earliest time at FF at which the top may change an input, so the partition adds hold delay only for an earlier change.
+
+The budgets are derived from what each side uses in flat timing of the four placements (run flat-vs-views-2, bankrow-signoff-8 with vrf-final-4).
+A maximum covers the top's longest path in any placement, and the partition's share covers its own longest path, each with a margin.
+A minimum lies about 10 ps below the earliest arrival that the top delivers at FF in any placement.
+The func budgets are given in the following table, with the time that each side used in flat-vs-views-2 (worst placement in parentheses) and the margin that each side keeps against it.
+
+=============  ====  =====  =====  ==============  ===============  ========  ==========  ==============  ===========
+Ports          Dir.  Max    Min    Top uses        Partition uses   Top       Partition   Earliest at FF  Min
+                     (ps)   (ps)   (ps)            (ps)             margin    margin      (ps)            margin
+=============  ====  =====  =====  ==============  ===============  ========  ==========  ==============  ===========
+``lane_wr_*``  in    500    0      464.3 (0)       203.4 (1)        35.7      239.6       -6.8 (2)        -6.8
+``xin_*``      in    450    55     368.8 (0)       292.7 (3)        81.2      200.3       66.1 (2)        11.1
+``cmd_*``      in    480    65     402.7 (3)       304.0 (2)        77.3      159.0       79.5 (1)        14.5
+``rst_n``      in    480    55     360.4 (3)       205.8 (2)        119.6     257.2       68.9 (0)        13.9
+``cfg_*``      in    350    15     256.4 (2)       441.7 (1)        93.6      151.3       27.0 (1)        12.0
+``scan_in``    in    760    30     726.3 (3)       192.1 (2)        33.7      -9.1        40.9 (1)        10.9
+``scan_en``    in    600    0      (held)          (held)
+``lane_rd*``   out   480    0      425.5 (1)       196.9 (2)        54.5      266.1       23.7 (3)        23.7
+``xout_*``     out   450    0      229.7 (0)       209.9 (1)        220.3     283.1       19.6 (2)        19.6
+``scan_out``   out   450    0      80.7 (1)        264.6 (3)        369.3     228.4       81.1 (2)        81.1
+=============  ====  =====  =====  ==============  ===============  ========  ==========  ==============  ===========
+
+For an output the partition's earliest change is given, against a minimum of 0 ps.
+The top needs the exchange outputs up to 36.7 ps after the mean, because its stations are clocked later than the partitions at FF, and adds that hold delay itself, on the view's clock-to-output arcs.
+The top's use of an input runs from the copy's mean register clock arrival to the pin, and of an output from the pin to the top's capture, including its setup and uncertainty.
+``scan_en`` is held low in func mode, so it has no func path.
+
+The lane maximum is the top's 377 ps port budget plus about 90 ps of port buffer and wire to the partition pin, and the lane output maximum is 377 ps plus about 50 ps.
+``scan_in`` carries the top's 470 ps port budget for ``scan_in[p]`` and about 256 ps of wire from the north end of the spine to the south-east partition, which together leave the partition 183 ps.
+The partition used 192 ps of that in flat-vs-views-2, of which 81 ps were three hold buffers for a minimum of 0 ps. With the 30 ps minimum they are expected to go, which the next flat comparison must show.
+The lane minimum stays at 0 ps. The top delivered the lane inputs of the south partitions up to 6.8 ps before their registers' mean at FF, because its tree balances the partition branches at SS alone, so the top's clock tree must balance them at FF as well (section 8.1).
+A negative lane minimum would instead cost the partition about 240 more hold buffers per copy.
+
+In shift mode every port has 4.0 ns of the 10 ns period on either side, and the func minimum delays.
+Hold does not depend on the period, the top drives every pin over the same wires in both modes, and the scan flop's hold check on its D pin stays in force with the scan enable high.
+
+The partition's timing views, which the top is placed, routed and signed off with, model every data input at the kit's slew limit of 320 ps for setup and at an ideal slew for hold, and give every data input a maximum transition of 320 ps, which the top's repair and sign-off then hold.
+Setup by the views is then at least as pessimistic as flat timing.
+Hold by the views is as before, 4 to 9 ps optimistic against flat timing on most classes and 21 ps on the lane inputs of the south placements in flat-vs-views-2, which the top's hold margin of 12 ps at partition pins does not cover for the lanes alone.
+
+The budgets are held in the partition's constraints and sign-off configuration, and flat timing across both levels is closed with extracted parasitics.
 
 9.4 Sign-off names
 ------------------

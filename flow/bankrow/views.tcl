@@ -21,6 +21,15 @@ set ::clock_tree_built 1
 read_constraints
 set_parasitics
 
+# Without drivers every input would be modelled at an ideal slew, while the
+# top's spine nets reach the partition far slower (setup 20 to 45 ps
+# optimistic in flat-vs-views-2). The setup arcs are therefore written at
+# the kit's slew limit of 320 ps, which the top must meet at every pin; the
+# hold arcs keep the ideal slew, the earlier case.
+set data_inputs [lsearch -all -inline -not [all_inputs] [get_ports clk]]
+set_input_transition -max 320 $data_inputs
+set_input_transition -min 0 $data_inputs
+
 # ============================================================================
 # Parasitics and timing model
 # ============================================================================
@@ -31,6 +40,18 @@ extract_wires $level_dir/${design}_$tag.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$tag -cell_name $design $level_dir/${design}_$tag.lib
+
+# The model has no slew limit, so nothing would hold the top to the 320 ps
+# that its setup arcs assume: every data input gets it as max_transition.
+set channel [open $level_dir/${design}_$tag.lib r]
+set model [read $channel]
+close $channel
+set limited [regsub -all {direction : input;} $model "direction : input;\n      max_transition : 320;" model]
+regsub {(pin\("clk"\) \{\s*direction : input;)\s*max_transition : 320;} $model {\1} model
+set channel [open $level_dir/${design}_$tag.lib w]
+puts -nonewline $channel $model
+close $channel
+utl::info FLW 96 "slew limit of 320 ps on [expr {$limited - 1}] input pins and buses of the model"
 
 # ============================================================================
 # Mean register latency
