@@ -18,6 +18,7 @@ Finding E came from the top's first global route rather than from the review, an
 Findings F1 to F8 were found in the first whole sign-off runs of both levels (bankrow-signoff-4, vrf-signoff-1) and in the records made from them.
 Finding H is the review of a later change to the top, the partition copies of the applied keys, worked against configuration changes, resets of each domain alone and together, the drain, scan and the four placements.
 Finding I is the review of a later change to the partition's power grid, the macro grid without a halo, worked against the kit's DRC deck, the M6 reservation and the IR shares on the databases of the IR probe.
+Findings J to M came from the run records flat-vs-views-2 and cells-added-1, and finding N is the review of the budgets that fix them (Portulaca-VRF Specification, section 9.3), worked from the flat timing of the four placements in flat-vs-views-2 against the constraints, the sign-off configuration and the views.
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +180,33 @@ Finding I is the review of a later change to the partition's power grid, the mac
      - The macro grid has no halo (IR probe: VDD 0.84%, VSS 0.78%). An M5 offset chosen by rail length from each row end is the next step if the share is not met; the dead score and its comment go with it.
      - ir-probe-1; bankrow sign-off, ir, drc, lvs and routing of bankrow-signoff-8
      - passed (bankrow-signoff-8: IR VDD 0.851%, VSS 0.778%; drc, lvs and routing pass); the offset search is unchanged
+   * - J
+     - The top used 456 to 464 ps of the 400 ps ``lane`` input budget and 602 to 726 ps of the 600 ps ``scan`` input budget in all four placements (flat-vs-views-2), and ``signoff/pending`` listed no miss for it, since flat timing met every class.
+     - medium
+     - The budgets are derived again from the time that each side uses in flat timing (lane in 500 ps, scan_in 760 ps, lane out 480 ps), and the miss is listed in ``signoff/pending`` until a run shows the new budgets valid.
+     - flat-vs-views-3 on the rebuilt partition and top
+     - open
+   * - K
+     - The timing views modelled every input at an ideal slew, so the top's sign-off was 20 to 45 ps optimistic against flat timing on ``cfg``, ``cmd``, ``rst_n`` and ``xin`` setup (flat-vs-views-2).
+     - medium
+     - The views are written with an input slew of 320 ps for setup and an ideal slew for hold, and every data input of the model carries a maximum transition of 320 ps.
+     - flat-vs-views-3
+     - open
+   * - L
+     - Every input had a minimum delay of 0 ps from the registers' mean arrival, so the partition added hold buffers that the top's wire already provides: about 1,900 on ``xin`` and 300 on ``cmd`` in each copy (cells-added-1).
+     - medium
+     - Minimum delays about 10 ps below the earliest arrival that the top delivers at FF in any placement: ``xin`` 55 ps, ``cmd`` 65 ps, ``rst_n`` 55 ps, ``cfg`` 15 ps, ``scan_in`` 30 ps, in func and shift mode.
+     - cells-added-2; flat-vs-views-3; bankrow and vrf sign-off, slack
+     - open
+   * - M
+     - The partition's scan chain was stitched by place in strips and crossed between gated clocks on 2,021 of its 4,636 links, which carried 2,164 of its 2,190 scan-link hold buffers (cells-added-1).
+     - low
+     - The chain visits one gated clock at a time, 45 in all, so it crosses between them 44 times.
+     - cells-added-2; scan shift at both levels
+     - open
+   * - N
+     - Review of the budgets of findings J to L. (1) The flow repairs hold in func mode alone and the shift constraints kept 0 ps minima, while the scan flop's D-pin hold check stays in force with the scan enable high, so every input freed of its buffers would miss shift hold by about 50 ps. (2) The lane minimum of 0 ps is not delivered: the top brings the lane inputs of the south partitions 6.8 ps before their mean at FF, and the views read that class 21 ps optimistic, more than the top's 12 ps hold margin. (3) Nothing held the top to the 320 ps slew behind the views, since the model carried no slew limit and the top's constraints set none. (4) With its three hold buffers the partition needs 192 ps of the 183 ps that a 760 ps ``scan_in`` maximum leaves it. (5) The minima rest on one top build. (6) The top needs ``xout`` data up to 36.7 ps after the mean, against the 0 ps minimum.
+     - high
+     - (1) Shift mode takes the func minima. (2) The top's tree balances the partition branches at FF as well as at SS. (3) Every data input of the views carries a 320 ps maximum transition. (4) The 30 ps minimum removes the buffers, and the maximum stays at the top's 726 ps plus 34 ps. (5) and (6) flat-vs-views-3 measures every minimum against what the top delivers, and the specification states that the top adds the ``xout`` hold delay itself.
+     - bankrow sign-off, slack in shift mode; flat-vs-views-3
+     - open

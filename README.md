@@ -11,7 +11,7 @@ Portulaca-VRF is the polymorphic 2D vector register file of a matrix-vector core
 | `signoff/bankrow_eco.toml` | eco-7 on bankrow-signoff-8 (commit ac78694) | bankrow-eco-signoff-2, 29 checks | bankrow-eco-release-1 |
 | `signoff/vrf_eco.toml` | vrf-final-6 with the partition of eco-7 in all four placements | vrf-eco-signoff-2, 29 checks | vrf-eco-release-1 |
 
-The project's own checks pass on both levels (`make checks`) and with the ECO partition (`make checks-eco`), and `make handoff` built the hand-off views of all three levels. What was not run: `make signoff` from a clean checkout, which rebuilds every level and would take about 8 hours in sequence, longer than a working session of this machine; the release figures therefore come from databases that `make` built stage by stage on this machine's build folder, at the commits named in `runs/README.rst`. `signoff/pending` holds no row. Records: `runs/bankrow_signoff_8.rst`, `runs/vrf_signoff_5.rst`, `runs/bankrow_eco.rst` (sections 8 and 9).
+The project's own checks pass on both levels (`make checks`) and with the ECO partition (`make checks-eco`), and `make handoff` built the hand-off views of all three levels. What was not run: `make signoff` from a clean checkout, which rebuilds every level and would take about 8 hours in sequence, longer than a working session of this machine; the release figures therefore come from databases that `make` built stage by stage on this machine's build folder, at the commits named in `runs/README.rst`. `signoff/pending` holds one row, `budgets` (section 3). Records: `runs/bankrow_signoff_8.rst`, `runs/vrf_signoff_5.rst`, `runs/bankrow_eco.rst` (sections 8 and 9).
 
 ![vrf, routed](runs/images/vrf_final_small.png)
 
@@ -66,12 +66,12 @@ Each flow stage writes a checkpoint and is redone only when the content of its i
 
 ## 3. Open items
 
-`signoff/pending` holds no row. What stays open, or was not run, is listed here.
+`signoff/pending` holds one row, `budgets`, for the partition's port budgets below. What stays open, or was not run, is listed here.
 
 * `make signoff` from a clean checkout was not run. Its steps run one after another, and their times on this machine add to about 8 hours (the two detailed routes of the partition and its ECO take about 100 and 120 min, the top's 70 min), more than one working session; running the top and the ECO side by side after the partition would bring it to about 5.5 hours by an estimate from these stage times, and `make signoff` does not do that yet. The released databases were each built by the `make` targets of the commits named in `runs/README.rst`, in this machine's build folder, with stages redone only where their inputs changed.
 * The ECO routes the whole partition again rather than incrementally: every route on bankrow-signoff-8 that ran in the session that had opened the routed database stopped on a pin without an access point or stayed at 444 to 489 markers (eco-4 to eco-6), so the ECO session ends at global route and the partition's own detailed route stage routes it in a session of its own (eco-7, `runs/bankrow_eco.rst`, section 8). The cause inside the router was not found. Placement, clock tree and pins keep the frozen database (`frozen` passes, with 22 placement changes allowed).
 * Hold inside the ECO partition is +5.8 ps at FF, 0.2 ps under the flow's 6 ps target for the margin that flat timing needs; flat hold at FF in func is +3.4 ps on the frozen partition and +2.4 ps with the ECO, on a lane input port into the lane registers of `u_bankrow3`, which are clocked about 55 ps after the reference register that the port's delay counts from (the south placements' lane hold class of flat-vs-views-2).
-* The lane and scan input budgets are exceeded by the top in all four placements (flat-vs-views-2 on vrf-final-4: 456 to 464 ps against 400 ps, 602 to 726 ps against 600 ps), while flat timing meets every class; those budgets are not shown valid, and changing them needs a new partition run (`runs/flat_vs_views.rst`, design review finding F4).
+* The partition's port budgets of release 1.0 are not valid in all four placements: the top uses 456 to 464 ps of the 400 ps lane input budget and 602 to 726 ps of the 600 ps scan input budget (flat-vs-views-2 on vrf-final-4), every minimum delay is 0 ps, and the timing views are 20 to 45 ps optimistic on `cfg`, `cmd`, `rst_n` and `xin` setup through ideal input slew. The budgets, views and scan chain order of the main branch fix this (Portulaca-VRF Specification, section 9.3); the partition, the top and the ECO built with them have not yet been signed off, so the row `budgets` stays in `signoff/pending`.
 * The partition's VDD strap west of the port-1 macros of banks 1 and 3 still has no rail via beside them, which leaves the worst IR spot there (0.851% of the 1.0% share; design review finding I). The M5 offset search keeps a row-end score that is 0 for every legal offset.
 * Mutants: on the ECO configuration the control class is at its bar (14 of 20), with survivors in the strobe OR of the write enable that the merge no longer lets reach an output.
 * Of the cells added after synthesis, most are hold buffers (`runs/cells_added.rst`); stitching the partition's chain one gated clock at a time and minimum input delays of 35 ps and 90 ps are proposed and not yet run.
