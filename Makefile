@@ -250,26 +250,7 @@ bankrow-early: $(bankrow_DIR)/place.odb
 # Sign-off of every level
 # ============================================================================
 
-# Each level is rebuilt to GDS, then judged by the sign-off command and by the
-# project's own checks; then the ECO partition, the top with it, the checks
-# with it, and the hand-off views. Every step runs even when an earlier one
-# fails, so one pass lists all misses; the target fails if any step did.
-signoff:
-	@status=0; \
-	$(MAKE) bankrow-final bankrow-views || status=1; \
-	$(SIGNOFF) run signoff/bankrow.toml -j $(NUM_CORES) || status=1; \
-	$(MAKE) vrf-final || status=1; \
-	$(SIGNOFF) run signoff/vrf.toml -j $(NUM_CORES) || status=1; \
-	$(MAKE) -k checks || status=1; \
-	$(MAKE) eco-sources bankrow-eco check-eco-size || status=1; \
-	$(SIGNOFF) run signoff/bankrow_eco.toml -j $(NUM_CORES) || status=1; \
-	$(MAKE) vrf-eco-gds || status=1; \
-	$(SIGNOFF) run signoff/vrf_eco.toml -j $(NUM_CORES) || status=1; \
-	$(MAKE) -k checks-eco || status=1; \
-	$(MAKE) handoff || status=1; \
-	exit $$status
-
-.PHONY: signoff
+-include scripts/signoff.mk
 
 # ============================================================================
 # Landing checks

@@ -1,0 +1,155 @@
+# ============================================================================
+# signoff.mk: every level rebuilt and signed off, step by step
+# ============================================================================
+
+SIGNOFF_STEPS_DIR := $(BUILD_DIR)/signoff_steps
+SIGNOFF_STEPS     := bankrow-final signoff-bankrow vrf-final signoff-vrf \
+                     bankrow-eco signoff-bankrow_eco vrf-eco-gds signoff-vrf_eco \
+                     checks checks-eco handoff
+
+# ============================================================================
+# Threads
+# ============================================================================
+
+# A layout stage repeats its result only at the thread count that it ran
+# with, so each step's count is fixed. The defaults are those of the runs
+# of record: the partition on 8, the top's routing on 8 (its placement and
+# clock tree ran on 4, in an earlier build) and the ECO on 7. The
+# partition's and the top's routing stages stay on 8 whatever is set here.
+BANKROW_FINAL_THREADS       ?= 8
+VRF_FINAL_THREADS           ?= 8
+BANKROW_ECO_THREADS         ?= 7
+SIGNOFF_BANKROW_THREADS     ?= 8
+SIGNOFF_VRF_THREADS         ?= 8
+SIGNOFF_BANKROW_ECO_THREADS ?= 6
+SIGNOFF_VRF_ECO_THREADS     ?= 7
+CHECKS_THREADS              ?= 4
+CHECKS_ECO_THREADS          ?= 4
+HANDOFF_THREADS             ?= 4
+
+# The ECO flow is the longest step after the partition's and lies on the
+# longest path, so it keeps its 7 threads from start to end. The other 8
+# go to the partition's sign-off, the top's flow and the top's sign-off in
+# turn, then to the checks beside the hand-off. Steps that can run at the
+# same time use at most the 15 cores:
+#
+#   bankrow-eco with signoff-bankrow, vrf-final or signoff-vrf    7 + 8          = 15
+#   vrf-final or signoff-bankrow with signoff-bankrow_eco         8 + 6          = 14
+#   signoff-vrf with signoff-bankrow_eco and vrf-eco-gds          8 + 6 + 1      = 15
+#   signoff-vrf with signoff-vrf_eco                              8 + 7          = 15
+#   checks and handoff with signoff-bankrow_eco and vrf-eco-gds   4 + 4 + 6 + 1  = 15
+#   checks and handoff with signoff-vrf_eco                       4 + 4 + 7      = 15
+#
+# The top's detailed route (about 70 min) runs inside the ECO's (about
+# 120 min). The partition's route peaked at 16.4 GB. The top's and the
+# ECO's are not measured yet, and a detailed route has reached 23 GB on
+# this machine, so the two together may come near 40 of its 48 GB. The
+# summary's memory column gives each step's figure.
+
+# ============================================================================
+# Steps
+# ============================================================================
+
+# A step's prerequisites are the steps that it needs: it runs only when
+# they passed, and otherwise records that it did not run. Steps after the
+# bar are only waited for, to stay within the threads above.
+step          = $(SIGNOFF_STEPS_DIR)/$(1).result
+SIGNOFF_STEP  = bash scripts/signoff_step.sh $(SIGNOFF_STEPS_DIR) $(basename $(notdir $@)) \
+                "$(basename $(notdir $(filter %.result,$^)))"
+
+# Steps call make through this variable rather than as $(MAKE) in the
+# recipe, so that make -n prints them and runs none. Each step's make runs
+# one stage at a time (-j1), so that the step keeps its thread count.
+SIGNOFF_MAKE  = $(MAKE) --no-print-directory -j1
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+
+$(call step,bankrow-final): FORCE
+	@$(SIGNOFF_STEP) $(SIGNOFF_MAKE) bankrow-final bankrow-views NUM_CORES=$(BANKROW_FINAL_THREADS)
+
+$(call step,signoff-bankrow): $(call step,bankrow-final) FORCE
+	@$(SIGNOFF_STEP) --verdict $(SIGNOFF) run signoff/bankrow.toml -j $(SIGNOFF_BANKROW_THREADS)
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+$(call step,vrf-final): $(call step,bankrow-final) FORCE | $(call step,signoff-bankrow)
+	@$(SIGNOFF_STEP) $(SIGNOFF_MAKE) vrf-final VRF_THREADS=$(VRF_FINAL_THREADS)
+
+# The top's levels check reads the partition's report.
+$(call step,signoff-vrf): $(call step,vrf-final) $(call step,signoff-bankrow) FORCE
+	@$(SIGNOFF_STEP) --verdict $(SIGNOFF) run signoff/vrf.toml -j $(SIGNOFF_VRF_THREADS)
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The frozen partition's database and netlist are passed as old (-o), so
+# that the ECO never rebuilds what the partition's sign-off is reading.
+# The top's GDS with the ECO passes the top's database in the same way.
+$(call step,bankrow-eco): $(call step,bankrow-final) FORCE
+	@$(SIGNOFF_STEP) $(SIGNOFF_MAKE) -o $(ECO_START) -o $(ECO_FROZEN) \
+	  eco-sources bankrow-eco check-eco-size NUM_CORES=$(BANKROW_ECO_THREADS)
+
+$(call step,signoff-bankrow_eco): $(call step,bankrow-eco) FORCE
+	@$(SIGNOFF_STEP) --verdict $(SIGNOFF) run signoff/bankrow_eco.toml -j $(SIGNOFF_BANKROW_ECO_THREADS)
+
+$(call step,vrf-eco-gds): $(call step,vrf-final) $(call step,bankrow-eco) FORCE
+	@$(SIGNOFF_STEP) $(SIGNOFF_MAKE) -o $(VRF_BUILD)/final.odb vrf-eco-gds
+
+$(call step,signoff-vrf_eco): $(call step,vrf-eco-gds) $(call step,signoff-bankrow_eco) FORCE
+	@$(SIGNOFF_STEP) --verdict $(SIGNOFF) run signoff/vrf_eco.toml -j $(SIGNOFF_VRF_ECO_THREADS)
+
+# ----------------------------------------------------------------------------
+# Project checks and hand-off
+# ----------------------------------------------------------------------------
+
+# The IR split reads both levels' reports.
+$(call step,checks): $(call step,bankrow-final) $(call step,vrf-final) \
+                     $(call step,signoff-bankrow) $(call step,signoff-vrf) FORCE
+	@$(SIGNOFF_STEP) $(SIGNOFF_MAKE) -k checks NUM_CORES=$(CHECKS_THREADS) CHECK_THREADS=$(CHECKS_THREADS)
+
+# The checks with the ECO wait for the checks, which write the cell models
+# that both simulate with.
+$(call step,checks-eco): $(call step,vrf-final) $(call step,bankrow-eco) \
+                         $(call step,signoff-bankrow_eco) $(call step,signoff-vrf_eco) FORCE | $(call step,checks)
+	@$(SIGNOFF_STEP) $(SIGNOFF_MAKE) -k checks-eco NUM_CORES=$(CHECKS_ECO_THREADS) CHECK_THREADS=$(CHECKS_ECO_THREADS)
+
+$(call step,handoff): $(call step,bankrow-final) $(call step,vrf-final) $(call step,bankrow-eco) FORCE \
+                      | $(call step,signoff-vrf)
+	@$(SIGNOFF_STEP) $(SIGNOFF_MAKE) handoff NUM_CORES=$(HANDOFF_THREADS) VRF_THREADS=$(HANDOFF_THREADS)
+
+signoff-steps: $(foreach name,$(SIGNOFF_STEPS),$(call step,$(name)))
+
+# ============================================================================
+# Summary
+# ============================================================================
+
+# A step leaves a result whatever its outcome and exits 0, so make goes
+# on with the steps that do not need it, and -k covers a fault of the
+# step script itself. The summary fails the target when a step did not
+# pass or left no result.
+signoff:
+	@rm -rf $(SIGNOFF_STEPS_DIR)
+	@mkdir -p $(SIGNOFF_STEPS_DIR)
+	@date +%s > $(SIGNOFF_STEPS_DIR)/start
+	-@$(MAKE) --no-print-directory -k -j signoff-steps
+	@{ failed=0; \
+	  printf '%-20s %-8s %8s %9s  %s\n' Step Result Elapsed 'Peak GiB' 'Last line'; \
+	  for name in $(SIGNOFF_STEPS); do \
+	    outcome=FAIL elapsed=- peak=- note="no result file"; \
+	    if [ -f $(SIGNOFF_STEPS_DIR)/$$name.result ]; then \
+	      IFS=$$'\t' read -r outcome elapsed peak note < $(SIGNOFF_STEPS_DIR)/$$name.result; \
+	    fi; \
+	    printf '%-20s %-8s %8s %9s  %s\n' "$$name" "$$outcome" "$$elapsed" "$$peak" "$$note"; \
+	    [ "$$outcome" = pass ] || failed=$$((failed + 1)); \
+	  done; \
+	  seconds=$$(( $$(date +%s) - $$(cat $(SIGNOFF_STEPS_DIR)/start) )); \
+	  printf 'make signoff: %d of %d steps did not pass, %d:%02d:%02d in all\n' $$failed \
+	    $(words $(SIGNOFF_STEPS)) $$((seconds / 3600)) $$((seconds % 3600 / 60)) $$((seconds % 60)); \
+	  exit $$(( failed > 0 )); } | tee $(SIGNOFF_STEPS_DIR)/summary.txt
+
+.PHONY: signoff signoff-steps
