@@ -11,7 +11,7 @@ Portulaca-VRF is the polymorphic 2D vector register file of a matrix-vector core
 | `signoff/bankrow_eco.toml` | eco-7 on bankrow-signoff-8 (commit ac78694) | bankrow-eco-signoff-2, 29 checks | bankrow-eco-release-1 |
 | `signoff/vrf_eco.toml` | vrf-final-6 with the partition of eco-7 in all four placements | vrf-eco-signoff-2, 29 checks | vrf-eco-release-1 |
 
-The project's own checks pass on both levels (`make checks`) and with the ECO partition (`make checks-eco`), and `make handoff` built the hand-off views of all three levels. What was not run: `make signoff` from a clean checkout, which rebuilds every level and would take about 8 hours in sequence, longer than a working session of this machine; the release figures therefore come from databases that `make` built stage by stage on this machine's build folder, at the commits named in `runs/README.rst`. `signoff/pending` holds one row, `budgets` (section 3). Records: `runs/bankrow_signoff_8.rst`, `runs/vrf_signoff_5.rst`, `runs/bankrow_eco.rst` (sections 8 and 9).
+The project's own checks pass on both levels (`make checks`) and with the ECO partition (`make checks-eco`), and `make handoff` built the hand-off views of all three levels. What was not run: `make signoff` from a clean checkout, which rebuilds every level in about 5 hours by an estimate (section 2); the release figures therefore come from databases that `make` built stage by stage on this machine's build folder, at the commits named in `runs/README.rst`. `signoff/pending` holds one row, `budgets` (section 3). Records: `runs/bankrow_signoff_8.rst`, `runs/vrf_signoff_5.rst`, `runs/bankrow_eco.rst` (sections 8 and 9).
 
 ![vrf, routed](runs/images/vrf_final_small.png)
 
@@ -60,15 +60,19 @@ The main targets are given in the following table.
 | `make checks` | the project's own checks: scan shift through every chain, four-state reset simulation, SLVT share, utilization and outline, channels, M6 reservation, IR split, clock slew, flat timing across both levels |
 | `make handoff` | the hand-off views of both levels and of the ECO partition under `build/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode |
 | `make eco-sources bankrow-eco` | the bypass ECO: patched copies of the sources, and the ECO on the partition's routed database under `build/bankrow_eco/` |
-| `make signoff` | every level rebuilt from a clean checkout to GDS, the sign-off command on each, `make checks`, then the ECO partition, the top with it (`signoff/vrf_eco.toml`), `make checks-eco` and the hand-off views |
+| `make signoff` | every level rebuilt from a clean checkout to GDS, the sign-off command on each, `make checks`, the ECO partition, the top with it (`signoff/vrf_eco.toml`), `make checks-eco` and the hand-off views, as steps that run side by side, with a summary of the steps at the end |
 
 Each flow stage writes a checkpoint and is redone only when the content of its inputs changes. `NUM_CORES` (default 4) pins the thread count. `build/` may be a link to a folder elsewhere.
+
+`make signoff` runs eleven steps (`scripts/signoff.mk`), each one make target or one `signoff run`. A step starts when the steps that it needs have passed, and otherwise records `not run` with the reason. After the partition's flow, the ECO's flow runs on 7 threads while the partition's sign-off, the top's flow and the top's sign-off follow one another on the other 8. Each step's thread count is fixed, and the steps that can run at the same time use at most the machine's 15 cores. From a clean checkout the run is estimated at about 5 hours, set by the partition's and the ECO's detailed routes (about 100 and 120 min) and the sign-off runs after the ECO. It has not been run whole.
+
+Each step writes its log to `build/signoff_steps/STEP.log`. The target ends with a summary, also kept there as `summary.txt`, with one line a step: the result (`pass`, `FAIL` or `not run`), the elapsed wall time, the peak memory and a last column. The peak is GNU time's maximum resident set, which is that of the largest single process of the step, not the sum of its processes. The last column holds the verdict line of a sign-off run, the last line of a failed step's log, or why a step did not run. A sign-off step passes on the command's exit status 0, so `SIGNOFF OPEN` also counts as `pass` there, and only its verdict tells it from `SIGNOFF PASS`. The target fails when a step did not pass or left no result.
 
 ## 3. Open items
 
 `signoff/pending` holds one row, `budgets`, for the partition's port budgets below. What stays open, or was not run, is listed here.
 
-* `make signoff` from a clean checkout was not run. Its steps run one after another, and their times on this machine add to about 8 hours (the two detailed routes of the partition and its ECO take about 100 and 120 min, the top's 70 min), more than one working session; running the top and the ECO side by side after the partition would bring it to about 5.5 hours by an estimate from these stage times, and `make signoff` does not do that yet. The released databases were each built by the `make` targets of the commits named in `runs/README.rst`, in this machine's build folder, with stages redone only where their inputs changed.
+* `make signoff` from a clean checkout was not run. In sequence its steps would take about 8 hours, and side by side about 5 hours by an estimate from the stage times of the runs of record. The top's detailed route (70 min) then runs beside the ECO's, and only the partition's route peak is measured (16.4 GB), so the memory column of the first whole run is to be read against the machine's 48 GB. The top of vrf-final-6 was placed and given its clock tree on 4 threads and routed on 8, so a clean run on one count (8 by default) need not repeat it exactly. The released databases were each built by the `make` targets of the commits named in `runs/README.rst`, in this machine's build folder, with stages redone only where their inputs changed.
 * The ECO routes the whole partition again rather than incrementally: every route on bankrow-signoff-8 that ran in the session that had opened the routed database stopped on a pin without an access point or stayed at 444 to 489 markers (eco-4 to eco-6), so the ECO session ends at global route and the partition's own detailed route stage routes it in a session of its own (eco-7, `runs/bankrow_eco.rst`, section 8). The cause inside the router was not found. Placement, clock tree and pins keep the frozen database (`frozen` passes, with 22 placement changes allowed).
 * Hold inside the ECO partition is +5.8 ps at FF, 0.2 ps under the flow's 6 ps target for the margin that flat timing needs; flat hold at FF in func is +3.4 ps on the frozen partition and +2.4 ps with the ECO, on a lane input port into the lane registers of `u_bankrow3`, which are clocked about 55 ps after the reference register that the port's delay counts from (the south placements' lane hold class of flat-vs-views-2).
 * The partition's port budgets of release 1.0 are not valid in all four placements: the top uses 456 to 464 ps of the 400 ps lane input budget and 602 to 726 ps of the 600 ps scan input budget (flat-vs-views-2 on vrf-final-4), every minimum delay is 0 ps, and the timing views are 20 to 45 ps optimistic on `cfg`, `cmd`, `rst_n` and `xin` setup through ideal input slew. The budgets, views and scan chain order of the main branch fix this (Portulaca-VRF Specification, section 9.3); the partition, the top and the ECO built with them have not yet been signed off, so the row `budgets` stays in `signoff/pending`.
