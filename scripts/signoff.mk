@@ -51,11 +51,12 @@ HANDOFF_THREADS             ?= 4
 # ============================================================================
 
 # A step's prerequisites are the steps that it needs: it runs only when
-# they passed, and otherwise records that it did not run. Steps after the
+# they passed, or for a sign-off run whose report it reads, when that run
+# gave a verdict; otherwise it records that it did not run. Steps after the
 # bar are only waited for, to stay within the threads above.
 step          = $(SIGNOFF_STEPS_DIR)/$(1).result
 SIGNOFF_STEP  = bash scripts/signoff_step.sh $(SIGNOFF_STEPS_DIR) $(basename $(notdir $@)) \
-                "$(basename $(notdir $(filter %.result,$^)))"
+                "$(foreach need,$(basename $(notdir $(filter %.result,$^))),$(need)$(if $(filter signoff-%,$(need)),~))"
 
 # Steps call make through this variable rather than as $(MAKE) in the
 # recipe, so that make -n prints them and runs none. Each step's make runs

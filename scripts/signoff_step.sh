@@ -19,14 +19,21 @@ log=$folder/$name.log
 mkdir -p "$folder"
 rm -f "$result" "$folder/$name.time"
 
-# Steps that this one needs
+# Steps that this one needs. A need ending in ~ is a sign-off run whose
+# report is read, which serves whatever its verdict, as long as it ran.
 missing=""
 for need in $needs; do
+    name_needed=${need%\~}
     outcome="no result"
-    if [ -f "$folder/$need.result" ]; then
-        IFS=$'\t' read -r outcome _ < "$folder/$need.result"
+    if [ -f "$folder/$name_needed.result" ]; then
+        IFS=$'\t' read -r outcome _ < "$folder/$name_needed.result"
     fi
-    [ "$outcome" = pass ] || missing+="${missing:+, }$need ($outcome)"
+    if [ "$need" != "$name_needed" ]; then
+        [ "$outcome" = pass ] || [ "$outcome" = open ] || [ "$outcome" = FAIL ] \
+            || missing+="${missing:+, }$name_needed ($outcome)"
+    else
+        [ "$outcome" = pass ] || missing+="${missing:+, }$name_needed ($outcome)"
+    fi
 done
 if [ -n "$missing" ]; then
     printf 'not run\t-\t-\tneeds %s\n' "$missing" > "$result"
@@ -56,6 +63,11 @@ outcome=pass
 note=""
 if [ "$verdict" = 1 ] || [ "$outcome" = FAIL ]; then
     note=$(grep -v '^[[:space:]]*$' "$log" | tail -n 1 | tr '\t' ' ')
+fi
+
+# The sign-off command exits 0 on SIGNOFF OPEN too, which is not signed off.
+if [ "$verdict" = 1 ] && [ "$outcome" = pass ] && [[ $note != "SIGNOFF PASS"* ]]; then
+    outcome=open
 fi
 printf '%s\t%s\t%s\t%s\n' "$outcome" "$elapsed" "$peak" "$note" > "$result.tmp"
 mv -f "$result.tmp" "$result"
