@@ -120,8 +120,8 @@ def budget(port, direction):
     for entry in entries:
         if fnmatch.fnmatch(port, entry["name"]):
             low, high = entry["input_ns" if direction == "input" else "output_ns"]
-            return 1000 * high
-    return None
+            return 1000 * low, 1000 * high
+    return None, None
 
 # Setup at SS: the top's time runs from the mean clock arrival of the copy's
 # registers to the pin (inputs) or from the pin to its capture (outputs);
@@ -134,7 +134,8 @@ for view, corner, copy, cls, direction, port, slack, arrival in pins:
         continue
     mean = means[("flat", corner, copy)]
     key = (cls, direction, copy)
-    record = split.setdefault(key, {"budget": budget(port, direction)})
+    low, high = budget(port, direction)
+    record = split.setdefault(key, {"budget": high, "minimum": low})
     if corner == "SS":
         outside = arrival - mean if direction == "input" else period + mean - arrival - slack
         inside = period - outside - slack
@@ -145,10 +146,12 @@ for view, corner, copy, cls, direction, port, slack, arrival in pins:
         record["needed"] = max(record.get("needed", -1e9), arrival - slack - mean)
 
 # Over: beyond the budget for the top, beyond the period less the budget
-# for the partition. Hold budgets are 0 ps either way.
+# for the partition. Hold: the earliest arrival less the minimum delay of
+# an input, or plus that of an output, is the margin of the side that
+# launches.
 print()
 print(f"{'class':6} {'dir':6} {'copy':11} {'budget':>6} {'top':>7} {'over':>7} {'part':>7} {'over':>7}"
-      f" {'earliest':>9} {'needed':>7}")
+      f" {'min':>5} {'earliest':>9} {'margin':>7} {'needed':>7}")
 for key in sorted(split):
     cls, direction, copy = key
     record = split[key]
@@ -156,8 +159,12 @@ for key in sorted(split):
     top, inside = record.get("top"), record.get("partition")
     setup = (f" {top:7.1f} {top - share:7.1f} {inside:7.1f} {inside - (period - share):7.1f}"
              if top is not None else f" {'--':>7}" * 4)
-    hold = (f" {record['earliest']:9.1f} {record['needed']:7.1f}"
-            if "earliest" in record else f" {'--':>9} {'--':>7}")
+    minimum = record["minimum"]
+    if "earliest" in record:
+        hold_margin = record["earliest"] - minimum if direction == "input" else record["earliest"] + minimum
+        hold = f" {minimum:5.0f} {record['earliest']:9.1f} {hold_margin:7.1f} {record['needed']:7.1f}"
+    else:
+        hold = f" {minimum:5.0f} {'--':>9} {'--':>7} {'--':>7}"
     print(f"{cls:6} {direction:6} {copy:11} {share:6.0f}" + setup + hold)
 
 # Hold buffers on each input's worst hold path in the partition alone,
