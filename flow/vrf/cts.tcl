@@ -227,9 +227,14 @@ proc partition_latencies {} {
 # Partition branch
 # ============================================================================
 
-# A buffer at the clock port feeds one chain for each partition, with one
-# stage for every 100 um from the port to its clock pin and the same number
-# of stages in every chain, so the four pins see nearly the same delay.
+# A buffer at the clock port drives a trunk down the spine to its middle,
+# halfway between the north and south clock pins, with one stage for every
+# 100 um. There each partition gets a branch of the same stages and nearly
+# the same length, so the four pins keep together at every corner. Chains
+# from the port were short to the north partitions and long to the south
+# ones, and wire delay scales less between the corners than cell delay:
+# balanced at SS with delay stages on the north chains, the south pins were
+# clocked 27 ps late at FF on extracted wires (vrf-final-6).
 #
 # A buffer and the net it drives never share a name: readers of the Verilog
 # and of SPEF by name would take one for the other.
@@ -257,31 +262,51 @@ set core        [$block getCoreArea]
 set port_y      [expr {min($port_y, [microns [$core yMax]] - 1.0)}]
 set root_net    [place_buffer $partition_clock_buffer partition_clock_root $port_x $port_y $port_net]
 
-set stage_length 100.0
-set longest 0.0
-foreach inst $partitions {
-  lassign [pin_centre [[$inst findITerm clk] getBBox]] x y
-  set longest [expr {max($longest, abs($x - $port_x) + abs($y - $port_y))}]
-}
-set stages [expr {max(1, int(ceil($longest / $stage_length)))}]
-
 # Chain ends sit in the spine, one site pair away from the partition edge.
 set spine_middle [expr {[microns [[$block getDieArea] xMax]] / 2}]
 array set chain_end {}
 foreach inst $partitions {
-  set pin [$inst findITerm clk]
-  lassign [pin_centre [$pin getBBox]] pin_x pin_y
+  lassign [pin_centre [[$inst findITerm clk] getBBox]] pin_x pin_y
   set end_x [expr {$pin_x < $spine_middle ? $pin_x + 2.0 : $pin_x - 3.0}]
-  set net $root_net
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set fraction [expr {double($stage) / $stages}]
-    set x [expr {$port_x + $fraction * ($end_x - $port_x)}]
-    set y [expr {$port_y + $fraction * ($pin_y - $port_y)}]
-    set net [place_buffer $partition_clock_buffer [$inst getName]_clock_$stage $x $y $net]
-  }
-  $pin connect $net
-  set chain_end([$inst getName]) [list $net $end_x $pin_y]
+  set chain_end([$inst getName]) [list $end_x $pin_y]
 }
+
+# Trunk
+set heights      [lmap name [array names chain_end] {lindex $chain_end($name) 1}]
+set trunk_x      $spine_middle
+set trunk_y      [expr {([tcl::mathfunc::min {*}$heights] + [tcl::mathfunc::max {*}$heights]) / 2}]
+set stage_length 100.0
+set trunk_stages [expr {max(1, int(ceil((abs($trunk_x - $port_x) + abs($trunk_y - $port_y)) / $stage_length)))}]
+set trunk_net    $root_net
+for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
+  set fraction [expr {double($stage) / $trunk_stages}]
+  set x [expr {$port_x + $fraction * ($trunk_x - $port_x)}]
+  set y [expr {$port_y + $fraction * ($trunk_y - $port_y)}]
+  set trunk_net [place_buffer $partition_clock_buffer partition_clock_trunk_$stage $x $y $trunk_net]
+}
+
+# Branches: the first stage beside the trunk end, the last at the chain end
+set longest 0.0
+foreach name [array names chain_end] {
+  lassign $chain_end($name) x y
+  set longest [expr {max($longest, abs($x - $trunk_x) + abs($y - $trunk_y))}]
+}
+set branch_stages [expr {max(1, int(ceil($longest / $stage_length)))}]
+foreach inst $partitions {
+  set name [$inst getName]
+  lassign $chain_end($name) end_x end_y
+  set net $trunk_net
+  for {set stage 0} {$stage <= $branch_stages} {incr stage} {
+    set fraction [expr {double($stage) / $branch_stages}]
+    set x [expr {$trunk_x + $fraction * ($end_x - $trunk_x)}]
+    set y [expr {$trunk_y + $fraction * ($end_y - $trunk_y)}]
+    set net [place_buffer $partition_clock_buffer ${name}_clock_[expr {$stage + 1}] $x $y $net]
+  }
+  [$inst findITerm clk] connect $net
+  set chain_end($name) [list $net $end_x $end_y]
+}
+utl::info FLW 37 [format "partition trunk of %d stages to (%.1f, %.1f) um, branches of %d stages up to %.1f um" \
+  $trunk_stages $trunk_x $trunk_y [expr {$branch_stages + 1}] $longest]
 
 # ============================================================================
 # Balance
@@ -311,56 +336,106 @@ proc delay_stage {net name x y} {
   return $inner
 }
 
+# Takes out the delay buffer that drives a net and returns the net in front
+# of it.
+proc remove_delay_stage {inner} {
+  global block
+  set inst  [[$inner getFirstOutput] getInst]
+  set outer [[$inst findITerm A] getNet]
+  set loads {}
+  foreach iterm [$inner getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $outer
+  }
+  odb::dbNet_destroy $inner
+  return $outer
+}
+
 proc partition_arrivals {} {
   global partitions
   set result [dict create]
   foreach inst $partitions {
-    dict set result [$inst getName] [dict get [pin_arrivals [$inst getName]/clk] slow]
+    dict set result [$inst getName] [pin_arrivals [$inst getName]/clk]
   }
   return $result
 }
 
+# The larger of the offsets at the corners, each the given offset plus
+# steps times the stage delay of that corner
+proc worst_offset {offsets steps stage} {
+  set worst 0.0
+  dict for {corner offset} $offsets {
+    set worst [expr {max($worst, abs($offset + $steps * [dict get $stage $corner]))}]
+  }
+  return $worst
+}
+
 set inside [partition_latencies]
 
-# Partitions first: each round gives every partition that is clocked more
-# than half a delay stage before the latest one another stage at its chain
-# end. A stage is taken as 20 ps until one has been measured.
-set stage_delay 20.0
+# Partitions first: each round gives a partition another delay stage at its
+# chain end when that leaves it nearer the latest one, judged at the worse of
+# the two corners. A stage is taken as 20 ps at SS and 13 ps at FF until one
+# has been measured.
+set stage_delay [dict create slow 20.0 fast 13.0]
 set count 0
 for {set round 0} {$round < 12} {incr round} {
   set arrivals [partition_arrivals]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   set added {}
-  dict for {name arrival} $arrivals {
-    if {$latest - $arrival < 0.6 * $stage_delay} continue
+  foreach inst $partitions {
+    set name [$inst getName]
+    set lags [dict create]
+    foreach corner $corners {
+      set latest [tcl::mathfunc::max {*}[lmap {other times} $arrivals {dict get $times $corner}]]
+      dict set lags $corner [expr {[dict get $arrivals $name $corner] - $latest}]
+    }
+    if {[worst_offset $lags 1 $stage_delay] >= [worst_offset $lags 0 $stage_delay]} continue
     lassign $chain_end($name) net x y
     set net [delay_stage $net ${name}_clock_delay_[incr count] $x $y]
     set chain_end($name) [list $net $x $y]
-    lappend added $name $arrival
+    lappend added $name
   }
   if {![llength $added]} break
   set after [partition_arrivals]
-  set steps {}
-  foreach {name arrival} $added {
-    lappend steps [expr {[dict get $after $name] - $arrival}]
+  foreach corner $corners {
+    set steps [lmap name $added {expr {[dict get $after $name $corner] - [dict get $arrivals $name $corner]}}]
+    dict set stage_delay $corner [expr {max(2.0, [tcl::mathfunc::min {*}$steps])}]
   }
-  set stage_delay [expr {max(5.0, [tcl::mathfunc::min {*}$steps])}]
 }
 
-# Register trees next: a chain of delay stages beside the clock port, in
-# front of the tree's root. The first stage takes the register trees off
-# the port net and is measured; the rest are added at once and the count
-# is then trimmed to the nearest stage.
+# Register trees next: a chain of delay stages in front of the tree's root.
+# The first stage takes the register trees off the port net, the second is
+# measured, and the count is then set where the worse corner is nearest the
+# partitions' registers. The chain of axi_clk sits beside its port. The
+# chain of clk shares the first trunk wire with the partitions, so that the
+# two sides have less wire of their own to differ on the routed layout.
+# It sits beside the first trunk stage, where the tree builder's root
+# repeater and a root branch of its own also lie: fed from the trunk end,
+# that branch ran north and back and the top's skew grew from 102 to
+# 133 ps at SS.
 array set tree_net {}
 array set tree_mean {}
 array set tree_step {}
 array set tree_place {}
+array set tree_stages {}
 foreach clock {clk axi_clk} {
   set bterm [$block findBTerm $clock]
-  lassign [pin_centre [[lindex [$bterm getBPins] 0] getBBox]] x y
-  set y [expr {min($y, [microns [$core yMax]] - 2.0)}]
-  set net [$bterm getNet]
-  set before [dict get [register_means $clock] slow]
+  set net   [$bterm getNet]
+  if {$clock eq "clk"} {
+    lassign [[$block findInst partition_clock_trunk_1] getLocation] x y
+    set x      [expr {[microns $x] + 1.0}]
+    set y      [microns $y]
+    set source $root_net
+  } else {
+    lassign [pin_centre [[lindex [$bterm getBPins] 0] getBBox]] x y
+    set y      [expr {min($y, [microns [$core yMax]] - 2.0)}]
+    set source $net
+  }
 
   # The partition branch stays on the port net.
   set tree_net($clock) [odb::dbNet_create $block ${clock}_register_tree]
@@ -374,36 +449,58 @@ foreach clock {clk axi_clk} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] ${clock}_register_delay_0]
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
+  [$inst findITerm A] connect $source
   [$inst findITerm Y] connect $tree_net($clock)
-  set tree_mean($clock)  [dict get [register_means $clock] slow]
-  set tree_step($clock)  [expr {max(5.0, $tree_mean($clock) - $before)}]
-  set tree_place($clock) [list $x $y]
+  set first [register_means $clock]
+
+  set x [expr {$x + 0.5}]
+  set tree_net($clock) [delay_stage $tree_net($clock) ${clock}_register_delay_1 $x $y]
+  set tree_mean($clock)   [register_means $clock]
+  set tree_step($clock)   [dict map {corner mean} $tree_mean($clock) {expr {max(2.0, $mean - [dict get $first $corner])}}]
+  set tree_place($clock)  [list $x $y]
+  set tree_stages($clock) 1
 }
 
 # The partitions' pins are measured only now: with the register trees on
 # the port net, its load delayed them about 28 ps more than the final tree
-# does, and the top's registers ended that much late.
+# does, and the top's registers ended that much late. The target at each
+# corner is the middle of the four partitions' register arrivals.
 set arrivals [partition_arrivals]
-set partition_arrival [tcl::mathfunc::max {*}[dict values $arrivals]]
-set target [expr {$partition_arrival + [dict get $inside slow]}]
-utl::info FLW 31 [format "partitions clocked at %.1f to %.1f ps, their registers at %.1f ps (slow)" \
-  [tcl::mathfunc::min {*}[dict values $arrivals]] $partition_arrival $target]
+set target [dict create]
+foreach corner $corners {
+  set registers [lmap {name times} $arrivals {expr {[dict get $times $corner] + [dict get $inside $corner]}}]
+  set low  [tcl::mathfunc::min {*}$registers]
+  set high [tcl::mathfunc::max {*}$registers]
+  dict set target $corner [expr {($low + $high) / 2}]
+  utl::info FLW 31 [format "partitions' registers at %.1f to %.1f ps (%s)" $low $high $corner]
+}
 
 foreach clock {clk axi_clk} {
   lassign $tree_place($clock) x y
-  set mean $tree_mean($clock)
-  set stage 0
   for {set round 0} {$round < 4} {incr round} {
-    set missing [expr {int(round(($target - $mean) / $tree_step($clock)))}]
-    if {$missing <= 0} break
-    for {set k 0} {$k < $missing} {incr k} {
-      set x [expr {$x + 0.5}]
-      set tree_net($clock) [delay_stage $tree_net($clock) ${clock}_register_delay_[incr stage] $x $y]
+    set offsets [dict map {corner mean} $tree_mean($clock) {expr {$mean - [dict get $target $corner]}}]
+    set best 0
+    for {set steps -$tree_stages($clock)} {$steps <= 40} {incr steps} {
+      if {[worst_offset $offsets $steps $tree_step($clock)] < [worst_offset $offsets $best $tree_step($clock)]} {
+        set best $steps
+      }
     }
-    set mean [dict get [register_means $clock] slow]
+    if {$best == 0} break
+    for {set k 0} {$k < $best} {incr k} {
+      set x [expr {$x + 0.5}]
+      set tree_net($clock) [delay_stage $tree_net($clock) ${clock}_register_delay_[incr tree_stages($clock)] $x $y]
+    }
+    for {set k 0} {$k > $best} {incr k -1} {
+      set tree_net($clock) [remove_delay_stage $tree_net($clock)]
+      incr tree_stages($clock) -1
+      set x [expr {$x - 0.5}]
+    }
+    set tree_mean($clock) [register_means $clock]
   }
-  utl::info FLW 32 [format "%s registers at %.1f ps after %d delay stages (slow)" $clock $mean [expr {$stage + 1}]]
+  foreach corner $corners {
+    utl::info FLW 32 [format "%s registers at %.1f ps against %.1f ps after %d delay stages (%s)" $clock \
+      [dict get $tree_mean($clock) $corner] [dict get $target $corner] [expr {$tree_stages($clock) + 1}] $corner]
+  }
 }
 
 # ============================================================================
@@ -438,16 +535,18 @@ foreach corner $corners {
       lappend times [expr {[dict get $values $corner] * 1e12}]
     }
     set times [lsort -real $times]
+    set top_mean($clock) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     lappend lines [format "%-5s %-8s registers %5d  insertion min %6.1f mean %6.1f max %6.1f ps  skew %5.1f ps" \
       $corner $clock [llength $times] [lindex $times 0] \
-      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end] \
+      $top_mean($clock) [lindex $times end] \
       [expr {[lindex $times end] - [lindex $times 0]}]]
   }
   foreach inst $partitions {
     set name [$inst getName]
     set arrival [dict get [pin_arrivals $name/clk] $corner]
-    lappend lines [format "%-5s %-10s clock pin %6.1f ps, registers inside %6.1f ps" \
-      $corner $name $arrival [expr {$arrival + [dict get $inside $corner]}]]
+    set registers [expr {$arrival + [dict get $inside $corner]}]
+    lappend lines [format "%-5s %-10s clock pin %6.1f ps, registers inside %6.1f ps, %+5.1f ps from the top's" \
+      $corner $name $arrival $registers [expr {$registers - $top_mean(clk)}]]
   }
 }
 # Worst clock slew at a register's clock pin, for the 60 ps limit at TT
