@@ -346,7 +346,7 @@ Pins                                                      Edge         Position
 The top die is 202.554 um x 330.480 um: two partition widths, a 40.014 um spine and 5.022 um margins across, and two partition heights, a 9.72 um channel, a 5.40 um margin at the south edge and a 15.12 um control strip at the north edge down, each rounded to the placement grid.
 The channel between the north and south partitions of a column is at most 10 um wide, and a margin of about 5 um on the west and east edges holds the lane port buffers.
 The decoder, the configuration registers and the reset logic sit in the control strip, above the north partitions and the spine, where the command and AXI4-Lite ports enter on the north edge.
-The partitions' copies of the applied keys are the exception. Each sits in the spine beside its partition's ``cfg_key`` pins, because from the strip the south partitions' pins lie about 300 um away, beyond the 450 ps ``cfg`` input budget (vrf-signoff-2).
+The partitions' copies of the applied keys are the exception. Each sits in the spine beside its partition's ``cfg_key`` pins, because from the strip the south partitions' pins lie about 300 um away, beyond the ``cfg`` input budget of that time, 450 ps (vrf-signoff-2).
 A copy is loaded at the same edge and under the same conditions as the applied keys, and the path to it from the strip has a cycle of its own.
 The lane ports are on the west and east edges.
 Each station sits beside its source partition's exchange-out pin, so the stations spread along the spine as the pins do and each long spine wire is driven by a top-level register.
@@ -551,6 +551,7 @@ The top has five chains, and no chain mixes ``clk`` and ``axi_clk`` flops.
 Chains 0..3 are ``clk`` chains.
 Chain p runs from ``scan_in[p]`` through the chain of ``u_bankrow{p}``, then from the partition's ``scan_out`` through the top's ``clk`` flops of that partition's quadrant to ``scan_out[p]``.
 The partition's ``scan_in`` is therefore driven by its port in the layout as in the RTL, and only the top's part of each chain is inserted.
+The partition's chain visits its 45 gated clocks (44 clock gates and ``clk``) one at a time, in strips within each, because a link between two gated clocks needs hold delay for the skew between their trees.
 Chain 4 is the ``axi_clk`` chain of the top, from ``scan_in[4]`` to ``scan_out[4]``.
 
 9 Timing budgets
