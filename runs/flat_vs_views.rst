@@ -340,3 +340,91 @@ on lane inputs (456 to 464 ps against 400 ps) and on scan inputs (602 to
 flat slack above. The budgets in ``signoff/bankrow.toml`` are therefore
 not shown valid for lane and scan inputs, and were not changed, since the
 partition is signed off with them.
+
+9. Third run on the rebuilt levels (flat-vs-views-3)
+====================================================
+
+The same script ran on bankrow-signoff-9, whose partition was built with
+the budgets of Portulaca-VRF Specification, section 9.3 and views written
+at 320 ps of input slew for setup, and on vrf-final-7, the top placed and
+routed on those views with its clock tree balanced at SS and FF (commit
+cb9cd38). It ran three times: with the views of record (flat-vs-views-3),
+with views that also carry the partition's own derate (3d, written by the
+views script of commit e92b712 into a scratch folder from the same
+database), and with the ECO partition of eco-8 and its views of record
+(3e). Each run took about 4 min 30 s.
+
+::
+
+  WORK=$H/cmpv3 TOP_NETLIST=build/vrf/vrf.v BLOCK_NETLIST=build/bankrow/bankrow.v \
+    SPEF_PATTERN=build/LEVEL/LEVEL_CORNER.spef BLOCK_LIBERTY_PATTERN=build/LEVEL/LEVEL_CORNER.lib \
+    bash scripts/compare_views.sh
+
+The differences of views against flat (flat less views, in ps, the worst
+and the least over the four placements) are given in the following table.
+
+=====  =================  =================  =================  =================  =================  =================
+Class  Setup, run 3       Hold, run 3        Setup, run 3d      Hold, run 3d       Setup, run 3e      Hold, run 3e
+=====  =================  =================  =================  =================  =================  =================
+lane   +71.1 to +71.3     -21.6 to -16.5     +97.4 to +97.6     -17.1 to -16.5     +75.3 to +75.6     -17.1 to -11.5
+xin    +23.6 to +37.3     -4.7 to +2.0       +41.1 to +55.0     +3.0 to +9.8       +23.9 to +37.8     -6.5 to +1.2
+xout   -7.6 to -5.2       -6.3 to -5.7       -7.6 to -5.2       -6.3 to -5.7       -7.9 to -5.6       -5.4 to -4.8
+cmd    +31.5 to +42.3     -8.1 to -3.9       +57.2 to +67.3     -0.7 to +3.4       +32.6 to +42.9     -7.0 to -4.1
+cfg    +13.6 to +19.6     -5.7 to +16.5      +48.2 to +54.2     +4.4 to +26.6      +25.3 to +28.0     -6.5 to +17.4
+rst    +35.0 to +50.3     -6.8 to +1.4       +55.9 to +71.2     +1.7 to +10.1      +35.5 to +50.5     -7.0 to +1.1
+scan   +40.9 to +57.2     -23.0 to -5.6      +58.2 to +74.5     -15.3 to -5.6      +46.0 to +62.2     -26.8 to -4.9
+=====  =================  =================  =================  =================  =================  =================
+
+Setup by the views is now pessimistic on every input class, by 14 to
+98 ps, because of the 320 ps input slew; run 2 had them 20 to 45 ps
+optimistic. ``xout`` setup stays within 8 ps.
+
+The hold differences over 10 ps on the lane inputs and on the scan inputs
+of the north placements were traced on the worst pin,
+``u_bankrow0/lane_wr_strb[20]``. The top's input delay at its port counts
+from the register that ``at_mean_arrival`` chooses, among the 21,000
+registers of both levels in a flat session and among the top's own in a
+views session, and the top's own are later since its trees were balanced
+(316.8 ps against 300.9 ps at FF, 505.9 ps against 487.3 ps at SS), so in
+flat every path from a top input port starts 15.9 ps earlier at FF. The
+rest was the view's hold arc, which lacked the partition's own derate,
+since ``write_timing_model`` leaves the derates out by design: 99.1 ps in
+the view against 110.9 ps from the flat path (its inner clock of 161.5 ps
+at 1.05 and inner data of 55.6 ps at 0.95). With the derate written into
+the arcs (run 3d) the view gives 109.2 ps, 1.7 ps from flat, and the lane
+and scan hold differences less the 15.9 ps of reference are -1.2 to +1.4
+ps. The reference shift makes flat timing 15.9 ps more pessimistic for
+hold and 18.6 ps more optimistic for setup on paths from the top's input
+ports than the top's sign-off, whose reference is the one that the top's
+port budgets name; the lane and scan setup slack is 95 ps or more flat.
+
+The budget table gives each side's use at its worst placement against the
+budgets, in ps, without and with the ECO.
+
+=============  =====  ================  ================  =====  ===============  ================  ================  ===============
+Ports          Max    Top uses (3)      Partition (3)     Min    Earliest (3)     Top uses (3e)     Partition (3e)    Earliest (3e)
+=============  =====  ================  ================  =====  ===============  ================  ================  ===============
+lane in        500    461.5 (1)         279.4 (0)         0      0.9 (0)          462.3 (3)         282.6 (0)         1.2 (0)
+xin            450    422.1 (1)         144.7 (2)         55     69.8 (2)         427.0 (1)         141.8 (2)         73.2 (2)
+cmd            480    435.3 (3)         293.5 (2)         65     65.6 (0)         435.6 (3)         294.7 (2)         69.0 (0)
+rst_n          480    373.6 (2)         185.5 (2)         55     60.1 (0)         377.9 (2)         179.2 (2)         63.4 (0)
+cfg            350    277.8 (3)         465.0 (1)         15     17.4 (0)         284.2 (3)         468.7 (0)         20.9 (0)
+scan_in        760    717.4 (3)         130.8 (2)         30     31.7 (0)         717.8 (3)         130.4 (2)         32.1 (0)
+lane out       480    413.1 (0)         222.3 (0)         0      23.7 (0)         411.5 (0)         219.8 (0)         22.9 (0)
+xout           450    231.9 (1)         232.3 (3)         0      21.2 (0)         226.9 (1)         243.4 (1)         23.1 (0)
+scan_out       450    71.0 (0)          229.3 (2)         0      71.5 (0)         65.8 (0)          228.7 (2)         72.4 (0)
+=============  =====  ================  ================  =====  ===============  ================  ================  ===============
+
+Every class is within its maximum and its minimum in all four placements,
+with and without the ECO. The smallest margins are those of the minimum
+delays in the north placement ``u_bankrow0``: ``cmd`` 0.6 ps, ``lane`` 0.9
+ps, ``scan_in`` 1.7 ps and ``cfg`` 2.4 ps. They are small by construction,
+because the top adds hold delay only until the views' hold arcs are met,
+and those arcs assume the minimum; the tree balanced at FF brought the
+north placements' registers about 18 ps later against the top's, as the
+specification estimated. The partition's own hold buffers on the inputs
+are now 1,296 on the lane pins and one on ``rst_n``, against 1,895 on
+``xin``, 297 on ``cmd`` and 1,096 on the lane pins in run 1.
+
+Not compared: setup at FF, hold at SS and the shift mode. The top's
+sign-off and ``make checks`` cover them.

@@ -159,28 +159,28 @@ reason = "the chain is stitched after placement; the RTL ties scan_out low"
 start  = "build/bankrow/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
+  "place4346",
+  "place4347",
+  "place4348",
+  "place4349",
+  "place4350",
+  "place4351",
+  "place4352",
+  "place4353",
+  "place4354",
+  "place4355",
+  "place4356",
+  "place4357",
+  "place4358",
   "place4359",
   "place4360",
   "place4361",
   "place4362",
   "place4363",
   "place4364",
-  "place4365",
-  "place4366",
-  "place4367",
-  "place4368",
-  "place4369",
-  "place4370",
-  "place4371",
-  "place4372",
-  "place4373",
-  "place4374",
-  "place4375",
-  "place4376",
-  "_16578_",
-  "_16597_",
-  "_17357_",
-  "_17398_",
+  "_15089_",
+  "_16556_",
+  "_17384_",
   "g_bank*.u_bank.u_written_s7.data_out[64]*",
   "g_bank*.u_bank.u_written_s7.data_out[65]*",
   "g_bank*.u_bank.u_written_s7.data_out[66]*",
@@ -190,7 +190,7 @@ except = [
   "g_bank*.u_bank.u_written_s7.data_out[70]*",
   "g_bank*.u_bank.u_written_s7.data_out[71]*",
 ]
-reason = "The merge holds the eight write strobes of each bank in u_written_s7 bits 64 to 71, which adds 32 flip-flops as sinks of that stage's existing clock gate. The 18 buffers place4359 to place4376 of the frozen design are left without loads by the patch and are removed. The four NAND2x1 cells _16578_, _16597_, _17357_ and _17398_ drive rerouted nets over the slew limit and are sized up to NAND2x2 by the routed rounds, which places each 0.216 um west of its old site."
+reason = "The merge holds the eight write strobes of each bank in u_written_s7 bits 64 to 71, which adds 32 flip-flops as sinks of that stage's existing clock gate. The 19 buffers place4346 to place4364 of the frozen design are left without loads by the patch and are removed. The cells _15089_ (INVx1), _16556_ and _17384_ (NAND2x1) drive rerouted nets over the slew limit and are sized up one step by the routed rounds, which moves _15089_ 0.054 um and flips two of them in place. The names are those of the frozen database of bankrow-signoff-9."
 
 # ----------------------------------------------------------------------------
 # ECO size
