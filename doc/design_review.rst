@@ -161,7 +161,7 @@ Findings J to M came from the run records flat-vs-views-2 and cells-added-1, and
      - low
      - Hold repair at the top uses hold buffers (one cell for two or three). Stitching the partition's chain one gated clock at a time and minimum input delays of 35 ps (xin) and 90 ps (cmd) are recorded as proposals with their expected savings.
      - cells-added-1
-     - open (proposals not yet run)
+     - passed for proposals A and B (cells-added-2: 36,745 cells added after synthesis in the design against 49,976, hold buffers 10,120 against 27,915); C ran as the tree balanced at FF (finding N), D was not run
    * - G
      - The top grid of section 7 was checked against its own derivation: a mesh model with the plan's inputs gives 15.7 to 17.1 mV at the south partitions' middle straps, against the 14.0 mV share, while sign-off measured 5.5 and 6.5 mV; the M8 term fed VDD from a VSS strap, the M7 term assumed a uniform load, and the bump term used the die's average current density. The section 6.5 track table did not count the four more spine straps, whose via stacks close M3 and M5 tracks too, and the integration note still gave the old grid.
      - medium
@@ -185,28 +185,28 @@ Findings J to M came from the run records flat-vs-views-2 and cells-added-1, and
      - medium
      - The budgets are derived again from the time that each side uses in flat timing (lane in 500 ps, scan_in 760 ps, lane out 480 ps), and the miss is listed in ``signoff/pending`` until a run shows the new budgets valid.
      - flat-vs-views-3 on the rebuilt partition and top
-     - open
+     - passed (flat-vs-views-3, bankrow-signoff-9 with vrf-final-7, with and without the ECO: every class within its maximum and minimum in all four placements; least margins 23.0 ps on the xin maximum and 0.6 ps on the cmd minimum)
    * - K
      - The timing views modelled every input at an ideal slew, so the top's sign-off was 20 to 45 ps optimistic against flat timing on ``cfg``, ``cmd``, ``rst_n`` and ``xin`` setup (flat-vs-views-2).
      - medium
      - The views are written with an input slew of 320 ps for setup and an ideal slew for hold, and every data input of the model carries a maximum transition of 320 ps.
      - flat-vs-views-3
-     - open
+     - passed for setup (flat-vs-views-3: views pessimistic by 14 to 98 ps on every input class, xout within 8 ps). Hold: the views lacked the partition's own derate, which write_timing_model leaves out; with it written into the arcs (commit e92b712, run 3d) the worst lane pin's arc is within 1.7 ps of flat, and the lane and scan differences of -17 to -15 ps are the flat sessions' earlier port reference (15.9 ps at FF). The views of bankrow-signoff-9 predate that commit
    * - L
      - Every input had a minimum delay of 0 ps from the registers' mean arrival, so the partition added hold buffers that the top's wire already provides: about 1,900 on ``xin`` and 300 on ``cmd`` in each copy (cells-added-1).
      - medium
      - Minimum delays about 10 ps below the earliest arrival that the top delivers at FF in any placement: ``xin`` 55 ps, ``cmd`` 65 ps, ``rst_n`` 55 ps, ``cfg`` 15 ps, ``scan_in`` 30 ps, in func and shift mode.
      - cells-added-2; flat-vs-views-3; bankrow and vrf sign-off, slack
-     - open
+     - passed (cells-added-2: the partition's hold buffers fell from 5,999 to 1,827 a copy, none left behind xin and cmd; flat-vs-views-3: every minimum met in all four placements, by 0.6 ps at the least)
    * - M
      - The partition's scan chain was stitched by place in strips and crossed between gated clocks on 2,021 of its 4,636 links, which carried 2,164 of its 2,190 scan-link hold buffers (cells-added-1).
      - low
      - The chain visits one gated clock at a time, 45 in all, so it crosses between them 44 times.
      - cells-added-2; scan shift at both levels
-     - open
+     - passed for the chain (cells-added-2: 44 links between gated clocks with 14 hold buffers; stitch wire 12,811 um against 7,689 um); scan shift at both levels in make checks of bankrow-signoff-9 and vrf-final-7
    * - N
      - Review of the budgets of findings J to L. (1) The flow repairs hold in func mode alone and the shift constraints kept 0 ps minima, while the scan flop's D-pin hold check stays in force with the scan enable high, so every input freed of its buffers would miss shift hold by about 50 ps. (2) The lane minimum of 0 ps is not delivered: the top brings the lane inputs of the south partitions 6.8 ps before their mean at FF, and the views read that class 21 ps optimistic, more than the top's 12 ps hold margin. (3) Nothing held the top to the 320 ps slew behind the views, since the model carried no slew limit and the top's constraints set none. (4) With its three hold buffers the partition needs 192 ps of the 183 ps that a 760 ps ``scan_in`` maximum leaves it. (5) The minima rest on one top build. (6) The top needs ``xout`` data up to 36.7 ps after the mean, against the 0 ps minimum.
      - high
      - (1) Shift mode takes the func minima. (2) The top's tree balances the partition branches at FF as well as at SS. (3) Every data input of the views carries a 320 ps maximum transition. (4) The 30 ps minimum removes the buffers, and the maximum stays at the top's 726 ps plus 34 ps. (5) and (6) flat-vs-views-3 measures every minimum against what the top delivers, and the specification states that the top adds the ``xout`` hold delay itself.
      - bankrow sign-off, slack in shift mode; flat-vs-views-3
-     - open
+     - passed for (1), (3), (4) and (6) (bankrow-signoff-9: shift hold +10.0 ps at FF; every view input carries the limit; scan_in partition share used 130.8 of 183 ps; flat-vs-views-3), and for (2) by the tree balanced at SS and FF (commit cb9cd38: lane earliest +0.9 to +3.5 ps in all four placements); (5) stays a weakness, since the minima hold only as far as the top repairs hold against the views, with margins of 0.6 to 2.4 ps in u_bankrow0

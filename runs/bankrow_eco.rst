@@ -308,3 +308,51 @@ then ran whole after the project checks, started on the working tree of
 commit 9371edc (not a clean checkout; the commits made while it ran
 changed documents and records only), and gave ``SIGNOFF PASS vrf_eco: 30 passed; not applicable:
 frozen, antenna, rebuilt, faults``, its record check passing.
+
+10. The ECO on bankrow-signoff-9 (eco-8)
+========================================
+
+The same ECO script (commit ac78694, unchanged) ran on the routed database
+of bankrow-signoff-9, the partition built with the budgets of
+Portulaca-VRF Specification, section 9.3, by ``make eco-sources bankrow-eco
+check-eco-size NUM_CORES=7``, beside the top's flow. It found every object
+by query on the new database:
+
+::
+
+  [INFO FLW-0140] patch: 136 cells added, 195 nets edited
+  [INFO FLW-0143] 32 flops added to the scan chain
+  [INFO FLW-0144] 23971 routed nets released for a full route
+  PASS  eco_size   228 added and resized of 22940 instances, 0.99%, at most 3.0%
+
+The partition's own detailed route stage routed it in 80 min (peak 13.2 GB,
+against 27.4 GB for eco-7) to 0 markers after three routed rounds; the
+flow's figures at its end were setup +71.4 ps at SS and hold +7.6 ps at
+FF, +2.8 ps at SS.
+
+``signoff run signoff/bankrow_eco.toml -j 3`` ran whole
+(bankrow-eco-signoff-3) and gave ``SIGNOFF FAIL bankrow_eco: 26 passed;
+failed: frozen, ir, clocks, record``. Setup was +63.6 ps and hold +8.3 ps
+at sign-off. The misses:
+
+* frozen: the exceptions named the cells of the frozen database of
+  bankrow-signoff-8. They were replaced by those of bankrow-signoff-9 (19
+  buffers left without loads, two cells sized up and moved or flipped), and
+  ``signoff run --only frozen`` then passed. The names belong to one frozen
+  database, so a rebuilt partition needs them found again.
+* ir: VSS 1.157% at ``input575`` on the spine edge, the grid of
+  bankrow-signoff-9 that the ECO keeps (run record of the ninth and tenth
+  bankrow runs).
+* clocks: one register clock pin at 89.8 ps of slew at TT against 60 ps,
+  ``g_bank[2].u_bank.g_port[1].u_data_s5.data_out[47]$_DFF_P_/CLK``. The
+  ECO releases the wires of every net that is not special, clock nets
+  included, and the full route left this leaf net slower than the
+  partition's own route did (31.5 ps worst in bankrow-signoff-9). The
+  cause on that net was not traced; keeping the clock nets' wires through
+  the ECO, or a slew repair of the clock leaves in its routed rounds, is
+  the next step.
+* record: the figures differ from those that bankrow-eco-signoff-2
+  recorded, as the partition does.
+
+The top with this partition (vrf-eco-signoff-3) and the checks with it are
+in section 11.

@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Run record: partition budgets, ninth and tenth bankrow runs
-==========================================================
+===========================================================
 
 1. Run 9
 ========

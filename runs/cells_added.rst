@@ -210,3 +210,60 @@ stitch wire of proposal A and the top's hold after proposal C were not
 estimated. The classification relies on the resizer's names for the
 kinds other than the clock tree and the port buffers, whose nets were
 checked.
+
+6. Second count (cells-added-2)
+===============================
+
+``make check-added-cells`` ran on the final databases of bankrow-signoff-9
+(budgets with minimum input delays, scan chain by gated clock, commit
+f87a6a2) and vrf-final-7 (placed and routed on its views, commit cb9cd38),
+both in the build folder, in 14 s. The added cells by kind are given in the
+following table against cells-added-1. The design column holds four
+partitions and the top.
+
+=========================================  ================  ================  ================
+Added cells                                bankrow (1 / 2)   vrf (1 / 2)       design (1 / 2)
+=========================================  ================  ================  ================
+Clock tree, CTS buffers                    661 / 639         385 / 387         3,029 / 2,943
+Clock tree, CTS delay buffers              18 / 26           19 / 13           91 / 117
+Clock tree, CTS dummy loads                473 / 435         272 / 270         2,164 / 2,010
+Clock tree, the flow's own buffers         9 / 11            38 / 49           74 / 93
+Hold buffers, func                         3,703 / 1,720     3,748 / 2,587     18,560 / 9,467
+Hold buffers, func and shift               651 / 15          6 / 10            2,610 / 70
+Hold buffers, shift                        1,645 / 92        165 / 215         6,745 / 583
+Port buffers                               2,095 / 2,095     3,299 / 3,299     11,679 / 11,679
+Slew and load repair                       1,100 / 1,104     594 / 5,339       4,994 / 9,755
+Setup repair                               0 / 0             2 / 0             2 / 0
+Tie cells                                  0 / 0             28 / 28           28 / 28
+Total                                      10,355 / 6,137    8,556 / 12,197    49,976 / 36,745
+=========================================  ================  ================  ================
+
+The partition lost 4,218 added cells, 4,172 of them hold buffers. Its scan
+chain now crosses between gated clocks on 44 links, which carry 14 hold
+buffers (2,164 on 2,021 links before), and the minimum input delays took
+the hold buffers behind ``xin`` and ``cmd`` out: the partition's hold trees
+from input ports now reach 578 sinks, the lane inputs, against 1,952. The
+top's hold buffers fell by 1,107, mostly behind ``xout``, since its
+stations are now clocked together with the partitions at FF. The top's
+slew and load repair grew by 4,745 cells because cells-added-1 counted
+vrf-signoff-1, before the repeaters on nets over 100 um (Portulaca-VRF
+Specification, section 6.6); against vrf-final-6 the top has 111 cells
+more (19,584 against 19,473).
+
+The placed cells of the whole design, without taps, fill and macros, are
+given in the following table against the requirements' estimate.
+
+=============================  ===========================  ==============================
+Level                          vrf-final-6, bankrow-s.-8    vrf-final-7, bankrow-signoff-9
+=============================  ===========================  ==============================
+Partition, one copy            27,048                       22,932
+Top                            19,473                       19,584
+Design (four copies and top)   127,665                      111,312
+=============================  ===========================  ==============================
+
+The design has 111,312 placed standard cells and 32 macros against the
+requirements' estimate of about 95,000, 17% over it. Synthesis gives
+about 79,400 cells (18,000 per partition and about 7,400 at the top); the
+rest are port
+buffers (11,679), hold buffers (10,120), clock tree cells (5,163) and slew
+and load repair (9,755).

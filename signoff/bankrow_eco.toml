@@ -179,7 +179,6 @@ except = [
   "place4363",
   "place4364",
   "_15089_",
-  "_16556_",
   "_17384_",
   "g_bank*.u_bank.u_written_s7.data_out[64]*",
   "g_bank*.u_bank.u_written_s7.data_out[65]*",
@@ -190,7 +189,7 @@ except = [
   "g_bank*.u_bank.u_written_s7.data_out[70]*",
   "g_bank*.u_bank.u_written_s7.data_out[71]*",
 ]
-reason = "The merge holds the eight write strobes of each bank in u_written_s7 bits 64 to 71, which adds 32 flip-flops as sinks of that stage's existing clock gate. The 19 buffers place4346 to place4364 of the frozen design are left without loads by the patch and are removed. The cells _15089_ (INVx1), _16556_ and _17384_ (NAND2x1) drive rerouted nets over the slew limit and are sized up one step by the routed rounds, which moves _15089_ 0.054 um and flips two of them in place. The names are those of the frozen database of bankrow-signoff-9."
+reason = "The merge holds the eight write strobes of each bank in u_written_s7 bits 64 to 71, which adds 32 flip-flops as sinks of that stage's existing clock gate. The 19 buffers place4346 to place4364 of the frozen design are left without loads by the patch and are removed. The cells _15089_ (INVx1) and _17384_ (NAND2x1) drive rerouted nets over the slew limit and are sized up one step by the routed rounds, which moves _15089_ 0.054 um and flips both in place; a third, _16556_, keeps its place. The names are those of the frozen database of bankrow-signoff-9."
 
 # ----------------------------------------------------------------------------
 # ECO size
