@@ -57,11 +57,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 # An M5 pair over a macro's edge lands a lone M4-M5 via enclosure on the
 # edge, which the deck reads as an M4 width error (M4.W.3), so no pair may
 # cross a macro edge. A strap reaches the rails only where it lies over a
-# row, and the rows beside a macro drew their current over 5 um of rail
-# from the next strap (ir-probe-1). Among the offsets that clear every
-# macro edge the search therefore takes the one whose longest rail run,
-# from any row end to the nearest strap of each net over the same row,
-# is shortest. pdngen centres the first strap on the offset.
+# row, and the row ends beside the macros and at the spine edge draw their
+# current along the rail from the nearest strap of each net over the same
+# row (5 um of rail at the hot spots of ir-probe-1). Among the offsets that
+# clear every macro edge the search takes the one whose longest such run is
+# shortest. pdngen centres the first strap on the offset and starts each
+# pair with ground.
+set pair_nets {VSS VDD}
+
 set macro_edges {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -92,34 +95,36 @@ proc pair_clearance {edges offset} {
   return $clearance
 }
 
-# Longest run along a rail from a row end beside a macro to the nearest
-# strap of either net that overlaps the same row by enough for a via.
+# Rail runs from every row end to the nearest strap of each net that
+# overlaps the same row by enough for a via: a list of end, side (the
+# rows lie west or east of it), strap index in the pair and run.
 set rail_via_overlap 0.10
 
-proc longest_rail_run {spans offset} {
-  global core_left m5_strap_width m5_strap_spacing m5_strap_pitch macro_edges row_halo_x rail_via_overlap
+proc rail_runs {spans offset} {
+  global core_left m5_strap_width m5_strap_spacing m5_strap_pitch rail_via_overlap
   set half [expr {$m5_strap_width / 2}]
-  set longest 0.0
-  foreach centre [list $offset [expr {$offset + $m5_strap_width + $m5_strap_spacing}]] {
+  set runs {}
+  foreach index {0 1} {
+    set centre [expr {$offset + $index * ($m5_strap_width + $m5_strap_spacing)}]
     foreach span $spans {
       lassign $span left right
       set first [expr {ceil(($left + $rail_via_overlap - $half - $core_left - $centre) / $m5_strap_pitch)}]
       set last  [expr {floor(($right - $rail_via_overlap + $half - $core_left - $centre) / $m5_strap_pitch)}]
+      if {$last < $first} {
+        lappend runs [list $left east $index [expr {$right - $left}]] [list $right west $index [expr {$right - $left}]]
+        continue
+      }
       set west_strap [expr {$core_left + $centre + $first * $m5_strap_pitch}]
       set east_strap [expr {$core_left + $centre + $last * $m5_strap_pitch}]
-      foreach edge $macro_edges {
-        if {abs($edge - $row_halo_x - $right) < 0.1} {
-          set run [expr {$last < $first ? $right - $left : max(0.0, $right - $east_strap)}]
-          set longest [expr {max($longest, $run)}]
-        }
-        if {abs($edge + $row_halo_x - $left) < 0.1} {
-          set run [expr {$last < $first ? $right - $left : max(0.0, $west_strap - $left)}]
-          set longest [expr {max($longest, $run)}]
-        }
-      }
+      lappend runs [list $left east $index [expr {max(0.0, $west_strap - $left)}]]
+      lappend runs [list $right west $index [expr {max(0.0, $right - $east_strap)}]]
     }
   }
-  return $longest
+  return $runs
+}
+
+proc longest_run {runs} {
+  return [tcl::mathfunc::max {*}[lmap run $runs {lindex $run 3}]]
 }
 
 # pdngen leaves out a strap that would cross the core's edge, and a pair
@@ -142,7 +147,7 @@ for {set step 0} {$step * 0.01 < $m5_strap_pitch} {incr step} {
   if {$edge_clearance < $m5_edge_clearance || ![pairs_inside_core $offset]} {
     continue
   }
-  set run [longest_rail_run $row_spans $offset]
+  set run [longest_run [rail_runs $row_spans $offset]]
   if {$best_run eq "" || $run < $best_run - 0.001
       || (abs($run - $best_run) <= 0.001 && $edge_clearance > $best_clearance)} {
     set best_run $run
@@ -156,12 +161,52 @@ if {$m5_offset eq ""} {
 utl::info FLW 21 [format "M5 pairs at offset %.2f um, %.2f um from macro edges, longest rail run %.2f um" \
   $m5_offset $best_clearance $best_run]
 
+# The pitch and the macro edges leave some row ends far from a strap of one
+# net: in bankrow-signoff-8 the VDD strap west of the port-1 macros of
+# banks 1 and 3 lay past the row end, 5.1 um of rail from the next one,
+# and that spot was the partition's worst VDD drop. Such an end gets one
+# strap of that net of its own, over the row beside the end and clear of
+# the pair's straps.
+set extra_straps {}
+foreach run [rail_runs $row_spans $m5_offset] {
+  lassign $run end side index length
+  if {$length <= $m5_extra_strap_run} {
+    continue
+  }
+  set step [expr {$side eq "west" ? -1 : 1}]
+  set centre [expr {$end + $step * ($m5_strap_width / 2 + $rail_via_overlap)}]
+  set pitch_start [expr {$core_left + $m5_offset - $m5_strap_width / 2}]
+  for {set tries 0} {$tries < 40} {incr tries} {
+    set low  [expr {$centre - $m5_strap_width / 2 - $m5_extra_strap_spacing}]
+    set high [expr {$centre + $m5_strap_width / 2 + $m5_extra_strap_spacing}]
+    set place_low  [expr {fmod($low - $pitch_start + 10 * $m5_strap_pitch, $m5_strap_pitch)}]
+    set pair_width [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+    set clash [expr {$place_low < $pair_width || $place_low + ($high - $low) > $m5_strap_pitch}]
+    set edge_distance [tcl::mathfunc::min {*}[lmap edge $macro_edges {expr {abs($edge - $centre)}}]]
+    if {!$clash && $edge_distance - $m5_strap_width / 2 >= $m5_edge_clearance} {
+      break
+    }
+    set centre [expr {$centre + $step * 0.02}]
+  }
+  if {$tries == 40} {
+    utl::error FLW 23 [format "no room for a strap beside the row end at %.3f um" $end]
+  }
+  lappend extra_straps [list [lindex $pair_nets $index] $centre]
+  utl::info FLW 24 [format "%s strap at %.3f um for the row end at %.3f um, %.2f um from the pair's strap" \
+    [lindex $pair_nets $index] $centre $end $length]
+}
+
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch [expr {2 * $row_height}] \
   -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch [expr {2 * $row_height}] \
   -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $m5_strap_pitch -offset $m5_offset
+foreach strap $extra_straps {
+  lassign $strap net centre
+  add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -pitch $m5_strap_pitch \
+    -offset [expr {$centre - $core_left}] -number_of_straps 1 -nets $net
+}
 
 # One M6 pair in the middle of each zone of the lane half.
 set pair_height [expr {2 * $m6_strap_width + $m6_strap_spacing}]

@@ -114,6 +114,8 @@ set m5_strap_width     0.312
 set m5_strap_spacing   0.072
 set m5_strap_pitch     5.400
 set m5_edge_clearance  0.200
+set m5_extra_strap_run 4.000
+set m5_extra_strap_spacing 0.200
 set m6_strap_width     0.288
 set m6_strap_spacing   0.096
 set m6_strap_pitch     5.400
