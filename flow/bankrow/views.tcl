@@ -41,18 +41,6 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$tag -cell_name $design $level_dir/${design}_$tag.lib
 
-# The model has no slew limit, so nothing would hold the top to the 320 ps
-# that its setup arcs assume: every data input gets it as max_transition.
-set channel [open $level_dir/${design}_$tag.lib r]
-set model [read $channel]
-close $channel
-set limited [regsub -all {direction : input;} $model "direction : input;\n      max_transition : 320;" model]
-regsub {(pin\("clk"\) \{\s*direction : input;)\s*max_transition : 320;} $model {\1} model
-set channel [open $level_dir/${design}_$tag.lib w]
-puts -nonewline $channel $model
-close $channel
-utl::info FLW 96 "slew limit of 320 ps on [expr {$limited - 1}] input pins and buses of the model"
-
 # ============================================================================
 # Mean register latency
 # ============================================================================
@@ -65,6 +53,53 @@ set latency [mean_clock_arrival clk]
 if {$latency <= 0} {
   utl::error FLW 94 "mean register latency of $latency: the clock is not propagated"
 }
+
+# ============================================================================
+# Slew limit and derates of the model
+# ============================================================================
+
+# The model has no slew limit, so nothing would hold the top to the 320 ps
+# that its setup arcs assume: every data input gets it as max_transition.
+# write_timing_model also leaves out the timing derates, by design, so each
+# setup and hold arc lacks the partition's own 5% on its inner clock and
+# data paths (hold 10.8 ps optimistic at the lane inputs in
+# flat-vs-views-2). With the inner clock path taken as the mean register
+# latency L, an arc v becomes 1.05 v + 0.1 L for setup and 0.95 v + 0.1 L
+# for hold, the arc of the derated paths.
+set ocv_derate 0.05
+set channel [open $level_dir/${design}_$tag.lib r]
+set model [read $channel]
+close $channel
+set limited [regsub -all {direction : input;} $model "direction : input;\n      max_transition : 320;" model]
+regsub {(pin\("clk"\) \{\s*direction : input;)\s*max_transition : 320;} $model {\1} model
+
+set check ""
+set derated 0
+set lines {}
+foreach line [split $model "\n"] {
+  if {[regexp {^\s*timing\(\)} $line]} {
+    set check ""
+  }
+  regexp {timing_type : (setup|hold)_rising;} $line -> check
+  if {$check ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
+    set sign [expr {$check eq "setup" ? 1 : -1}]
+    set values {}
+    foreach value [split $numbers ","] {
+      lappend values [format "%.4f" [expr {(1 + $sign * $ocv_derate) * $value + 2 * $ocv_derate * $latency}]]
+    }
+    set line "$head[join $values {, }]$tail"
+    incr derated
+  }
+  lappend lines $line
+}
+if {$derated == 0} {
+  utl::error FLW 97 "no setup or hold arc found in the model to derate"
+}
+set channel [open $level_dir/${design}_$tag.lib w]
+puts -nonewline $channel [join $lines "\n"]
+close $channel
+utl::info FLW 96 "slew limit of 320 ps on [expr {$limited - 1}] input pins and buses, $derated setup and hold tables derated"
+
 set channel [open $level_dir/${design}_$tag.latency w]
 puts $channel [format "%.1f" $latency]
 close $channel
