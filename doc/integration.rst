@@ -14,7 +14,9 @@ Its behaviour at the ports is specified in Portulaca-VRF Interface, and the part
 The partition is signed off: its eighth sign-off run (bankrow-signoff-8, commit 8ad8273) gives ``SIGNOFF PASS``.
 The top's fifth sign-off run (vrf-signoff-5, commit 8237bc0), placed and routed on the views of bankrow-signoff-8 (vrf-final-6), gives ``SIGNOFF PASS``, and so does its run with ``--release`` (vrf-release-1, runs/vrf_signoff_5.rst).
 After sign-off the bypass was changed by an ECO on the routed partition (Portulaca-VRF Interface, section 4.1 Read after write): the ECO partition (eco-7 on bankrow-signoff-8) gives ``SIGNOFF PASS`` (bankrow-eco-signoff-2), and so does the top with it in all four placements (vrf-eco-signoff-2, runs/bankrow_eco.rst, sections 8 and 9).
-``signoff/pending`` holds no open item, and every figure below names the run that produced it.
+Those runs form release 1.0, and its hand-off views are the ones that an integrator can use today.
+The partition's port budgets of release 1.0 were not valid in all four placements; the budgets of section 3.2 replace them and are shown valid by flat-vs-views-3 (bankrow-signoff-9 with vrf-final-7, with and without the ECO), but the levels built with them are not yet signed off: bankrow-signoff-10 misses clock slew on 9 pins, and the top and the ECO were built on bankrow-signoff-9, whose IR drop failed.
+``signoff/pending`` lists those misses, and every figure below names the run that produced it.
 
 2 Pin plan
 ==========

@@ -68,6 +68,18 @@ vrf-eco-signoff-2      ac78694  vrf_eco     sign-off (whole)    +52.4     0     
 checks-eco-7           71fad1e  both        project checks      +40.9     0         +2.4       --    all pass
 bankrow-eco-release-1  21faa67  bankrow_eco sign-off --release  +44.2     0         +5.8       --    PASS
 vrf-eco-release-1      9371edc  vrf_eco     sign-off --release  +52.4     0         +10.6      --    PASS
+bankrow-signoff-9      f87a6a2  bankrow     sign-off (whole)    +62.8     0         +8.5       0     FAIL: ir
+ir-probe-2             3227295  bankrow     grid probe          --        --        --         --    VDD 0.743%
+eco-8                  ac78694  bankrow_eco GDS, views           +71.4     0         +7.6       0     0 / 0.99%
+bankrow-eco-signoff-3  014c7d9  bankrow_eco sign-off (whole)     +63.6     0         +8.3       --    FAIL: 4 checks
+vrf-final-7            cb9cd38  vrf         GDS                 +44.7     0         +11.5      0     0 markers
+vrf-signoff-6          cb9cd38  vrf         sign-off (whole)    +50.5     0         +11.5      --    FAIL: levels
+vrf-eco-signoff-3      014c7d9  vrf_eco     sign-off (whole)    +48.9     0         +5.5       --    FAIL: lvs, levels
+flat-vs-views-3        cb9cd38  both        view comparison     --        --        --         --    budgets valid
+checks-9               cb9cd38  both        project checks      +66.7     0         -2.9       --    flat hold FAIL
+checks-eco-8           014c7d9  both        project checks      +71.5     0         -6.0       --    flat hold FAIL
+cells-added-2          cb9cd38  both        cell count          --        --        --         --    111,312 cells
+bankrow-signoff-10     90d6aea  bankrow     sign-off (whole)    +64.3     0         +8.8       0     FAIL: clocks
 =====================  =======  ==========  ==================  ========  ========  =========  ====  =============
 
 Stage figures of bankrow-final-1 come from the flow's detailed-route
@@ -144,3 +156,8 @@ yet; its figures are estimates.
 * ``vrf_signoff_5.rst``: the fifth top run, with M7 closed over the
   partitions' bank halves, the first top with ``SIGNOFF PASS``, and the
   stopped run with M6 blockages in the edge strips (vrf-final-5).
+* ``bankrow_signoff_9.rst``: the ninth and tenth partition runs, with the
+  budgets, the chain by gated clock and the grid fix that ir-probe-2
+  measured.
+* ``vrf_signoff_6.rst``: the top on the budgeted partition, with its clock
+  tree balanced at SS and FF (vrf-final-7, vrf-signoff-6).

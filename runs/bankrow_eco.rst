@@ -356,3 +356,24 @@ at sign-off. The misses:
 
 The top with this partition (vrf-eco-signoff-3) and the checks with it are
 in section 11.
+
+11. The top with the partition of eco-8 (vrf-eco-signoff-3)
+===========================================================
+
+``make vrf-eco-gds`` streamed the layout of vrf-final-7 with the partition
+of eco-8 in all four places, and ``signoff run signoff/vrf_eco.toml -j 4``
+gave ``SIGNOFF FAIL vrf_eco (not signed off): 28 passed; failed: lvs,
+levels``, with setup +48.9 ps at SS and hold +5.5 ps at FF.
+
+::
+
+  FAIL  lvs   fail shorts: 1 shorts: net5565 to the inside of u_bankrow1
+  FAIL  levels (bankrow_eco's own run is FAIL)
+
+The short is a top wire on M6 over ``u_bankrow1`` outside the reserved
+bands. The top routes against the abstract of the frozen partition, whose
+M6 obstructions outside the bands are the frozen partition's own shapes;
+the ECO's full reroute put an M6 wire into a gap between them that the top
+had used. An abstract that closes M6 outside the bands whole would keep
+every ECO inside the partition clear of the top's wires; it takes a new
+top run and was not made.

@@ -89,3 +89,55 @@ The VSS figure, which the extra strap does not touch, repeats the
 signed-off one, so the probe adds no error of its own. The probe does not
 show the new strap against the signal routing; DRC and routing are judged
 by run 10.
+
+4. Run 10
+=========
+
+The partition was rebuilt from its floorplan with the grid fix of section
+3 (commit 3227295) and views that carry the partition's own derate (commit
+90d6aea), in a second checkout of the same commits with its own build
+folder, since the top and the ECO were still reading run 9's database;
+the result was then put in place of run 9's folder, where every stage's
+content stamp matched. ``make bankrow-final bankrow-views NUM_CORES=8``
+took 98 min, 75 of them in detailed routing, part of it beside two
+sign-off runs.
+
+::
+
+  [INFO FLW-0021] M5 pairs at offset 0.75 um, 0.59 um from macro edges, longest rail run 5.08 um
+  [INFO FLW-0024] VDD strap at 44.514 um for the row end at 45.090 um, 5.08 um from the pair's strap
+
+``signoff run signoff/bankrow.toml -j 8 --record`` ran whole
+(bankrow-signoff-10) and gave ``SIGNOFF FAIL bankrow (not signed off): 27
+passed; failed: clocks``. The IR drop passed at VDD 0.718% and VSS
+0.730%, with setup +64.3 ps and hold +8.8 ps, DRC, LVS and routing clean.
+The miss:
+
+::
+
+  FAIL  clocks  slew/func/TT: 65.326 ps (at most 60), g_bank[0].u_bank.u_write_s6.data_out[51]$_DFF_P_/CLK; 9 of 4636 pins over
+
+Those registers hang on one leaf of the gated clock of
+``g_bank[0].u_bank.u_write_s6``, whose leaf buffer the tree builder left
+far from them. The clock tree stage split off 2 of them onto a buffer of
+their own (``FLW-0072``), and the routed wires did the rest: the spread of
+register clock arrivals grew from 81 ps at the tree stage to 107 ps after
+detailed routing at SS. The same leaf was the worst of bankrow-signoff-8
+at 53.5 ps, so the class is marginal in every placement of the flow, and
+runs 8, 9 and 10 differ in it with the placement. The reach of the
+far-register buffers in the clock tree stage, or a slew repair of the
+clock leaves on the routed database, is the next step; neither was run.
+
+The figures of the three runs are given in the following table.
+
+==================================  ===================  ===================  ===================
+Figure                              bankrow-signoff-8    bankrow-signoff-9    bankrow-signoff-10
+==================================  ===================  ===================  ===================
+Verdict                             PASS                 FAIL (ir, record)    FAIL (clocks)
+Setup at SS, hold (sign-off)        +41.6, +6.1 ps       +62.8, +8.5 ps       +64.3, +8.8 ps
+IR drop VDD, VSS (limit 1.0%)       0.851%, 0.778%       1.025%, 1.166%       0.718%, 0.730%
+Clock slew at TT (limit 60 ps)      53.5 ps              31.5 ps              65.3 ps
+Port skew at SS (limit 47.2 ps)     30.3 ps              36.9 ps              42.1 ps
+Placed cells                        27,048               22,932               23,048
+Power on the workload               76.8 mW              75.4 mW              75.4 mW
+==================================  ===================  ===================  ===================

@@ -40,10 +40,9 @@ HANDOFF_THREADS             ?= 4
 #   checks and handoff with signoff-bankrow_eco and vrf-eco-gds   4 + 4 + 6 + 1  = 15
 #   checks and handoff with signoff-vrf_eco                       4 + 4 + 7      = 15
 #
-# The top's detailed route (about 70 min) runs inside the ECO's (about
-# 120 min). The partition's route peaked at 16.4 GB. The top's and the
-# ECO's are not measured yet, and a detailed route has reached 23 GB on
-# this machine, so the two together may come near 40 of its 48 GB. The
+# The top's detailed route (about 60 min) runs inside the ECO's (about
+# 80 min). They peaked at 17.3 and 13.2 GB and ran side by side in
+# vrf-final-7 and eco-8; the partition's peaked at 19.9 GB. The
 # summary's memory column gives each step's figure.
 
 # ============================================================================
