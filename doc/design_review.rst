@@ -179,7 +179,7 @@ Findings J to M came from the run records flat-vs-views-2 and cells-added-1, and
      - medium
      - The macro grid has no halo (IR probe: VDD 0.84%, VSS 0.78%). An M5 offset chosen by rail length from each row end is the next step if the share is not met; the dead score and its comment go with it.
      - ir-probe-1; bankrow sign-off, ir, drc, lvs and routing of bankrow-signoff-8
-     - passed (bankrow-signoff-8: IR VDD 0.851%, VSS 0.778%; drc, lvs and routing pass); the offset search is unchanged
+     - passed (bankrow-signoff-8: IR VDD 0.851%, VSS 0.778%; drc, lvs and routing pass). The offset search now scores the longest rail run from every row end and gives a far row end a strap of its own, the VDD strap at 44.514 um west of the port-1 macros of banks 1 and 3 (ir-probe-2: VDD 0.743%); bankrow-signoff-10 passes IR at 0.718% and 0.730% with drc, lvs and routing clean. A first version of the score that left out the core's edges missed IR at the spine edge (bankrow-signoff-9, VSS 1.166%)
    * - J
      - The top used 456 to 464 ps of the 400 ps ``lane`` input budget and 602 to 726 ps of the 600 ps ``scan`` input budget in all four placements (flat-vs-views-2), and ``signoff/pending`` listed no miss for it, since flat timing met every class.
      - medium
