@@ -526,7 +526,7 @@ The top's ``clk`` tree has two parts.
 The four partition clock pins hang on a trunk from the clock port down the spine to its middle, and then on four branches with the same number of stages and nearly the same length, so that they keep together at every corner.
 The top's own register trees follow a chain of delay stages that shares the trunk's first wire.
 The numbers of delay stages are chosen so that the partitions' registers, at their clock pins plus their mean latency inside, and the top's registers meet at SS and at FF alike, within the worse of the two corners' mismatches.
-On the placement of vrf-final-6 that left every copy within 1.7 ps of the top's register mean at both corners at the clock tree stage, where the earlier tree, balanced at SS alone, left them 6 to 20 ps early.
+On the placement of vrf-final-6 that left every copy within 1.7 ps of the top's register mean at both corners at the clock tree stage, where the earlier tree, balanced at SS alone, left them 6 to 20 ps early. In vrf-final-7 the four copies lay within 1.4 ps of each other at both corners, and the top's registers one delay stage after them (7.8 to 9.2 ps at SS, 4.4 to 5.5 ps at FF).
 
 The two clocks are related, and the paths between them are ordinary timed paths without synchronizers.
 A signal from the ``clk`` domain to the ``axi_clk`` domain is a level or a toggle held for at least 2 ``clk`` cycles, never a 1-cycle pulse.
@@ -629,9 +629,9 @@ The top's use of an input runs from the copy's mean register clock arrival to th
 The lane maximum is the top's 377 ps port budget plus about 90 ps of port buffer and wire to the partition pin, and the lane output maximum is 377 ps plus about 50 ps.
 ``scan_in`` carries the top's 470 ps port budget for ``scan_in[p]`` and about 256 ps of wire from the north end of the spine to the south-east partition, which together leave the partition 183 ps.
 The partition used 192 ps of that in flat-vs-views-2, of which 81 ps were three hold buffers for a minimum of 0 ps. With the 30 ps minimum they are expected to go, which the next flat comparison must show.
-The lane minimum stays at 0 ps. The top delivered the lane inputs of the south partitions up to 6.8 ps before their registers' mean at FF, because its tree balanced the partition branches at SS alone, and the tree of section 8.1 balances them at FF as well (an estimated +2 ps in every copy).
+The lane minimum stays at 0 ps. The top delivered the lane inputs of the south partitions up to 6.8 ps before their registers' mean at FF, because its tree balanced the partition branches at SS alone, and the tree of section 8.1 balances them at FF as well (+0.9 to +3.5 ps in the four placements of vrf-final-7, flat-vs-views-3).
 A negative lane minimum would instead cost the partition about 240 more hold buffers per copy.
-The same balance brings the north partitions' registers about 18 ps later at FF relative to the top's, so the earliest arrivals on ``cmd``, ``cfg``, ``rst_n`` and ``scan_in`` of the north copies fall by about that much, to about 61, 11, 47 and 28 ps by estimate, below their minima. The top then adds that hold delay itself, since the views' hold arcs assume the minima.
+The same balance brings the north partitions' registers about 18 ps later at FF relative to the top's, so the earliest arrivals on ``cmd``, ``cfg``, ``rst_n`` and ``scan_in`` of the north copies fall by about that much, to about 61, 11, 47 and 28 ps by estimate, below their minima. The top then adds that hold delay itself, since the views' hold arcs assume the minima, and in vrf-final-7 it delivered 65.6, 17.4, 60.1 and 31.7 ps, each just over its minimum.
 
 In shift mode every port has 4.0 ns of the 10 ns period on either side, and the func minimum delays.
 Hold does not depend on the period, the top drives every pin over the same wires in both modes, and the scan flop's hold check on its D pin stays in force with the scan enable high.
