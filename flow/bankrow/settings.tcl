@@ -154,8 +154,9 @@ set macro_root_buffer  BUFx12_ASAP7_75t_L
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 
 # Registers farther than this from their tree buffer get a buffer beside
-# them. Routed leaves of 42 um stayed under the 60 ps clock slew limit.
-set clock_register_reach  40.0
+# them. At 40 um, nine registers 30 um from their leaf buffer reached 65 ps
+# of clock slew at TT after routing, against 60 (bankrow-signoff-10).
+set clock_register_reach  25.0
 set clock_register_buffer BUFx8_ASAP7_75t_L
 
 # Repair after the tree, with both corners loaded. Hold gets a margin for
