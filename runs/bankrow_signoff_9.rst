@@ -124,9 +124,13 @@ their own (``FLW-0072``), and the routed wires did the rest: the spread of
 register clock arrivals grew from 81 ps at the tree stage to 107 ps after
 detailed routing at SS. The same leaf was the worst of bankrow-signoff-8
 at 53.5 ps, so the class is marginal in every placement of the flow, and
-runs 8, 9 and 10 differ in it with the placement. The reach of the
-far-register buffers in the clock tree stage, or a slew repair of the
-clock leaves on the routed database, is the next step; neither was run.
+runs 8, 9 and 10 differ in it with the placement. Those nine registers lie 30 um
+from their leaf buffer, within the 40 um reach beyond which the clock tree
+stage gives registers a buffer of their own. Commit 4cefcf5 sets the
+reach to 25 um. The clock tree stage alone, run again on this run's
+placement, then gave those nine registers their buffer, with 15 far groups
+in all instead of 2, and a spread of register clock arrivals at SS of
+94 ps against 81 ps; the partition was not routed with it.
 
 The figures of the three runs are given in the following table.
 

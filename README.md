@@ -73,7 +73,7 @@ Each step writes its log to `build/signoff_steps/STEP.log`. The target ends with
 
 `signoff/pending` lists every miss of the main branch's runs with its figure and cause. What stays open, or was not run, is listed here.
 
-* The partition of the main branch is not signed off. bankrow-signoff-9 missed its IR drop at the spine edge (VSS 1.166%), because its new M5 offset search counted only the row ends beside the macros; the search now counts every row end and a far row end gets a strap of its own (ir-probe-2), and bankrow-signoff-10 passes IR (0.730%) but misses clock slew at TT on 9 pins of one leaf of `g_bank[0].u_bank.u_write_s6`'s gated clock (65.3 ps against 60 ps), a leaf that reached 53.5 ps in bankrow-signoff-8. The reach of the far-register buffers at the clock tree stage, or a slew repair of the clock leaves on the routed database, is the next step.
+* The partition of the main branch is not signed off. bankrow-signoff-9 missed its IR drop at the spine edge (VSS 1.166%), because its new M5 offset search counted only the row ends beside the macros; the search now counts every row end and a far row end gets a strap of its own (ir-probe-2), and bankrow-signoff-10 passes IR (0.730%) but misses clock slew at TT on 9 pins of one leaf of `g_bank[0].u_bank.u_write_s6`'s gated clock (65.3 ps against 60 ps), a leaf that reached 53.5 ps in bankrow-signoff-8. The flow now gives registers farther than 25 um (was 40 um) from their leaf buffer a buffer of their own (commit 4cefcf5); that was run at the clock tree stage on the placement of run 10, where it gave those nine registers their buffer, and not routed.
 * The top and the ECO were not built again on bankrow-signoff-10, so their sign-off runs fail `levels` and carry the misses of the partition of run 9.
 * The ECO releases the wires of every net that is not special, clock nets included: in eco-8 one clock leaf ended at 89.8 ps of slew at TT, and one ECO wire on M6 filled a gap between the frozen partition's shapes outside the reserved bands that the top had routed through (one LVS short at the top). Keeping the clock nets' wires through the ECO, and an abstract that closes M6 outside the bands whole, are the next steps. The frozen exceptions name cells of one frozen database, so a rebuilt partition needs them found again.
 * Flat timing at FF misses hold on `rst_n` into the top's reset register by 2.9 ps (6.0 ps with the ECO). The flat session counts the top's port delays from the register that `at_mean_arrival` chooses among all registers of both levels, a partition register 15.9 ps before the top's own, from which the top's budgets and its sign-off count (+11.5 ps there); the top's register trees end one delay stage (5 to 9 ps) after the partitions', which moves that choice.
