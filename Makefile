@@ -103,9 +103,10 @@ $(eval $(call openroad_stage,bankrow,repair_design,$(FLOW_DIR)/common/repair_des
 $(eval $(call openroad_stage,bankrow,detail_place,$(FLOW_DIR)/bankrow/detail_place.tcl,$(bankrow_DIR)/repair_design.odb))
 $(eval $(call openroad_stage,bankrow,place,$(FLOW_DIR)/common/repair_timing.tcl,$(bankrow_DIR)/detail_place.odb))
 
-# Clock tree and repair see both corners; the router runs on 8 threads.
+# Clock tree and repair see both corners. The router's thread count is
+# fixed apart from NUM_CORES, so that its result repeats.
 bankrow_REPAIR_CORNERS := slow fast
-bankrow_ROUTE_THREADS  := 8
+bankrow_ROUTE_THREADS  ?= 8
 
 $(eval $(call openroad_stage,bankrow,scan_chain,$(FLOW_DIR)/bankrow/scan_stitch.tcl,$(bankrow_DIR)/place.odb))
 $(eval $(call openroad_stage,bankrow,cts,$(FLOW_DIR)/bankrow/cts.tcl,$(bankrow_DIR)/scan_chain.odb,$(bankrow_REPAIR_CORNERS)))

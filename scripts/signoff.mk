@@ -12,11 +12,10 @@ SIGNOFF_STEPS     := bankrow-final signoff-bankrow vrf-final signoff-vrf \
 # ============================================================================
 
 # A layout stage repeats its result only at the thread count that it ran
-# with, so each step's count is fixed. The defaults are those of the runs
-# of record: the partition on 8, the top's routing on 8 (its placement and
-# clock tree ran on 4, in an earlier build) and the ECO on 7. The
-# partition's and the top's routing stages stay on 8 whatever is set here.
-BANKROW_FINAL_THREADS       ?= 8
+# with, so each step's count is fixed. The partition runs alone and takes
+# 14 threads, its router too. The top's routing stays on 8 whatever is set
+# here, and the ECO runs on 7.
+BANKROW_FINAL_THREADS       ?= 14
 VRF_FINAL_THREADS           ?= 8
 BANKROW_ECO_THREADS         ?= 7
 SIGNOFF_BANKROW_THREADS     ?= 8
@@ -67,7 +66,8 @@ SIGNOFF_MAKE  = $(MAKE) --no-print-directory -j1
 # ----------------------------------------------------------------------------
 
 $(call step,bankrow-final): FORCE
-	@$(SIGNOFF_STEP) $(SIGNOFF_MAKE) bankrow-final bankrow-views NUM_CORES=$(BANKROW_FINAL_THREADS)
+	@$(SIGNOFF_STEP) $(SIGNOFF_MAKE) bankrow-final bankrow-views NUM_CORES=$(BANKROW_FINAL_THREADS) \
+	  bankrow_ROUTE_THREADS=$(BANKROW_FINAL_THREADS)
 
 $(call step,signoff-bankrow): $(call step,bankrow-final) FORCE
 	@$(SIGNOFF_STEP) --verdict $(SIGNOFF) run signoff/bankrow.toml -j $(SIGNOFF_BANKROW_THREADS)
