@@ -641,6 +641,8 @@ Setup by the views is then at least as pessimistic as flat timing.
 Hold by the views is as before, 4 to 9 ps optimistic against flat timing on most classes and 21 ps on the lane inputs of the south placements in flat-vs-views-2, which the top's hold margin of 12 ps at partition pins does not cover for the lanes alone.
 
 The budgets are held in the partition's constraints and sign-off configuration, and flat timing across both levels is closed with extracted parasitics.
+Flat timing applies the top's port delays from the same register as the top's own timing, the top register nearest the mean clock arrival of the top's registers.
+A flat session that chose its reference among the registers of both levels would count the ports from a partition register, about 16 ps earlier at FF, and move every port delay by that much.
 
 9.4 Sign-off names
 ------------------

@@ -33,15 +33,19 @@ for mode in $modes; do
         sdc=${sdc_pattern//MODE/$mode}
         top_spef=""
         block_spef=""
+        resolved=""
         note=""
         if [ "$without_spef" = 1 ]; then
             note=" (trial without parasitics)"
         else
             top_spef=$(expand "${SPEF_PATTERN:?}" vrf "$corner")
             block_spef=$(expand "$SPEF_PATTERN" bankrow "$corner")
+            resolved=${RESOLVED_SDC_PATTERN:?}
+            resolved=${resolved//MODE/$mode}
+            resolved=${resolved//CORNER/$corner}
         fi
         missing=""
-        for file in "$sdc" "$top_netlist" "$block_netlist" $top_spef $block_spef; do
+        for file in "$sdc" "$top_netlist" "$block_netlist" $top_spef $block_spef $resolved; do
             [ -f "$file" ] || missing="$missing $file"
         done
         if [ -n "$missing" ]; then
@@ -51,9 +55,21 @@ for mode in $modes; do
         fi
 
         log=$work/$mode.$corner.log
-        MODE=$mode CORNER=$corner SDC=$sdc TOP_NETLIST=$top_netlist BLOCK_NETLIST=$block_netlist \
-            TOP_SPEF=$top_spef BLOCK_SPEF=$block_spef \
+        env MODE=$mode CORNER=$corner SDC=$sdc TOP_NETLIST=$top_netlist BLOCK_NETLIST=$block_netlist \
+            TOP_SPEF=$top_spef BLOCK_SPEF=$block_spef ${resolved:+RESOLVED_SDC=$resolved} \
             "$sta_command" -no_init -no_splash -exit scripts/check_flat_timing.tcl > "$log" 2>&1
+
+        # The resolved constraints must give the clock period of the mode's own
+        if [ -n "$resolved" ]; then
+            expected=$(grep -m1 -oE 'create_clock -name clk +-period [0-9.]+' "$sdc" | awk '{print $NF}')
+            period=$(grep -m1 '^FLAT period clk' "$log" | awk '{print $4}')
+            if ! awk -v e="$expected" -v p="$period" 'BEGIN { exit !(e != "" && p != "" && e + 0 == p + 0) }'; then
+                echo "FAIL  flat_timing  $name: clk period ${period:-unread} ps from $resolved, ${expected:-unread} ps in $sdc"
+                failures=$((failures + 1))
+                continue
+            fi
+            note=", port references of $resolved"
+        fi
         result=$(grep '^FLAT setup' "$log")
         if [ -z "$result" ]; then
             echo "FAIL  flat_timing  $name: no result in $log"

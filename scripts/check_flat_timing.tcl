@@ -53,7 +53,20 @@ if {$top_spef ne ""} {
 # Constraints and timing
 # ============================================================================
 
-read_sdc $::env(SDC)
+# The port delays count from the top register nearest the mean clock
+# arrival, which the constraints pick in the session that reads them. A
+# flat session also holds the partitions' registers and would pick another
+# register, up to 16 ps earlier at FF. With parasitics the session reads
+# the constraints as the top's sign-off run resolved them, references
+# included, written there in ns.
+if {[info exists ::env(RESOLVED_SDC)]} {
+  set_cmd_units -time ns
+  read_sdc $::env(RESOLVED_SDC)
+  set_cmd_units -time ps
+  puts [format "FLAT period clk %.1f" [get_property [get_clocks clk] period]]
+} else {
+  read_sdc $::env(SDC)
+}
 if {$top_spef ne ""} {
   set_propagated_clock [all_clocks]
 }

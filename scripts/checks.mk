@@ -12,6 +12,7 @@ BANKROW_FINAL_V       ?= $(BUILD_DIR)/bankrow/bankrow.v
 VRF_FINAL_V           ?= $(BUILD_DIR)/vrf/vrf.v
 FINAL_ODB_PATTERN     ?= $(BUILD_DIR)/LEVEL/final.odb
 SPEF_PATTERN          ?= $(BUILD_DIR)/LEVEL/LEVEL_CORNER.spef
+RESOLVED_SDC_PATTERN  ?= $(BUILD_DIR)/signoff/vrf/timing/MODE/CORNER/effective.sdc
 BLOCK_LIBERTY_PATTERN ?= $(BUILD_DIR)/LEVEL/LEVEL_CORNER.lib
 BANKROW_ABSTRACT      ?= $(BUILD_DIR)/bankrow/bankrow.lef
 BANKROW_START         ?= $(BUILD_DIR)/bankrow/scan.odb
@@ -195,7 +196,8 @@ check-targets-bad: $(BAD_DIR)/bankrow_slvt.odb $(BAD_DIR)/bankrow_m6.odb $(BAD_D
 
 check-flat-timing: $(if $(filter 1,$(TRIAL)),$(TIMING_NETLISTS))
 	$(TRIAL_ENV) TOP_NETLIST=$(word 1,$(TIMING_NETLISTS)) BLOCK_NETLIST=$(word 2,$(TIMING_NETLISTS)) \
-	  SPEF_PATTERN=$(SPEF_PATTERN) WORK=$(CHECKS_DIR)/flat_timing bash scripts/check_flat_timing.sh
+	  SPEF_PATTERN=$(SPEF_PATTERN) RESOLVED_SDC_PATTERN=$(RESOLVED_SDC_PATTERN) \
+	  WORK=$(CHECKS_DIR)/flat_timing bash scripts/check_flat_timing.sh
 
 # The top's period cut from 943 to 400 ps: setup must fail
 $(BAD_DIR)/sdc/vrf.func.sdc: constraints/vrf.func.sdc
@@ -244,7 +246,8 @@ checks-eco: $(CELL_MODELS)
 	@status=0; \
 	$(MAKE) -k check-scan-shift check-flat-timing CHECKS_DIR=$(ECO_CHECKS_DIR) CELL_MODELS=$(CELL_MODELS) \
 	  BANKROW_FINAL_V=$(BUILD_DIR)/bankrow_eco/bankrow.v \
-	  SPEF_PATTERN=$(ECO_CHECKS_DIR)/levels/LEVEL/LEVEL_CORNER.spef || status=1; \
+	  SPEF_PATTERN=$(ECO_CHECKS_DIR)/levels/LEVEL/LEVEL_CORNER.spef \
+	  RESOLVED_SDC_PATTERN=$(ECO_CHECKS_DIR)/runs/vrf/timing/MODE/CORNER/effective.sdc || status=1; \
 	$(PYTHON) scripts/check_ir_split.py --runs $(ECO_CHECKS_DIR)/runs || status=1; \
 	exit $$status
 
