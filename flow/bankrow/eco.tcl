@@ -289,10 +289,10 @@ check_supplies
 # Global route
 # ============================================================================
 
-# The partition is routed again whole, as its own flow routes it: every
-# signal net loses its wires, the global route runs with the partition's
-# layer adjustment, and the detailed route runs in a session of its own on
-# that database, by the partition's own detail_route stage with its routed
+# The partition is routed again, as its own flow routes it: every signal
+# net loses its wires, the global route runs with the partition's layer
+# adjustment, and the detailed route runs in a session of its own on that
+# database, by the partition's own detail_route stage with its routed
 # rounds. On bankrow-signoff-8 the router stayed at 444 to 489 markers in
 # every ECO run that routed in the session that had opened the routed
 # database (eco-4 to eco-6): the incremental route stopped on a pin
@@ -300,14 +300,28 @@ check_supplies
 # and the reroute of every net that followed in the same session did not
 # converge, with the cells packed as the patch places them or spread with
 # 4 free sites on either side (eco-6).
+#
+# Clock nets whose pins the patch left as they were keep their wires. The
+# tree was balanced and its slew met on those wires, and routed again the
+# 30 um leaf of far_register_clock_12 reached 78.3 ps of slew at TT
+# against the 60 ps limit (eco-9), where the frozen partition's wire
+# stays under 53.3 ps.
 set released 0
+set kept 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr released
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
   }
+  set name [$net getName]
+  if {[$net getSigType] eq "CLOCK"
+      && (![dict exists $original_pins $name] || [dict get $original_pins $name] eq [pin_names $net])} {
+    incr kept
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr released
 }
-utl::info FLW 144 "$released routed nets released for a full route"
+utl::info FLW 144 "$released routed nets released for a full route, $kept clock nets keep their wires"
 
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 tee -file $report_dir/eco_global_route.rpt \
