@@ -159,27 +159,11 @@ reason = "the chain is stitched after placement; the RTL ties scan_out low"
 start  = "build/bankrow/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "place4346",
-  "place4347",
-  "place4348",
-  "place4349",
-  "place4350",
-  "place4351",
-  "place4352",
-  "place4353",
-  "place4354",
-  "place4355",
-  "place4356",
-  "place4357",
-  "place4358",
-  "place4359",
-  "place4360",
-  "place4361",
-  "place4362",
-  "place4363",
-  "place4364",
-  "_15089_",
-  "_17384_",
+  "place4336", "place4337", "place4338", "place4339", "place4340", "place4341",
+  "place4342", "place4343", "place4344", "place4345", "place4346", "place4347",
+  "place4348", "place4349", "place4350", "place4351", "place4352", "place4353",
+  "place4354", "place4355", "place4356", "place4357",
+  "_17408_",
   "g_bank*.u_bank.u_written_s7.data_out[64]*",
   "g_bank*.u_bank.u_written_s7.data_out[65]*",
   "g_bank*.u_bank.u_written_s7.data_out[66]*",
@@ -189,7 +173,7 @@ except = [
   "g_bank*.u_bank.u_written_s7.data_out[70]*",
   "g_bank*.u_bank.u_written_s7.data_out[71]*",
 ]
-reason = "The merge holds the eight write strobes of each bank in u_written_s7 bits 64 to 71, which adds 32 flip-flops as sinks of that stage's existing clock gate. The 19 buffers place4346 to place4364 of the frozen design are left without loads by the patch and are removed. The cells _15089_ (INVx1) and _17384_ (NAND2x1) drive rerouted nets over the slew limit and are sized up one step by the routed rounds, which moves _15089_ 0.054 um and flips both in place; a third, _16556_, keeps its place. The names are those of the frozen database of bankrow-signoff-9."
+reason = "The merge holds the eight write strobes of each bank in u_written_s7 bits 64 to 71, which adds 32 flip-flops as sinks of that stage's existing clock gate. The 22 buffers place4336 to place4357 of the frozen design are left without loads by the patch and are removed. The cell _17408_ (NAND2x1) drives a rerouted net over the slew limit and is sized up one step by the routed rounds, which moves it 0.216 um and flips it in place. The names are those of the frozen database of release-1 (the clean make signoff) under the ECO of eco-10; another build of the partition can give those buffers other names."
 
 # ----------------------------------------------------------------------------
 # ECO size
