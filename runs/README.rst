@@ -80,6 +80,26 @@ checks-9               cb9cd38  both        project checks      +66.7     0     
 checks-eco-8           014c7d9  both        project checks      +71.5     0         -6.0       --    flat hold FAIL
 cells-added-2          cb9cd38  both        cell count          --        --        --         --    111,312 cells
 bankrow-signoff-10     90d6aea  bankrow     sign-off (whole)    +64.3     0         +8.8       0     FAIL: clocks
+release-1              209828a  all         make signoff        --        --        --         --    8 of 11 steps
+bankrow-final-11       209828a  bankrow     GDS, views          +53.1     0         +6.8       0     0 / 5,573 um2
+bankrow-signoff-11     209828a  bankrow     sign-off (whole)    +54.6     0         +6.8       0     FAIL: stale row
+bankrow-signoff-11b    3b6c599  bankrow     sign-off (whole)    +54.6     0         +6.8       0     PASS
+vrf-final-8            209828a  vrf         GDS                 +41.5     0         +11.8      0     0 markers
+vrf-signoff-7          3b6c599  vrf         sign-off (whole)    +41.4     0         +11.3      --    PASS
+eco-9                  209828a  bankrow_eco GDS, views           +48.4     0         +9.6       0     0 / 1.31%
+bankrow-eco-signoff-4  3b6c599  bankrow_eco sign-off (whole)    +57.0     0         +6.3       0     FAIL: 3 checks
+vrf-eco-signoff-4      3b6c599  vrf_eco     sign-off (whole)    +41.4     0         +9.0       --    FAIL: levels
+checks-10              3b6c599  both        project checks      +41.4     0         +5.3       --    all pass
+checks-eco-9           3b6c599  both        project checks      +41.4     0         +4.0       --    all pass
+flat-vs-views-4        3b6c599  both        view comparison     --        --        --         --    budgets missed
+flat-vs-views-4e       f02b977  both        view comparison     --        --        --         --    budgets missed
+bankrow-release-2      3b6c599  bankrow     sign-off --release  +54.6     0         +6.8       0     PASS
+vrf-release-2          3b6c599  vrf         sign-off --release  +41.4     0         +11.3      --    PASS
+eco-10                 4c48df4  bankrow_eco GDS, views           +56.0     0         +9.8       0     0 / 0.78%
+bankrow-eco-signoff-5  f02b977  bankrow_eco sign-off (whole)    +56.4     0         +8.0       0     PASS
+bankrow-eco-release-2  f02b977  bankrow_eco sign-off --release  +56.4     0         +8.0       0     PASS
+vrf-eco-release-2      f02b977  vrf_eco     sign-off --release  +41.4     0         +9.2       --    FAIL: lvs
+checks-eco-10          f02b977  both        project checks      +41.4     0         +3.3       --    all pass
 =====================  =======  ==========  ==================  ========  ========  =========  ====  =============
 
 Stage figures of bankrow-final-1 come from the flow's detailed-route
@@ -161,3 +181,6 @@ yet; its figures are estimates.
   measured.
 * ``vrf_signoff_6.rst``: the top on the budgeted partition, with its clock
   tree balanced at SS and FF (vrf-final-7, vrf-signoff-6).
+* ``release_run_1.rst``: the first ``make signoff`` from a clean checkout
+  (release-1), its sign-off runs, the flat timing check's port references,
+  and the ECO that keeps the clock nets' wires (eco-10).
