@@ -209,4 +209,4 @@ Findings J to M came from the run records flat-vs-views-2 and cells-added-1, and
      - high
      - (1) Shift mode takes the func minima. (2) The top's tree balances the partition branches at FF as well as at SS. (3) Every data input of the views carries a 320 ps maximum transition. (4) The 30 ps minimum removes the buffers, and the maximum stays at the top's 726 ps plus 34 ps. (5) and (6) flat-vs-views-3 measures every minimum against what the top delivers, and the specification states that the top adds the ``xout`` hold delay itself.
      - bankrow sign-off, slack in shift mode; flat-vs-views-3
-     - passed for (1), (3), (4) and (6) (bankrow-signoff-9: shift hold +10.0 ps at FF; every view input carries the limit; scan_in partition share used 130.8 of 183 ps; flat-vs-views-3), and for (2) by the tree balanced at SS and FF (commit cb9cd38: lane earliest +0.9 to +3.5 ps in all four placements); (5) stays a weakness, since the minima hold only as far as the top repairs hold against the views, with margins of 0.6 to 2.4 ps in u_bankrow0
+     - passed for (1), (3), (4) and (6) (bankrow-signoff-9: shift hold +10.0 ps at FF; every view input carries the limit; scan_in partition share used 130.8 of 183 ps; flat-vs-views-3), and for (2) by the tree balanced at SS and FF (commit cb9cd38: lane earliest +0.9 to +3.5 ps in all four placements); (5) failed on the next top build: on release-1's top, whose register trees end one delay stage before the partitions' registers, the north copies get ``cmd``, ``cfg``, ``rst_n`` and ``scan_in`` 2.3 to 12.6 ps before their minima (flat-vs-views-4), while sign-off and flat timing meet those paths (open)

@@ -11,11 +11,11 @@ The spine holds the exchange stations, and a control strip at the north end hold
 The block has 3,357 signal ports (Portulaca-VRF Interface, section 1.1) and the supply pins ``VDD`` and ``VSS``.
 Its behaviour at the ports is specified in Portulaca-VRF Interface, and the partition is integrated only inside ``vrf``.
 
-The partition is signed off: its eighth sign-off run (bankrow-signoff-8, commit 8ad8273) gives ``SIGNOFF PASS``.
-The top's fifth sign-off run (vrf-signoff-5, commit 8237bc0), placed and routed on the views of bankrow-signoff-8 (vrf-final-6), gives ``SIGNOFF PASS``, and so does its run with ``--release`` (vrf-release-1, runs/vrf_signoff_5.rst).
-After sign-off the bypass was changed by an ECO on the routed partition (Portulaca-VRF Interface, section 4.1 Read after write): the ECO partition (eco-7 on bankrow-signoff-8) gives ``SIGNOFF PASS`` (bankrow-eco-signoff-2), and so does the top with it in all four placements (vrf-eco-signoff-2, runs/bankrow_eco.rst, sections 8 and 9).
-Those runs form release 1.0, and its hand-off views are the ones that an integrator can use today.
-The partition's port budgets of release 1.0 were not valid in all four placements; the budgets of section 3.2 replace them and are shown valid by flat-vs-views-3 (bankrow-signoff-9 with vrf-final-7, with and without the ECO), but the levels built with them are not yet signed off: bankrow-signoff-10 misses clock slew on 9 pins, and the top and the ECO were built on bankrow-signoff-9, whose IR drop failed.
+The views of release 1.1 come from the first ``make signoff`` from a clean checkout (run release-1, commit 209828a, runs/release_run_1.rst).
+Its partition gives ``SIGNOFF PASS`` (bankrow-signoff-11b, and bankrow-release-2 with ``--release``), and so does its top, placed, routed and signed off on that partition's views (vrf-signoff-7, vrf-release-2).
+After sign-off the bypass was changed by an ECO on the routed partition (Portulaca-VRF Interface, section 4.1 Read after write).
+The ECO of release-1 missed clock slew after routing every net again, and the ECO partition of the release is eco-10, the same patch on release-1's partition with the clock nets' wires kept: it gives ``SIGNOFF PASS`` (bankrow-eco-signoff-5, bankrow-eco-release-2). The top with it in all four placements is not signed off: one of its M6 wires, to the pin ``xin_rd0_data[187]`` of ``u_bankrow3``, shorts to an ECO wire inside the partition (vrf-eco-release-2), and every other check passes.
+The partition's port budgets of section 3.2 are not met on release-1's top: the top delivers ``cmd``, ``cfg``, ``rst_n`` and ``scan_in`` to the north copies up to 12.6 ps before their minima, and uses 31.8 ps more than the lane input maximum in ``u_bankrow0`` (flat-vs-views-4), although sign-off and flat timing meet every such path.
 ``signoff/pending`` lists those misses, and every figure below names the run that produced it.
 
 2 Pin plan
@@ -89,8 +89,8 @@ That delay is the mean clock latency of the partition's registers, which the par
 
 The timing views model every data input at the kit's slew limit of 320 ps for setup and at an ideal slew for hold, so a parent must keep the partition's input pins within 320 ps.
 
-Flat timing across both levels with extracted parasitics meets setup and hold in func and shift at SS and FF (checks of vrf-final-6: func setup +43.2 ps at SS, func hold +3.4 ps and shift hold +7.6 ps at FF; with the ECO partition +40.9 ps, +2.4 ps and +9.1 ps).
-Those figures come from the partition built with the earlier budgets (bankrow-signoff-8), under which the top used 456 to 464 ps of a 400 ps ``lane`` input budget and 602 to 726 ps of a 600 ps ``scan`` input budget (run flat-vs-views-2). The budgets of section 9.3 are derived from that run and are not yet shown valid by a run on a partition built with them.
+Flat timing across both levels with extracted parasitics meets setup and hold in func and shift at SS and FF (checks-10 on release-1: func setup +41.4 ps at SS, func hold +5.3 ps and shift hold +10.4 ps at FF; with the ECO partition +41.4 ps, +3.3 ps and +10.4 ps, checks-eco-10).
+The flat sessions read the top's constraints as the top's sign-off run resolved them, so that every port delay counts from the same register as in the top's own timing.
 
 4 Clocks
 ========
@@ -147,7 +147,7 @@ Chain    Clock     Partition       Top flops   Length       Inversions
 4        axi_clk   none            39          39           odd
 =======  ========  ==============  ==========  ===========  ================
 
-The counts are those of vrf-final-6 (commit 8237bc0), whose netlists passed the scan shift check with 128 bits through every chain (checks of vrf-final-6, runs/vrf_signoff_5.rst).
+The counts are those of release-1, whose netlists passed the scan shift check with 128 bits through every chain (checks-10), and of vrf-final-6 before it. With the ECO partition each partition's part of chains 0 to 3 holds 4,668 flops, 32 more (checks-eco-10).
 With the ECO partition, each partition chain holds 4,668 flops (32 more strobe flops), and chains 0 to 3 hold 5,461, 5,377, 5,272 and 5,272 flops; they passed the same check (checks-eco of eco-7).
 Every flop inverts, because SDFH has only a QN output. A bit therefore leaves ``scan_out[4]`` inverted and the other chains unchanged.
 From commit b4cb098 on, each chain enters its partition at its own port and the top's flops follow the partition's scan_out.
@@ -178,18 +178,18 @@ The figures of each level are given in the following table.
 =============  ==========  ===========  ==========  =================  ==================
 Level          Power       Current      IR share    IR measured        Run
 =============  ==========  ===========  ==========  =================  ==================
-``bankrow``    76.8 mW     110 mA       1.0%        VDD 0.851%,        bankrow-signoff-8
-                                                    VSS 0.778%
-``vrf``        342.0 mW    489 mA       2.0%        VDD 0.98%,         vrf-signoff-5
-                                                    VSS 1.05%
-``bankrow``    77.0 mW     110 mA       1.0%        VDD 0.851%,        bankrow-eco-signoff-2
-after the ECO                                       VSS 0.778%
-``vrf`` with   342.5 mW    489 mA       2.0%        VDD 0.98%,         vrf-eco-signoff-2
-the ECO                                             VSS 1.05%
+``bankrow``    75.6 mW     108 mA       1.0%        VDD 0.726%,        bankrow-signoff-11b
+                                                    VSS 0.731%
+``vrf``        336.7 mW    481 mA       2.0%        VDD 0.96%,         vrf-signoff-7
+                                                    VSS 1.03%
+``bankrow``    75.6 mW     108 mA       1.0%        VDD 0.723%,        bankrow-eco-signoff-5
+after the ECO                                       VSS 0.731%
+``vrf`` with   336.9 mW    481 mA       2.0%        VDD 0.96%,         vrf-eco-release-2
+the ECO                                             VSS 1.03%
 =============  ==========  ===========  ==========  =================  ==================
 
-Of the block's 342.0 mW, the four partitions draw 307.4 mW at the figure of their own run, and the top's own cells 34.6 mW.
-Both levels meet their shares, and the drops of both levels add to 1.90% (IR split check of vrf-final-6), within the rail's 3%.
+Of the block's 336.7 mW, the four partitions draw 302.3 mW at the figure of their own run, and the top's own cells 34.4 mW.
+Both levels meet their shares, and the drops of both levels add to 1.76% (IR split check of checks-10), within the rail's 3%.
 
 8 Layers and the M6 reservation
 ===============================
@@ -207,7 +207,7 @@ M8, M9     top power grid, with the block's supply pins on M9
 
 A third of the M6 tracks over each partition is left to the top, in three bands across the lane half that lie outside the tile rows, because the bank buses need M6 over the tiles.
 The partition's abstract shows these bands free, and the top routes through them and uses no other M6 over a partition.
-In the checks of vrf-final-6, 36.6% of the M6 tracks of the routed partition were free.
+In checks-10, 36.4% of the M6 tracks of release-1's routed partition were free.
 The partition keeps all of M6 over its bank half, so M7 there has no way down; the top closes it to its global router and blocks it for its detailed router, which otherwise dropped wires from it onto the partition's M6 shapes beside the partition's edge (vrf-signoff-4, runs/vrf_signoff_5.rst).
 The block takes every metal layer, and the chip must route nothing over it.
 
@@ -279,15 +279,15 @@ The state of each level's views is given in the following table.
 =================  =======================  ==================================================
 Level              Database                 State
 =================  =======================  ==================================================
-``bankrow``        bankrow-signoff-8        written, signed off (bankrow-release-1)
-``bankrow_eco``    eco-7 on                 written, signed off (bankrow-eco-signoff-2,
-                   bankrow-signoff-8        bankrow-eco-release-1)
-``vrf``            vrf-final-6              written, signed off (vrf-release-1), and with
-                                            the ECO partition (vrf-eco-signoff-2,
-                                            vrf-eco-release-1)
+``bankrow``        release-1                written, signed off (bankrow-release-2)
+``bankrow_eco``    eco-10 on the partition  written, signed off (bankrow-eco-signoff-5,
+                   of release-1             bankrow-eco-release-2)
+``vrf``            release-1                written, signed off (vrf-release-2); with the
+                                            ECO partition not signed off, one LVS short
+                                            (vrf-eco-release-2)
 =================  =======================  ==================================================
 
-The top of vrf-final-6 was placed, routed and signed off with the views of bankrow-signoff-8.
-The ECO partition keeps the frozen partition's outline, pins, pin order, macro placement and clock tree, so the top's layout and routing abstract stand; the top with it was signed off with the ECO partition's layout and timing views in all four placements (vrf-eco-signoff-2).
+The top of release-1 was placed, routed and signed off with the views of release-1's partition.
+The ECO partition keeps the frozen partition's outline, pins, pin order, macro placement and clock tree, so the top's layout stands, but not every M6 shape of the frozen partition's abstract: outside the reserved bands the ECO can route M6 where the top has a wire, which gives the short of vrf-eco-release-2. An integrator must not route M6 over the partition outside the reserved bands.
 All four placements must use the ECO partition.
-``make handoff`` built the views of this revision from the three routed databases above, in this machine's build folder; it was not run from a clean checkout.
+The views of the partition and the top were built by the hand-off step of release-1, and those of the ECO partition by ``make handoff`` in the same build folder after eco-10 replaced the ECO of release-1.

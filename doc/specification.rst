@@ -202,6 +202,7 @@ The merged bypass of section 4.3 is made as an ECO on the signed-off partition.
 Each bank keeps the 8 strobe bits of the bypass word in 8 more flops of its bypass register, and each byte of the read data register takes the bypass word only where the bypass hit and that byte's strobe are both set.
 The ECO works on the partition's routed database (``make bankrow-eco``), and the RTL change is kept as a patch.
 Its patch, placement and a global route run in one session, which saves the database without signal wires, and the partition's own detailed route stage, with its routed repair rounds, routes every signal net again in a session of its own.
+Clock nets whose pins the patch leaves as they were keep their wires, so that the tree keeps the slew that the frozen partition was signed off with.
 An incremental route in the session that opens the routed database stopped on a pin without an access point, and the reroute that followed there did not converge on the signed-off partition.
 The outline, the pins and the macro placement stay as they are, and all four placements use the changed master.
 Every cell of the frozen database keeps its place, except a cell that the routed repair resizes, which the legalizer may move.
@@ -527,6 +528,7 @@ The four partition clock pins hang on a trunk from the clock port down the spine
 The top's own register trees follow a chain of delay stages that shares the trunk's first wire.
 The numbers of delay stages are chosen so that the partitions' registers, at their clock pins plus their mean latency inside, and the top's registers meet at SS and at FF alike, within the worse of the two corners' mismatches.
 On the placement of vrf-final-6 that left every copy within 1.7 ps of the top's register mean at both corners at the clock tree stage, where the earlier tree, balanced at SS alone, left them 6 to 20 ps early. In vrf-final-7 the four copies lay within 1.4 ps of each other at both corners, and the top's registers one delay stage after them (7.8 to 9.2 ps at SS, 4.4 to 5.5 ps at FF).
+In vrf-final-8, the top of release 1.1, the rule chose one stage fewer, and the top's registers lay 7.3 ps before the copies at SS and 2.8 ps before them at FF, which brings every path that the top launches into a partition that much earlier (section 9.3).
 
 The two clocks are related, and the paths between them are ordinary timed paths without synchronizers.
 A signal from the ``clk`` domain to the ``axi_clk`` domain is a level or a toggle held for at least 2 ``clk`` cycles, never a 1-cycle pulse.
@@ -632,6 +634,7 @@ The partition used 192 ps of that in flat-vs-views-2, of which 81 ps were three 
 The lane minimum stays at 0 ps. The top delivered the lane inputs of the south partitions up to 6.8 ps before their registers' mean at FF, because its tree balanced the partition branches at SS alone, and the tree of section 8.1 balances them at FF as well (+0.9 to +3.5 ps in the four placements of vrf-final-7, flat-vs-views-3).
 A negative lane minimum would instead cost the partition about 240 more hold buffers per copy.
 The same balance brings the north partitions' registers about 18 ps later at FF relative to the top's, so the earliest arrivals on ``cmd``, ``cfg``, ``rst_n`` and ``scan_in`` of the north copies fall by about that much, to about 61, 11, 47 and 28 ps by estimate, below their minima. The top then adds that hold delay itself, since the views' hold arcs assume the minima, and in vrf-final-7 it delivered 65.6, 17.4, 60.1 and 31.7 ps, each just over its minimum.
+The top of release 1.1 delivered 52.4, 7.0, 44.1 and 27.7 ps, below the minima, and the lane inputs of ``u_bankrow0`` used 531.8 ps of their 500 ps maximum (flat-vs-views-4), so these budgets are not met there.
 
 In shift mode every port has 4.0 ns of the 10 ns period on either side, and the func minimum delays.
 Hold does not depend on the period, the top drives every pin over the same wires in both modes, and the scan flop's hold check on its D pin stays in force with the scan enable high.
