@@ -2,7 +2,7 @@
 
 Portulaca-VRF is the polymorphic 2D vector register file of a matrix-vector core. It holds 16 KB of 64-bit elements in a 4x4 array of banks, each bank two copies of the ASAP7 1R1W macro `fakeregfile_128x64`. Eight 2D registers of 16x16 elements are read and written as rows, columns, the main diagonal, 4x4 blocks and transposed blocks, with 32 elements read and 16 written every cycle and a read latency of 9 cycles. The design is implemented in ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as four hardened bank-row partitions (`bankrow`, u_bankrow0 to u_bankrow3) around a top level (`vrf`) that holds the view decoder, the AXI4-Lite configuration registers and the exchange stations in a vertical spine.
 
-**Status: release 1.1 is built from the first `make signoff` from a clean checkout (run release-1, commit 209828a, 2 h 48 min). Its partition and top are that run's and give `SIGNOFF PASS`, whole and with `--release`; its ECO partition is eco-10 on that run's partition and gives `SIGNOFF PASS` too. The top with the ECO partition is not signed off: it misses LVS on one short. The project's checks pass with and without the ECO, and the partition port budgets are not met on the top.** Three of release-1's eleven steps did not pass, as follows. The partition's sign-off step failed only on a stale row of `signoff/pending` for a check that now passed; with the row removed (commit 3b6c599) the same database gives `SIGNOFF PASS`. The ECO step's partition missed clock slew after its full reroute (78.3 ps at TT on one leaf), so the released ECO partition is eco-10, the same patch on the same frozen partition with the clock nets' wires kept (commit 4c48df4), run after release-1 and not by one `make signoff`. With eco-10 in its four places, the top misses LVS on one short (`net4769` into `u_bankrow3`): a top wire on M6 that reaches the partition pin `xin_rd0_data[187]` runs through a gap between the frozen partition's M6 shapes that the ECO's reroute filled, as in vrf-eco-signoff-3. The partition port budgets of Portulaca-VRF Specification, section 9.3 are missed on release-1's top by up to 12.6 ps on the minima and 31.8 ps on the lane input maximum (section 3). `signoff/pending` lists these misses. Release 1.0 (commit 295a38a) was built stage by stage in one build folder at several commits, and its port budgets were not valid in all four placements.
+**Status: release 1.1 (tag `release-1.1`) is built from the first `make signoff` from a clean checkout (run release-1, commit 209828a, 2 h 48 min). Its partition and top are that run's and give `SIGNOFF PASS`, whole and with `--release`; its ECO partition is eco-10 on that run's partition and gives `SIGNOFF PASS` too. The top with the ECO partition is not signed off: it misses LVS on one short. The project's checks pass with and without the ECO, and the partition port budgets are not met on the top.** Three of release-1's eleven steps did not pass, as follows. The partition's sign-off step failed only on a stale row of `signoff/pending` for a check that now passed; with the row removed (commit 3b6c599) the same database gives `SIGNOFF PASS`. The ECO step's partition missed clock slew after its full reroute (78.3 ps at TT on one leaf), so the released ECO partition is eco-10, the same patch on the same frozen partition with the clock nets' wires kept (commit 4c48df4), run after release-1 and not by one `make signoff`. With eco-10 in its four places, the top misses LVS on one short (`net4769` into `u_bankrow3`): a top wire on M6 that reaches the partition pin `xin_rd0_data[187]` runs through a gap between the frozen partition's M6 shapes that the ECO's reroute filled, as in vrf-eco-signoff-3. The partition port budgets of Portulaca-VRF Specification, section 9.3 are missed on release-1's top by up to 12.6 ps on the minima and 31.8 ps on the lane input maximum (section 3). `signoff/pending` lists these misses. Release 1.0 (commit 295a38a) was built stage by stage in one build folder at several commits, and its port budgets were not valid in all four placements.
 
 | Configuration | Database | Sign-off run | Release run | Verdict |
 |---|---|---|---|---|
@@ -11,7 +11,7 @@ Portulaca-VRF is the polymorphic 2D vector register file of a matrix-vector core
 | `signoff/bankrow_eco.toml` | eco-10 on release-1's partition | bankrow-eco-signoff-5, 29 passed | bankrow-eco-release-2 | `SIGNOFF PASS` |
 | `signoff/vrf_eco.toml` | release-1's top with eco-10 | vrf-eco-release-2, 29 passed, lvs fails | vrf-eco-release-2 | `SIGNOFF FAIL`: lvs, 1 short (`net4769` into `u_bankrow3`) |
 
-The record of the run, its steps, the sign-off runs and eco-10 is `runs/release_run_1.rst`.
+The record of the run, its steps, the sign-off runs and eco-10 is `runs/release_run_1.rst`. Between commit 209828a and the tag, the flow changes only in the ECO's rule for clock nets (commit 4c48df4), and the checks and sign-off configuration in the flat timing check's port references, the pending rows and the ECO's frozen exceptions.
 
 ![vrf, routed](runs/images/vrf_final_small.png)
 
