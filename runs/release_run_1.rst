@@ -26,7 +26,7 @@ the specification differ, and no flow stage reads any of them. The
 partition's sign-off was run again at 3b6c599 (bankrow-signoff-11b, 4
 threads, beside the two routes).
 
-A second ECO run (eco-10, section 5) was started at 21:18 in a clone of its
+A second ECO run (eco-10, section 6) was started at 21:18 in a clone of its
 own and ran beside ``signoff-vrf`` and ``signoff-vrf_eco`` for 5 min, then
 was stopped (SIGSTOP) until 21:33 to keep the memory free; those two steps
 had 7 threads more competing for the 15 cores for those 5 min.
@@ -54,13 +54,13 @@ handoff                pass     0:02:57   0.9
 =====================  =======  ========  =========  ==================================================
 
 The partition's flow took 47 min on 14 threads (detailed route 2,385 s),
-against about 80 min on 8 threads in bankrow-signoff-10. The ECO and the
-top's flow then ran side by side, and the ECO's 80 min lay inside the
-top's 88 min. The longest path was the partition, the top's flow and the
-top's sign-off with the ECO, 2 h 48 min in all, within the 5.5 h target.
-The partition's detailed route reached 30.7 GiB on 14 threads, and the
-ECO's and the top's 22.0 and 18.5 GiB side by side, 40.5 GiB if both
-peaks fell together; the machine did not swap.
+against about 80 min on 8 threads in bankrow-signoff-10. The ECO's flow
+(81 min) and the top's (88 min) then ran side by side for 75 min. The
+longest path was the partition, its sign-off, the top's flow, the top's
+sign-off with the ECO and the checks with it, 2 h 48 min in all, within
+the 5.5 h target. The partition's step peaked at 30.7 GiB on 14 threads,
+and the ECO's and the top's at 22.0 and 18.5 GiB side by side, 40.5 GiB if
+both peaks fell together; no step was killed.
 
 3. Results
 ==========
@@ -133,10 +133,12 @@ flat func hold at FF with the ECO     -6.0 ps (miss)               +4.0 ps
 
 The causes of the differences:
 
-* The partition's clock tree has 15 far-register groups instead of 2
-  (reach 25 um, commit 4cefcf5), which took its register skew at SS from
-  81 to 94 ps and its setup slack down by about 10 ps; its worst path is
-  still ``scan_in`` into a scan input. The slew miss of run 10 is gone.
+* The partition's clock tree has 15 far-register buffers instead of 2
+  (reach 25 um, commit 4cefcf5), and its register skew at SS is 94 ps
+  against 81 ps at the clock tree stage. Its setup slack is 9.7 ps lower,
+  with the worst path from ``scan_in`` into a scan input; how much of that
+  comes from the skew and how much from the new placement was not
+  separated. The slew miss of run 10 is gone.
 * The partition's placement and routing ran on 14 threads instead of 8 and
   differ in every detail.
 * The top's worst setup path is now ``cmd_rd1_valid`` into a clock gate's
