@@ -341,3 +341,10 @@ top are from release-1's own hand-off step.
 * The top was not rebuilt with M6 over each partition closed outside the
   reserved bands, which would keep every ECO wire inside the partition
   clear of the top's, so the LVS short of section 7 stands.
+* A reroute of the top against the ECO partition was tried once in the
+  build folder after the release runs: the 321 M6 shapes of the ECO
+  partition's abstract placed as obstructions in each of the four places
+  (1,284 in all), and the router run on the routed top with every wire
+  kept. It found 9 violations and left 0 after 27 iterations (17 min, 8
+  threads). Its database was not streamed to GDS or signed off, and its
+  script is not part of this release.

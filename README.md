@@ -80,7 +80,7 @@ Each step writes its log to `build/signoff_steps/STEP.log`. The target ends with
 * `scripts/compare_views.sh` still counts port delays from the register that its flat session picks, as the flat timing check did before commit 2953866, so its lane and scan input figures move with that reference.
 * The hold of the top's input ports depends on which register near the mean clock arrival is the port reference: a trial with a reference that the check chose itself gave -3.0 ps at FF in shift on `rst_n` into the top's reset register, which is clocked about 53 ps after that register (`runs/release_run_1.rst`, section 4).
 * The frozen exceptions of `signoff/bankrow_eco.toml` name the cells of release-1's partition under eco-10; another build of the partition can name the removed buffers differently, and the list must then be found again from the frozen check.
-* The top with the ECO partition is not signed off. The ECO routes every signal net of the partition again, and its M6 wires can fill gaps between the frozen partition's M6 shapes outside the reserved bands that the top routed through: one LVS short in vrf-eco-signoff-3 (eco-8), none with eco-9, one with eco-10 (`net4769`, beside the spine-edge pin `xin_rd0_data[187]` of `u_bankrow3`). The fix is on the top's side: M6 over each partition closed outside the bands, except on the tracks of the partition's own M6 pins, so that no ECO inside the partition can meet a top wire; it needs a new top run and was not made. Routing the ECO incrementally, rather than every signal net again (eco-7, `runs/bankrow_eco.rst`, section 8), would also keep the frozen M6 shapes; the cause of the router's stops in a session that opened the routed database was not found.
+* The top with the ECO partition is not signed off. The ECO routes every signal net of the partition again, and its M6 wires can fill gaps between the frozen partition's M6 shapes outside the reserved bands that the top routed through: one LVS short in vrf-eco-signoff-3 (eco-8), none with eco-9, one with eco-10 (`net4769`, beside the spine-edge pin `xin_rd0_data[187]` of `u_bankrow3`). The fix is on the top's side: M6 over each partition closed outside the bands, except on the tracks of the partition's own M6 pins, so that no ECO inside the partition can meet a top wire; it needs a new top run and was not made. A reroute of the routed top with the ECO partition's M6 shapes as obstructions left 0 router violations in a trial (`runs/release_run_1.rst`, section 8), and was not signed off. Routing the ECO incrementally, rather than every signal net again (eco-7, `runs/bankrow_eco.rst`, section 8), would also keep the frozen M6 shapes; the cause of the router's stops in a session that opened the routed database was not found.
 * The far-register buffers of the partition's clock tree sit beside the tree buffer, up to 30 um from their registers; the leaf of `far_register_clock_12` reached 78.3 ps when routed again by eco-9.
 * Mutants: on the ECO configuration the control class is at its bar (14 of 20), with survivors in the strobe OR of the write enable that the merge no longer lets reach an output.
 
