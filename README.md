@@ -65,7 +65,7 @@ The main targets are given in the following table.
 | `make eco-sources bankrow-eco` | the bypass ECO: patched copies of the sources, and the ECO on the partition's routed database under `build/bankrow_eco/` |
 | `make signoff` | every level rebuilt from a clean checkout to GDS, the sign-off command on each, `make checks`, the ECO partition, the top with it (`signoff/vrf_eco.toml`), `make checks-eco` and the hand-off views, as steps that run side by side, with a summary of the steps at the end |
 
-Each flow stage writes a checkpoint and is redone only when the content of its inputs changes. `NUM_CORES` (default 4) pins the thread count, and a stage's thread count is one of its inputs: in a build folder that `make signoff` made, the partition's stages ran on 14 threads, so a target run there later needs `NUM_CORES=14 bankrow_ROUTE_THREADS=14` or it builds the partition again. `build/` may be a link to a folder elsewhere.
+Each flow stage writes a checkpoint and is redone only when the content of its inputs changes. `NUM_CORES` (default 4) pins the thread count, and a stage's thread count is one of its inputs: in a build folder that `make signoff` made, the partition's stages ran on 14 threads, so a target run there later needs `bankrow_ROUTE_THREADS=14`, since the router's thread count is part of its stages' stamps, or it routes the partition again. `build/` may be a link to a folder elsewhere.
 
 `make signoff` runs eleven steps (`scripts/signoff.mk`), each one make target or one `signoff run`. A step starts when the steps that it needs have passed, or have given a verdict where it reads a sign-off report, and otherwise records `not run` with the reason. The partition's flow runs alone on 14 threads. After it, the ECO's flow runs on 7 threads while the partition's sign-off, the top's flow and the top's sign-off follow one another on the other 8. Each step's thread count is fixed, and the steps that can run at the same time use at most the machine's 15 cores. From a clean checkout it took 2 h 48 min on this machine (release-1, `runs/release_run_1.rst`): 47 min for the partition, then the top's flow (88 min) with the ECO's (81 min) beside it, then the sign-off runs. The partition's detailed route peaked at 30.7 GiB, the ECO's and the top's at 22.0 and 18.5 GiB side by side.
 
