@@ -37,9 +37,9 @@ TRIAL_ENV          :=
 endif
 
 .PHONY: checks check-scan-shift check-scan-shift-bankrow check-scan-shift-vrf check-fourstate \
-        check-targets check-flat-timing check-added-cells check-added-cells-bad
+        check-targets check-flat-timing check-budgets check-added-cells check-added-cells-bad
 
-checks: check-scan-shift check-fourstate check-targets check-flat-timing
+checks: check-scan-shift check-fourstate check-targets check-flat-timing check-budgets
 
 # ============================================================================
 # Cell models
@@ -213,6 +213,17 @@ check-flat-timing-bad: $(BAD_DIR)/sdc/vrf.func.sdc $(TRIAL_DIR)/vrf.v $(TRIAL_DI
 .PHONY: check-flat-timing-bad
 
 # ============================================================================
+# Partition budgets
+# ============================================================================
+
+# Every port class of the four copies in flat timing against the
+# partition's budgets, and the timing views against flat timing
+check-budgets:
+	TOP_NETLIST=$(VRF_FINAL_V) BLOCK_NETLIST=$(BANKROW_FINAL_V) SPEF_PATTERN=$(SPEF_PATTERN) \
+	  BLOCK_LIBERTY_PATTERN=$(BLOCK_LIBERTY_PATTERN) RESOLVED_SDC_PATTERN=$(RESOLVED_SDC_PATTERN) \
+	  WORK=$(CHECKS_DIR)/budgets bash scripts/compare_views.sh
+
+# ============================================================================
 # Trial views from the placed databases
 # ============================================================================
 
@@ -233,20 +244,22 @@ $(TRIAL_DIR)/bankrow.lef: FORCE
 # Checks with the ECO partition
 # ============================================================================
 
-# Scan shift, flat timing and the IR split again, with the ECO partition's
-# netlist, parasitics and sign-off run in the frozen partition's place.
+# Scan shift, flat timing, the budgets and the IR split again, with the ECO
+# partition's netlist, views, parasitics and sign-off run in the frozen
+# partition's place, and the top as routed against it.
 ECO_CHECKS_DIR := $(BUILD_DIR)/checks_eco
 
 checks-eco: $(CELL_MODELS)
 	@mkdir -p $(ECO_CHECKS_DIR)/levels $(ECO_CHECKS_DIR)/runs
-	@ln -sfn $(abspath $(BUILD_DIR)/vrf) $(ECO_CHECKS_DIR)/levels/vrf
+	@ln -sfn $(abspath $(BUILD_DIR)/vrf_eco) $(ECO_CHECKS_DIR)/levels/vrf
 	@ln -sfn $(abspath $(BUILD_DIR)/bankrow_eco) $(ECO_CHECKS_DIR)/levels/bankrow
 	@ln -sfn $(abspath $(BUILD_DIR)/signoff/vrf_eco) $(ECO_CHECKS_DIR)/runs/vrf
 	@ln -sfn $(abspath $(BUILD_DIR)/signoff/bankrow_eco) $(ECO_CHECKS_DIR)/runs/bankrow
 	@status=0; \
-	$(MAKE) -k check-scan-shift check-flat-timing CHECKS_DIR=$(ECO_CHECKS_DIR) CELL_MODELS=$(CELL_MODELS) \
-	  BANKROW_FINAL_V=$(BUILD_DIR)/bankrow_eco/bankrow.v \
+	$(MAKE) -k check-scan-shift check-flat-timing check-budgets CHECKS_DIR=$(ECO_CHECKS_DIR) CELL_MODELS=$(CELL_MODELS) \
+	  BANKROW_FINAL_V=$(BUILD_DIR)/bankrow_eco/bankrow.v VRF_FINAL_V=$(BUILD_DIR)/vrf_eco/vrf.v \
 	  SPEF_PATTERN=$(ECO_CHECKS_DIR)/levels/LEVEL/LEVEL_CORNER.spef \
+	  BLOCK_LIBERTY_PATTERN=$(ECO_CHECKS_DIR)/levels/LEVEL/LEVEL_CORNER.lib \
 	  RESOLVED_SDC_PATTERN=$(ECO_CHECKS_DIR)/runs/vrf/timing/MODE/CORNER/effective.sdc || status=1; \
 	$(PYTHON) scripts/check_ir_split.py --runs $(ECO_CHECKS_DIR)/runs || status=1; \
 	exit $$status

@@ -31,8 +31,13 @@ for corner in SS FF; do
         top_spef=$(expand "${SPEF_PATTERN:?}" vrf "$corner")
         block_spef=$(expand "$SPEF_PATTERN" bankrow "$corner")
         block_liberty=$(expand "${BLOCK_LIBERTY_PATTERN:?}" bankrow "$corner")
+        resolved=""
+        if [ -n "${RESOLVED_SDC_PATTERN:-}" ]; then
+            resolved=${RESOLVED_SDC_PATTERN//MODE/func}
+            resolved=${resolved//CORNER/$corner}
+        fi
         missing=""
-        for file in "$sdc" "$top_netlist" "$block_netlist" "$top_spef" "$block_spef" "$block_liberty"; do
+        for file in "$sdc" "$top_netlist" "$block_netlist" "$top_spef" "$block_spef" "$block_liberty" $resolved; do
             [ -f "$file" ] || missing="$missing $file"
         done
         if [ -n "$missing" ]; then
@@ -43,7 +48,7 @@ for corner in SS FF; do
         start=$(date +%s)
         VIEW=$view CORNER=$corner OUTPUT=$work/$name SDC=$sdc TOP_NETLIST=$top_netlist \
             BLOCK_NETLIST=$block_netlist TOP_SPEF=$top_spef BLOCK_SPEF=$block_spef \
-            BLOCK_LIBERTY=$block_liberty PINS=${PINS:-} \
+            BLOCK_LIBERTY=$block_liberty PINS=${PINS:-} RESOLVED_SDC=$resolved \
             "$sta_command" -no_init -no_splash -exit scripts/compare_views.tcl > "$work/$name.log" 2>&1
         status=$?
         echo "compare_views  $name: $((  $(date +%s) - start )) s, exit $status"
@@ -51,6 +56,17 @@ for corner in SS FF; do
             echo "FAIL  compare_views  $name: no result in $work/$name.log"
             grep -m3 -E '^(Error|VIEWS error)' "$work/$name.log"
             failures=$((failures + 1))
+            continue
+        fi
+
+        # The resolved constraints must give the clock period of the top's own
+        if [ -n "$resolved" ]; then
+            expected=$(grep -m1 -oE 'create_clock -name clk +-period [0-9.]+' "$sdc" | awk '{print $NF}')
+            period=$(grep -m1 '^VIEWS period clk' "$work/$name.log" | awk '{print $4}')
+            if ! awk -v e="$expected" -v p="$period" 'BEGIN { exit !(e != "" && p != "" && e + 0 == p + 0) }'; then
+                echo "FAIL  compare_views  $name: clk period ${period:-unread} ps from $resolved, ${expected:-unread} ps in $sdc"
+                failures=$((failures + 1))
+            fi
         fi
     done
 done
@@ -167,6 +183,23 @@ for key in sorted(split):
         hold = f" {minimum:5.0f} {'--':>9} {'--':>7} {'--':>7}"
     print(f"{cls:6} {direction:6} {copy:11} {share:6.0f}" + setup + hold)
 
+# Verdict: each side within its share at SS and each minimum kept at FF in
+# every copy; a class without a figure is a miss, not a pass.
+misses = []
+for key in sorted(split):
+    cls, direction, copy = key
+    record = split[key]
+    if "top" not in record or "earliest" not in record:
+        misses.append(f"{cls} {direction} {copy}: no figure")
+        continue
+    if record["top"] > record["budget"]:
+        misses.append(f"{cls} {direction} {copy}: top {record['top']:.1f} of {record['budget']:.0f} ps")
+    if record["partition"] > period - record["budget"]:
+        misses.append(f"{cls} {direction} {copy}: partition {record['partition']:.1f} of {period - record['budget']:.0f} ps")
+    margin = record["earliest"] - record["minimum"] if direction == "input" else record["earliest"] + record["minimum"]
+    if margin < 0:
+        misses.append(f"{cls} {direction} {copy}: earliest {record['earliest']:.1f} ps, minimum {record['minimum']:.0f}")
+
 # Hold buffers on each input's worst hold path in the partition alone,
 # against a minimum input delay of what the top delivers in every
 # placement, 5 ps less, in steps of 5 ps. A buffer can go when the path
@@ -201,4 +234,13 @@ for cls in sorted(hold):
             room -= delay
             removable += 1
     print(f"{cls:6} {len(hold[cls]):5d} {buffers:8d} {earliest[cls]:9.1f} {proposed:10.0f} {removable:10d} {more:5d}")
+
+print()
+if not split:
+    print("FAIL  budgets  no port class was timed")
+    sys.exit(1)
+if misses:
+    print(f"FAIL  budgets  {len(misses)} misses: " + "; ".join(misses))
+    sys.exit(1)
+print(f"PASS  budgets  {len(split)} classes and copies within their maxima and minima")
 PYTHON

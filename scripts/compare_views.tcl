@@ -123,8 +123,18 @@ if {$view eq "flat"} {
   }
 }
 
+# The top's port delays count from the register that its sign-off run
+# chose; that run's resolved constraints (in ns) name it. Without them the
+# session chooses its own, among the partitions' registers too.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+if {[info exists ::env(RESOLVED_SDC)] && $::env(RESOLVED_SDC) ne ""} {
+  set_cmd_units -time ns
+  read_sdc $::env(RESOLVED_SDC)
+  set_cmd_units -time ps
+  puts [format "VIEWS period clk %.1f" [get_property [get_clocks clk] period]]
+} else {
+  read_sdc $::env(SDC)
+}
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd $side
 puts "VIEWS timed in [expr {[clock seconds] - $start}] s"

@@ -33,15 +33,13 @@ HANDOFF_THREADS             ?= 4
 # same time use at most the 15 cores:
 #
 #   bankrow-eco with signoff-bankrow, vrf-final or signoff-vrf    7 + 8          = 15
-#   vrf-final or signoff-bankrow with signoff-bankrow_eco         8 + 6          = 14
-#   signoff-vrf with signoff-bankrow_eco and vrf-eco-gds          8 + 6 + 1      = 15
-#   signoff-vrf with signoff-vrf_eco                              8 + 7          = 15
-#   checks and handoff with signoff-bankrow_eco and vrf-eco-gds   4 + 4 + 6 + 1  = 15
+#   signoff-bankrow_eco with vrf-final, signoff-vrf or vrf-eco-gds 6 + 8          = 14
 #   checks and handoff with signoff-vrf_eco                       4 + 4 + 7      = 15
 #
-# The top's detailed route (about 60 min) runs inside the ECO's (about
-# 80 min). They peaked at 17.3 and 13.2 GB and ran side by side in
-# vrf-final-7 and eco-8; the partition's peaked at 19.9 GB. The
+# The top's route against the ECO partition (vrf-eco-gds, 8 threads) waits
+# for the top's sign-off, and the checks and the hand-off wait for it.
+# In release-1 the partition's step peaked at 30.7 GiB on 14 threads, and
+# the ECO's and the top's flows at 22.0 and 18.5 GiB side by side. The
 # summary's memory column gives each step's figure.
 
 # ============================================================================
@@ -89,7 +87,8 @@ $(call step,signoff-vrf): $(call step,vrf-final) $(call step,signoff-bankrow) FO
 
 # The frozen partition's database and netlist are passed as old (-o), so
 # that the ECO never rebuilds what the partition's sign-off is reading.
-# The top's GDS with the ECO passes the top's database in the same way.
+# The top's route against the ECO partition passes the top's database and
+# the ECO partition's abstract in the same way.
 $(call step,bankrow-eco): $(call step,bankrow-final) FORCE
 	@$(SIGNOFF_STEP) $(SIGNOFF_MAKE) -o $(ECO_START) -o $(ECO_FROZEN) \
 	  eco-sources bankrow-eco check-eco-size NUM_CORES=$(BANKROW_ECO_THREADS)
@@ -97,8 +96,8 @@ $(call step,bankrow-eco): $(call step,bankrow-final) FORCE
 $(call step,signoff-bankrow_eco): $(call step,bankrow-eco) FORCE
 	@$(SIGNOFF_STEP) --verdict $(SIGNOFF) run signoff/bankrow_eco.toml -j $(SIGNOFF_BANKROW_ECO_THREADS)
 
-$(call step,vrf-eco-gds): $(call step,vrf-final) $(call step,bankrow-eco) FORCE
-	@$(SIGNOFF_STEP) $(SIGNOFF_MAKE) -o $(VRF_BUILD)/final.odb vrf-eco-gds
+$(call step,vrf-eco-gds): $(call step,vrf-final) $(call step,bankrow-eco) FORCE | $(call step,signoff-vrf)
+	@$(SIGNOFF_STEP) $(SIGNOFF_MAKE) -o $(VRF_BUILD)/final.odb -o $(VRF_ECO_BANKROW_LEF) vrf-eco-route vrf-eco-gds
 
 $(call step,signoff-vrf_eco): $(call step,vrf-eco-gds) $(call step,signoff-bankrow_eco) FORCE
 	@$(SIGNOFF_STEP) --verdict $(SIGNOFF) run signoff/vrf_eco.toml -j $(SIGNOFF_VRF_ECO_THREADS)
@@ -109,7 +108,7 @@ $(call step,signoff-vrf_eco): $(call step,vrf-eco-gds) $(call step,signoff-bankr
 
 # The IR split reads both levels' reports.
 $(call step,checks): $(call step,bankrow-final) $(call step,vrf-final) \
-                     $(call step,signoff-bankrow) $(call step,signoff-vrf) FORCE
+                     $(call step,signoff-bankrow) $(call step,signoff-vrf) FORCE | $(call step,vrf-eco-gds)
 	@$(SIGNOFF_STEP) $(SIGNOFF_MAKE) -k checks NUM_CORES=$(CHECKS_THREADS) CHECK_THREADS=$(CHECKS_THREADS)
 
 # The checks with the ECO wait for the checks, which write the cell models
@@ -119,7 +118,7 @@ $(call step,checks-eco): $(call step,vrf-final) $(call step,bankrow-eco) \
 	@$(SIGNOFF_STEP) $(SIGNOFF_MAKE) -k checks-eco NUM_CORES=$(CHECKS_ECO_THREADS) CHECK_THREADS=$(CHECKS_ECO_THREADS)
 
 $(call step,handoff): $(call step,bankrow-final) $(call step,vrf-final) $(call step,bankrow-eco) FORCE \
-                      | $(call step,signoff-vrf)
+                      | $(call step,signoff-vrf) $(call step,vrf-eco-gds)
 	@$(SIGNOFF_STEP) $(SIGNOFF_MAKE) handoff NUM_CORES=$(HANDOFF_THREADS) VRF_THREADS=$(HANDOFF_THREADS)
 
 signoff-steps: $(foreach name,$(SIGNOFF_STEPS),$(call step,$(name)))

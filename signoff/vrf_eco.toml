@@ -7,7 +7,7 @@ patience = 4
 
 [files]
 synth = "build/vrf/synth.v"
-odb   = "build/vrf/final.odb"
+odb   = "build/vrf_eco/final.odb"
 gds   = "build/vrf_eco/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -29,7 +29,8 @@ name  = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
 
 # The ECO partition keeps the frozen one's outline and pins, so the top's
-# routing abstract stands; layout, timing views and run are the ECO's.
+# netlist and placement stand; its wires are mended against the ECO
+# partition's M6 shapes, and layout, timing views and run are the ECO's.
 [[macro]]
 name   = "bankrow"
 lef    = "build/vrf/bankrow_routing.lef"

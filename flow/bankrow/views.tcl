@@ -55,6 +55,49 @@ if {$latency <= 0} {
 }
 
 # ============================================================================
+# Budget minima
+# ============================================================================
+
+# The hold arcs carry the partition's own hold need, which lies 20 to 50 ps
+# below the budget minima on most inputs, so the top's repair and sign-off
+# with the views held no input to its minimum (cmd 52.4 ps against 65 in
+# flat-vs-views-4). Each input with a minimum above zero gets the earliest
+# change that its budget allows, counted from the reference register, as
+# a floor under its hold arcs, less the hold uncertainty that the top
+# adds. A minimum of 0 ps (lane_wr_*, scan_en) is the top's clock balance,
+# which launches at or after the partition's registers: a floor there
+# lifted the lane arcs by 24 ps, and the top's repair would pad every
+# lane input to reach its own margin over it.
+proc earliest_arrival {pin} {
+  set times {}
+  foreach edge {rise fall} {
+    set value [get_property $pin arrival_min_$edge]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      lappend times $value
+    }
+  }
+  if {![llength $times]} {
+    utl::error FLW 98 "no earliest arrival at [get_full_name $pin]"
+  }
+  return [tcl::mathfunc::min {*}$times]
+}
+
+set references [array names ::clock_arrival::chosen clk,*]
+if {[llength $references] != 1} {
+  utl::error FLW 102 "the constraints chose [llength $references] clk reference registers, expected one"
+}
+set reference [earliest_arrival [get_pins [sta::get_full_name $::clock_arrival::chosen([lindex $references 0])]]]
+
+set hold_uncertainty 8.0
+set hold_floor [dict create]
+foreach port $data_inputs {
+  set arrival [earliest_arrival [sta::get_port_pin $port]]
+  if {$arrival - $reference > 0.5} {
+    dict set hold_floor [get_full_name $port] [expr {$arrival - $hold_uncertainty}]
+  }
+}
+
+# ============================================================================
 # Slew limit and derates of the model
 # ============================================================================
 
@@ -74,9 +117,12 @@ set limited [regsub -all {direction : input;} $model "direction : input;\n      
 regsub {(pin\("clk"\) \{\s*direction : input;)\s*max_transition : 320;} $model {\1} model
 
 set check ""
+set pin_name ""
 set derated 0
+set floored 0
 set lines {}
 foreach line [split $model "\n"] {
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin_name
   if {[regexp {^\s*timing\(\)} $line]} {
     set check ""
   }
@@ -85,7 +131,12 @@ foreach line [split $model "\n"] {
     set sign [expr {$check eq "setup" ? 1 : -1}]
     set values {}
     foreach value [split $numbers ","] {
-      lappend values [format "%.4f" [expr {(1 + $sign * $ocv_derate) * $value + 2 * $ocv_derate * $latency}]]
+      set value [expr {(1 + $sign * $ocv_derate) * $value + 2 * $ocv_derate * $latency}]
+      if {$check eq "hold" && [dict exists $hold_floor $pin_name] && $value < [dict get $hold_floor $pin_name]} {
+        set value [dict get $hold_floor $pin_name]
+        incr floored
+      }
+      lappend values [format "%.4f" $value]
     }
     set line "$head[join $values {, }]$tail"
     incr derated
@@ -99,6 +150,7 @@ set channel [open $level_dir/${design}_$tag.lib w]
 puts -nonewline $channel [join $lines "\n"]
 close $channel
 utl::info FLW 96 "slew limit of 320 ps on [expr {$limited - 1}] input pins and buses, $derated setup and hold tables derated"
+utl::info FLW 99 "$floored hold values raised to the budget minima of [dict size $hold_floor] inputs"
 
 set channel [open $level_dir/${design}_$tag.latency w]
 puts $channel [format "%.1f" $latency]

@@ -464,26 +464,48 @@ foreach clock {clk axi_clk} {
 # The partitions' pins are measured only now: with the register trees on
 # the port net, its load delayed them about 28 ps more than the final tree
 # does, and the top's registers ended that much late. The target at each
-# corner is the middle of the four partitions' register arrivals.
+# corner is the latest of the four partitions' register arrivals.
 set arrivals [partition_arrivals]
 set target [dict create]
 foreach corner $corners {
   set registers [lmap {name times} $arrivals {expr {[dict get $times $corner] + [dict get $inside $corner]}}]
   set low  [tcl::mathfunc::min {*}$registers]
   set high [tcl::mathfunc::max {*}$registers]
-  dict set target $corner [expr {($low + $high) / 2}]
+  dict set target $corner $high
   utl::info FLW 31 [format "partitions' registers at %.1f to %.1f ps (%s)" $low $high $corner]
 }
 
+# The least offset from the target over the corners with the given steps
+proc least_offset {offsets steps stage} {
+  set least 1e9
+  dict for {corner offset} $offsets {
+    set least [expr {min($least, $offset + $steps * [dict get $stage $corner])}]
+  }
+  return $least
+}
+
+# The top's registers must not end before the partitions' at any corner:
+# the partition's minimum input delays count on the top launching after
+# its registers. With the stage count taken where the worse corner lay
+# nearest, vrf-final-8 ended them 7.3 ps early at SS and 2.8 ps at FF, and
+# the top's earliest changes on cmd, cfg and rst_n fell 8 to 13 ps below
+# their minima. The count is the one nearest the target among those that
+# leave every corner at or after it.
 foreach clock {clk axi_clk} {
   lassign $tree_place($clock) x y
   for {set round 0} {$round < 4} {incr round} {
     set offsets [dict map {corner mean} $tree_mean($clock) {expr {$mean - [dict get $target $corner]}}]
-    set best 0
+    set best ""
     for {set steps -$tree_stages($clock)} {$steps <= 40} {incr steps} {
-      if {[worst_offset $offsets $steps $tree_step($clock)] < [worst_offset $offsets $best $tree_step($clock)]} {
+      if {[least_offset $offsets $steps $tree_step($clock)] < 0} {
+        continue
+      }
+      if {$best eq "" || [worst_offset $offsets $steps $tree_step($clock)] < [worst_offset $offsets $best $tree_step($clock)]} {
         set best $steps
       }
+    }
+    if {$best eq ""} {
+      utl::error FLW 38 "$clock registers cannot end after the partitions' within 40 delay stages"
     }
     if {$best == 0} break
     for {set k 0} {$k < $best} {incr k} {

@@ -188,37 +188,54 @@ $(VRF_BUILD)/final.gds: $(VRF_BUILD)/gds.stamp
 	  echo "gds $$(( $$(date +%s) - start )) s" >> $(VRF_BUILD)/logs/runtimes.txt
 	@mv -f $(VRF_BUILD)/final.tmp.gds $@
 
-# The same top with the ECO partition's layout in all four places. The top's
-# own layout, netlist and parasitics are those of the frozen partition,
-# since the ECO keeps the outline and the pins.
+# The same top with the ECO partition in all four places. Its netlist is the
+# top's own, since the ECO keeps the outline and the pins; its wires are the
+# top's, mended where one meets an M6 shape of the ECO partition.
 VRF_ECO_BUILD        ?= build/vrf_eco
 VRF_ECO_BANKROW_GDS  ?= build/bankrow_eco/final.gds
+VRF_ECO_BANKROW_LEF  ?= build/bankrow_eco/bankrow.lef
+VRF_ECO_ENV          := $(VRF_ENV) VRF_ECO_BUILD=$(VRF_ECO_BUILD) ECO_BANKROW_LEF=$(VRF_ECO_BANKROW_LEF) \
+                        BANKROW_LIB_SLOW=build/bankrow_eco/bankrow_SS.lib BANKROW_LIB_FAST=build/bankrow_eco/bankrow_FF.lib
 
-$(VRF_ECO_BUILD)/gds.stamp: $(VRF_BUILD)/final.odb flow/common/stream_gds.py vrf-always
+$(VRF_ECO_BUILD)/eco_route.stamp: $(VRF_BUILD)/final.odb $(VRF_ECO_BANKROW_LEF) vrf-always
 	@mkdir -p $(VRF_ECO_BUILD)/logs
-	@md5sum $(VRF_BUILD)/final.odb $(VRF_BUILD)/final.def flow/common/stream_gds.py $(VRF_ECO_BANKROW_GDS) > $@.new
+	@md5sum $(VRF_BUILD)/final.odb $(VRF_ECO_BANKROW_LEF) $(VRF_FLOW)/eco_route.tcl $(VRF_FLOW)/settings.tcl \
+	  flow/common/short_wires.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VRF_ECO_BUILD)/final.odb: $(VRF_ECO_BUILD)/eco_route.stamp
+	@echo "== vrf eco_route"
+	@$(VRF_ECO_ENV) CORNERS="$(VRF_CORNERS)" openroad -no_init -no_splash -exit -threads 8 \
+	  $(VRF_FLOW)/eco_route.tcl > $(VRF_ECO_BUILD)/logs/eco_route.log 2>&1 \
+	  || { tail -n 30 $(VRF_ECO_BUILD)/logs/eco_route.log; exit 1; }
+	@grep -E '^\[INFO FLW' $(VRF_ECO_BUILD)/logs/eco_route.log || true
+
+$(VRF_ECO_BUILD)/gds.stamp: $(VRF_ECO_BUILD)/final.odb flow/common/stream_gds.py vrf-always
+	@mkdir -p $(VRF_ECO_BUILD)/logs
+	@md5sum $(VRF_ECO_BUILD)/final.odb $(VRF_ECO_BUILD)/final.def flow/common/stream_gds.py $(VRF_ECO_BANKROW_GDS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(VRF_ECO_BUILD)/final.gds: $(VRF_ECO_BUILD)/gds.stamp
 	@echo "== vrf gds with the ECO partition"
 	@klayout -zz -r flow/common/stream_gds.py \
 	  -rd tech_file=$(VRF_ASAP7)/KLayout/asap7.lyt \
-	  -rd def_file=$(VRF_BUILD)/final.def \
+	  -rd def_file=$(VRF_ECO_BUILD)/final.def \
 	  -rd lef_files="$(abspath $(VRF_GDS_LEFS))" \
 	  -rd gds_files="$(VRF_GDS_CELLS)" \
 	  -rd partition_gds=$(VRF_ECO_BANKROW_GDS) \
 	  -rd partition=bankrow \
 	  -rd empty_cells='fakeregfile_.*' \
-	  -rd short_wires=$(VRF_BUILD)/final_short_wires.txt \
+	  -rd short_wires=$(VRF_ECO_BUILD)/final_short_wires.txt \
 	  -rd design=vrf \
 	  -rd out_file=$(VRF_ECO_BUILD)/final.tmp.gds \
 	  > $(VRF_ECO_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -n 20 $(VRF_ECO_BUILD)/logs/gds.log; exit 1; }
 	@mv -f $(VRF_ECO_BUILD)/final.tmp.gds $@
 
-vrf-eco-gds: $(VRF_ECO_BUILD)/final.gds
+vrf-eco-route: $(VRF_ECO_BUILD)/final.odb
+vrf-eco-gds:   $(VRF_ECO_BUILD)/final.gds
 
-.PHONY: vrf-eco-gds
+.PHONY: vrf-eco-route vrf-eco-gds
 
 # The bump map that sign-off feeds the IR-drop analysis from, written into
 # signoff/ and committed there
