@@ -88,6 +88,7 @@ The top therefore feeds the four partition clock pins by a branch of their own f
 That delay is the mean clock latency of the partition's registers, which the partition flow writes beside each timing view (``bankrow_SS.latency``, ``bankrow_FF.latency``), since a view holds only the shortest and longest clock tree paths.
 
 The timing views model every data input at the kit's slew limit of 320 ps for setup and at an ideal slew for hold, so a parent must keep the partition's input pins within 320 ps.
+The hold arcs of the inputs with a positive minimum are raised to that minimum, so a parent that meets hold with the views also meets those minima. The lane inputs and ``scan_en`` keep the partition's own hold arcs, and a parent must keep their minimum of 0 ps by launching them no earlier than the partition's registers, as the top's clock tree does.
 
 Flat timing across both levels with extracted parasitics meets setup and hold in func and shift at SS and FF (checks-10 on release-1: func setup +41.4 ps at SS, func hold +5.3 ps and shift hold +10.4 ps at FF; with the ECO partition +41.4 ps, +3.3 ps and +10.4 ps, checks-eco-10).
 The flat sessions read the top's constraints as the top's sign-off run resolved them, so that every port delay counts from the same register as in the top's own timing.

@@ -526,9 +526,11 @@ Only the top has ``axi_clk``.
 The top's ``clk`` tree has two parts.
 The four partition clock pins hang on a trunk from the clock port down the spine to its middle, and then on four branches with the same number of stages and nearly the same length, so that they keep together at every corner.
 The top's own register trees follow a chain of delay stages that shares the trunk's first wire.
-The numbers of delay stages are chosen so that the partitions' registers, at their clock pins plus their mean latency inside, and the top's registers meet at SS and at FF alike, within the worse of the two corners' mismatches.
-On the placement of vrf-final-6 that left every copy within 1.7 ps of the top's register mean at both corners at the clock tree stage, where the earlier tree, balanced at SS alone, left them 6 to 20 ps early. In vrf-final-7 the four copies lay within 1.4 ps of each other at both corners, and the top's registers one delay stage after them (7.8 to 9.2 ps at SS, 4.4 to 5.5 ps at FF).
-In vrf-final-8, the top of release 1.1, the rule chose one stage fewer, and the top's registers lay 7.3 ps before the copies at SS and 2.8 ps before them at FF, which brings every path that the top launches into a partition that much earlier (section 9.3).
+The partition branches get delay stages until the four copies' registers, at their clock pins plus their mean latency inside, meet at SS and at FF alike, within the worse of the two corners' mismatches.
+The top's register trees then get the fewest delay stages that end them at or after the latest copy's registers at both corners, because the partition's minimum input delays count on the top launching no earlier than the partition's registers.
+One stage is about 24 ps at SS and 14 ps at FF, so the top's registers end up to one stage after the copies.
+On the placement of release 1.1 that rule gives 4 stages, 16.3 ps after the copies at SS and 10.8 ps at FF at the clock tree stage, where the earlier rule, nearest at the worse corner, chose 3 stages and ended them 7.3 ps and 2.8 ps before the copies (vrf-final-8). The earliest changes on ``cmd``, ``cfg`` and ``rst_n`` of the north copies then fell 8 to 13 ps below their minima (section 9.3).
+The later top costs the exchange outputs hold delay at the stations, about 120 more hold buffers per copy in a trial to global route on that placement (vrf-cts-trial-1).
 
 The two clocks are related, and the paths between them are ordinary timed paths without synchronizers.
 A signal from the ``clk`` domain to the ``axi_clk`` domain is a level or a toggle held for at least 2 ``clk`` cycles, never a 1-cycle pulse.
@@ -633,19 +635,27 @@ The lane maximum is the top's 377 ps port budget plus about 90 ps of port buffer
 The partition used 192 ps of that in flat-vs-views-2, of which 81 ps were three hold buffers for a minimum of 0 ps. With the 30 ps minimum they are expected to go, which the next flat comparison must show.
 The lane minimum stays at 0 ps. The top delivered the lane inputs of the south partitions up to 6.8 ps before their registers' mean at FF, because its tree balanced the partition branches at SS alone, and the tree of section 8.1 balances them at FF as well (+0.9 to +3.5 ps in the four placements of vrf-final-7, flat-vs-views-3).
 A negative lane minimum would instead cost the partition about 240 more hold buffers per copy.
-The same balance brings the north partitions' registers about 18 ps later at FF relative to the top's, so the earliest arrivals on ``cmd``, ``cfg``, ``rst_n`` and ``scan_in`` of the north copies fall by about that much, to about 61, 11, 47 and 28 ps by estimate, below their minima. The top then adds that hold delay itself, since the views' hold arcs assume the minima, and in vrf-final-7 it delivered 65.6, 17.4, 60.1 and 31.7 ps, each just over its minimum.
-The top of release 1.1 delivered 52.4, 7.0, 44.1 and 27.7 ps, below the minima, and the lane inputs of ``u_bankrow0`` used 531.8 ps of their 500 ps maximum (flat-vs-views-4), so these budgets are not met there.
+The same balance brings the north partitions' registers about 18 ps later at FF relative to the top's, so the earliest arrivals on ``cmd``, ``cfg``, ``rst_n`` and ``scan_in`` of the north copies fall by about that much.
+The top of release 1.1 delivered 52.4, 7.0, 44.1 and 27.7 ps there, below the minima, and the lane inputs of ``u_bankrow0`` used 531.8 ps of their 500 ps maximum, 79.5 ps of it a hold buffer on one port (flat-vs-views-4).
+Two rules of the flow now hold the minima.
+The top's register trees end at or after the partitions' registers at both corners (section 8.1), so a top register launches no earlier than the registers that it feeds.
+Each hold arc of an input with a minimum above 0 ps is raised in the views to that input's earliest allowed change, so that the top's hold repair and sign-off hold every such input to its minimum (below).
 
 In shift mode every port has 4.0 ns of the 10 ns period on either side, and the func minimum delays.
 Hold does not depend on the period, the top drives every pin over the same wires in both modes, and the scan flop's hold check on its D pin stays in force with the scan enable high.
 
 The partition's timing views, which the top is placed, routed and signed off with, model every data input at the kit's slew limit of 320 ps for setup and at an ideal slew for hold, and give every data input a maximum transition of 320 ps, which the top's repair and sign-off then hold.
 Setup by the views is then at least as pessimistic as flat timing.
-Hold by the views is as before, 4 to 9 ps optimistic against flat timing on most classes and 21 ps on the lane inputs of the south placements in flat-vs-views-2, which the top's hold margin of 12 ps at partition pins does not cover for the lanes alone.
+The hold arc of every input whose minimum is above 0 ps (``xin``, ``cmd``, ``rst_n``, ``cfg``, ``scan_in``) is raised to the input's minimum delay counted from the reference register's early clock arrival, less the 8 ps hold uncertainty that the top adds, wherever the partition's own need lies below it.
+On the partition of release 1.1 that raised the arcs of 691 inputs by 25 to 49 ps at FF (views-trial-1), so the views' hold is pessimistic on those classes by the partition's own margin over its minimum.
+The inputs with a minimum of 0 ps keep the partition's own arcs, because a floor there would lift the lane arcs by about 24 ps and the top's hold repair would pad every lane input for its margin. Their minimum is held by the clock balance of section 8.1 and shown by the budget check.
 
 The budgets are held in the partition's constraints and sign-off configuration, and flat timing across both levels is closed with extracted parasitics.
 Flat timing applies the top's port delays from the same register as the top's own timing, the top register nearest the mean clock arrival of the top's registers.
 A flat session that chose its reference among the registers of both levels would count the ports from a partition register, about 16 ps earlier at FF, and move every port delay by that much.
+
+The budget check (``make check-budgets``, part of ``make checks`` and ``make checks-eco``) times every port class of the four copies flat and with the views, setup at SS and hold at FF, with the top's port references from its sign-off run.
+It fails when either side uses more than its share of the cycle in any copy, when an input changes before its minimum, or when a class has no figure.
 
 9.4 Sign-off names
 ------------------
