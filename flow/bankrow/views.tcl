@@ -58,16 +58,18 @@ if {$latency <= 0} {
 # Budget minima
 # ============================================================================
 
-# The hold arcs carry the partition's own hold need, which lies 20 to 50 ps
+# The hold arcs carry the partition's own hold need, which lies 20 to 70 ps
 # below the budget minima on most inputs, so the top's repair and sign-off
 # with the views held no input to its minimum (cmd 52.4 ps against 65 in
-# flat-vs-views-4). Each input with a minimum above zero gets the earliest
-# change that its budget allows, counted from the reference register, as
-# a floor under its hold arcs, less the hold uncertainty that the top
-# adds. A minimum of 0 ps (lane_wr_*, scan_en) is the top's clock balance,
-# which launches at or after the partition's registers: a floor there
-# lifted the lane arcs by 24 ps, and the top's repair would pad every
-# lane input to reach its own margin over it.
+# flat-vs-views-4). Each input with a minimum above zero gets its budget's
+# earliest change, the minimum after the mean register latency, as a floor
+# under its hold arcs, less the hold uncertainty that the top adds. The
+# mean, not the reference register's early arrival (9.4 ps less at FF),
+# because the budgets and their check count from the mean. A minimum of
+# 0 ps (lane_wr_*, scan_en) is the top's clock balance, which launches at
+# or after the partition's registers: a floor there lifted the lane arcs
+# by 24 ps, and the top's repair would pad every lane input to reach its
+# own margin over it.
 proc earliest_arrival {pin} {
   set times {}
   foreach edge {rise fall} {
@@ -91,9 +93,9 @@ set reference [earliest_arrival [get_pins [sta::get_full_name $::clock_arrival::
 set hold_uncertainty 8.0
 set hold_floor [dict create]
 foreach port $data_inputs {
-  set arrival [earliest_arrival [sta::get_port_pin $port]]
-  if {$arrival - $reference > 0.5} {
-    dict set hold_floor [get_full_name $port] [expr {$arrival - $hold_uncertainty}]
+  set minimum [expr {[earliest_arrival [sta::get_port_pin $port]] - $reference}]
+  if {$minimum > 0.5} {
+    dict set hold_floor [get_full_name $port] [expr {$latency + $minimum - $hold_uncertainty}]
   }
 }
 

@@ -523,6 +523,10 @@ foreach clock {clk axi_clk} {
     utl::info FLW 32 [format "%s registers at %.1f ps against %.1f ps after %d delay stages (%s)" $clock \
       [dict get $tree_mean($clock) $corner] [dict get $target $corner] [expr {$tree_stages($clock) + 1}] $corner]
   }
+  set offsets [dict map {corner mean} $tree_mean($clock) {expr {$mean - [dict get $target $corner]}}]
+  if {[least_offset $offsets 0 $tree_step($clock)] < 0} {
+    utl::error FLW 39 "$clock registers end before the partitions' after four rounds"
+  }
 }
 
 # ============================================================================
