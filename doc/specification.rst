@@ -527,7 +527,7 @@ The top's ``clk`` tree has two parts.
 The four partition clock pins hang on a trunk from the clock port down the spine to its middle, and then on four branches with the same number of stages and nearly the same length, so that they keep together at every corner.
 The top's own register trees follow a chain of delay stages that shares the trunk's first wire.
 The partition branches get delay stages until the four copies' registers, at their clock pins plus their mean latency inside, meet at SS and at FF alike, within the worse of the two corners' mismatches.
-The top's register trees then get the fewest delay stages that end them at or after the latest copy's registers at both corners, because the partition's minimum input delays count on the top launching no earlier than the partition's registers.
+The top's register trees then get the fewest delay stages that end their mean at or after the latest copy's registers at both corners, because the top's port delays count from a register at that mean, and the partition's minimum input delays count on the top launching no earlier than the partition's registers.
 One stage is about 24 ps at SS and 14 ps at FF, so the top's registers end up to one stage after the copies.
 On the placement of release 1.1 that rule gives 4 stages, 16.3 ps after the copies at SS and 10.8 ps at FF at the clock tree stage, where the earlier rule, nearest at the worse corner, chose 3 stages and ended them 7.3 ps and 2.8 ps before the copies (vrf-final-8). The earliest changes on ``cmd``, ``cfg`` and ``rst_n`` of the north copies then fell 8 to 13 ps below their minima (section 9.3).
 The later top costs the exchange outputs hold delay at the stations, about 120 more hold buffers per copy in a trial to global route on that placement (vrf-cts-trial-1).
@@ -638,16 +638,16 @@ A negative lane minimum would instead cost the partition about 240 more hold buf
 The same balance brings the north partitions' registers about 18 ps later at FF relative to the top's, so the earliest arrivals on ``cmd``, ``cfg``, ``rst_n`` and ``scan_in`` of the north copies fall by about that much.
 The top of release 1.1 delivered 52.4, 7.0, 44.1 and 27.7 ps there, below the minima, and the lane inputs of ``u_bankrow0`` used 531.8 ps of their 500 ps maximum, 79.5 ps of it a hold buffer on one port (flat-vs-views-4).
 Two rules of the flow now hold the minima.
-The top's register trees end at or after the partitions' registers at both corners (section 8.1), so a top register launches no earlier than the registers that it feeds.
-Each hold arc of an input with a minimum above 0 ps is raised in the views to that input's earliest allowed change, so that the top's hold repair and sign-off hold every such input to its minimum (below).
+The mean of the top's register trees ends at or after the partitions' registers at both corners (section 8.1), so the top's port reference and most of its registers launch no earlier than the registers that they feed. A top register on an early leaf can still launch up to about 10 ps before them at FF.
+Each hold arc of an input with a minimum above 0 ps is raised in the views to that input's earliest allowed change, so that the top's hold repair and sign-off hold every such input to its minimum, whatever register launches it (below).
 
 In shift mode every port has 4.0 ns of the 10 ns period on either side, and the func minimum delays.
 Hold does not depend on the period, the top drives every pin over the same wires in both modes, and the scan flop's hold check on its D pin stays in force with the scan enable high.
 
 The partition's timing views, which the top is placed, routed and signed off with, model every data input at the kit's slew limit of 320 ps for setup and at an ideal slew for hold, and give every data input a maximum transition of 320 ps, which the top's repair and sign-off then hold.
 Setup by the views is then at least as pessimistic as flat timing.
-The hold arc of every input whose minimum is above 0 ps (``xin``, ``cmd``, ``rst_n``, ``cfg``, ``scan_in``) is raised to the input's minimum delay counted from the reference register's early clock arrival, less the 8 ps hold uncertainty that the top adds, wherever the partition's own need lies below it.
-On the partition of release 1.1 that raised the arcs of 691 inputs by 25 to 49 ps at FF (views-trial-1), so the views' hold is pessimistic on those classes by the partition's own margin over its minimum.
+The hold arc of every input whose minimum is above 0 ps (``xin``, ``cmd``, ``rst_n``, ``cfg``, ``scan_in``) is raised to the input's minimum delay counted from the mean clock latency of the partition's registers, less the 8 ps hold uncertainty that the top adds, wherever the partition's own need lies below it.
+On the partition of release 1.1 that raised the arcs of 691 inputs by 27 to 81 ps at FF (views-trial-1), so the views' hold is pessimistic on those classes by the partition's own margin over its minimum.
 The inputs with a minimum of 0 ps keep the partition's own arcs, because a floor there would lift the lane arcs by about 24 ps and the top's hold repair would pad every lane input for its margin. Their minimum is held by the clock balance of section 8.1 and shown by the budget check.
 
 The budgets are held in the partition's constraints and sign-off configuration, and flat timing across both levels is closed with extracted parasitics.

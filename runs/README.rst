@@ -100,6 +100,10 @@ bankrow-eco-signoff-5  f02b977  bankrow_eco sign-off (whole)    +56.4     0     
 bankrow-eco-release-2  f02b977  bankrow_eco sign-off --release  +56.4     0         +8.0       0     PASS
 vrf-eco-release-2      f02b977  vrf_eco     sign-off --release  +41.4     0         +9.2       --    FAIL: lvs
 checks-eco-10          f02b977  both        project checks      +41.4     0         +3.3       --    all pass
+vrf-eco-signoff-5      fe1c3b9  vrf_eco     sign-off (whole)    +41.3     0         +9.2       --    PASS
+views-trial-1          abd2eda  bankrow     views (by hand)     --        --        --         --    691 arcs raised
+vrf-cts-trial-1        fe1c3b9  vrf         global route        +19.7     0         +6.8       0     stopped
+vrf-cts-trial-2        abd2eda  vrf         global route        +22.0     0         +8.0       0     stopped
 =====================  =======  ==========  ==================  ========  ========  =========  ====  =============
 
 Stage figures of bankrow-final-1 come from the flow's detailed-route
@@ -184,3 +188,7 @@ yet; its figures are estimates.
 * ``release_run_1.rst``: the first ``make signoff`` from a clean checkout
   (release-1), its sign-off runs, the flat timing check's port references,
   and the ECO that keeps the clock nets' wires (eco-10).
+* ``release_run_2.rst``: the top's tree rule and the views' hold floors
+  that hold the partition budgets, their trials on release-1's databases,
+  the top routed again against the ECO partition, and the second
+  ``make signoff`` from a clean checkout (release-2).
