@@ -50,6 +50,59 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   set routed 1
 }
 
+# ============================================================================
+# Setup on extracted wires
+# ============================================================================
+
+# Hold repair before routing can leave the kit's slowest delay cell where a
+# smaller one would keep the hold margin: on scan_in[0] into u_bankrow0 an
+# HB4 of 115 ps at SS left the routed top 2.7 ps short of setup (release-2),
+# the partition's raised hold arc and the later register trees leaving
+# that path little room. Each delay cell on a path that misses setup steps
+# down to the next smaller one while the path's endpoint keeps the routed
+# hold margin at every corner.
+#
+# The setup margin covers sign-off's own extraction, which read 0.1 ps
+# below the flow's final figure on release-1's top (vrf-final-8,
+# vrf-signoff-7).
+set setup_fix_margin 3.0
+lassign [extracted_slacks] setup_slack hold_slack
+if {$setup_slack < [sta::time_ui_sta $setup_fix_margin]} {
+  set before [cell_snapshot]
+  global_route -start_incremental
+  set steps 0
+  set path_ends [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $setup_fix_margin]
+  foreach path_end $path_ends {
+    set endpoint [lindex [[$path_end path] pins] 0]
+    foreach pin [[$path_end path] pins] {
+      if {![regexp {^(hold[0-9]+)/Y$} [get_full_name $pin] -> name]} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst $name]
+      while {[get_property $endpoint slack_max] < $setup_fix_margin} {
+        set index [lsearch -exact $hold_delay_cells [[$inst getMaster] getName]]
+        if {$index <= 0} {
+          break
+        }
+        set master [$inst getMaster]
+        $inst swapMaster [[ord::get_db] findMaster [lindex $hold_delay_cells [expr {$index - 1}]]]
+        if {[get_property $endpoint slack_min] < $route_hold_margin} {
+          $inst swapMaster $master
+          break
+        }
+        incr steps
+        utl::info FLW 137 "[get_full_name $endpoint]: $name to [[$inst getMaster] getName]"
+      }
+    }
+  }
+  utl::info FLW 138 "setup fix: $steps delay cells stepped down on [llength $path_ends] paths under $setup_fix_margin ps"
+  if {[reroute_changed $before global_connect "setup fix" \
+        $report_dir/overflow_markers_setup_fix.rpt $report_dir/detail_route_drc.rpt] > 0} {
+    set routed 1
+  }
+}
+
 extracted_slacks
 report_corners hold_fix
 
