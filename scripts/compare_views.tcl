@@ -128,6 +128,8 @@ if {$view eq "flat"} {
 # session chooses its own, among the partitions' registers too.
 set ::clock_tree_built 1
 if {[info exists ::env(RESOLVED_SDC)] && $::env(RESOLVED_SDC) ne ""} {
+  # The clock arrival helpers that the constraints source, for the means below
+  source /opt/signoff/sdc.tcl
   set_cmd_units -time ns
   read_sdc $::env(RESOLVED_SDC)
   set_cmd_units -time ps
