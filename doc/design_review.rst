@@ -210,10 +210,10 @@ Finding O is the review of the top's clock tree rule and the views' hold floors 
      - high
      - (1) Shift mode takes the func minima. (2) The top's tree balances the partition branches at FF as well as at SS. (3) Every data input of the views carries a 320 ps maximum transition. (4) The 30 ps minimum removes the buffers, and the maximum stays at the top's 726 ps plus 34 ps. (5) and (6) flat-vs-views-3 measures every minimum against what the top delivers, and the specification states that the top adds the ``xout`` hold delay itself.
      - bankrow sign-off, slack in shift mode; flat-vs-views-3
-     - passed for (1), (3), (4) and (6) (bankrow-signoff-9: shift hold +10.0 ps at FF; every view input carries the limit; scan_in partition share used 130.8 of 183 ps; flat-vs-views-3), and for (2) by the tree balanced at SS and FF (commit cb9cd38: lane earliest +0.9 to +3.5 ps in all four placements); (5) failed on the next top build: on release-1's top, whose register trees end one delay stage before the partitions' registers, the north copies get ``cmd``, ``cfg``, ``rst_n`` and ``scan_in`` 2.3 to 12.6 ps before their minima (flat-vs-views-4), while sign-off and flat timing meet those paths (open)
+     - passed for (1), (3), (4) and (6) (bankrow-signoff-9: shift hold +10.0 ps at FF; every view input carries the limit; scan_in partition share used 130.8 of 183 ps; flat-vs-views-3), and for (2) by the tree balanced at SS and FF (commit cb9cd38: lane earliest +0.9 to +3.5 ps in all four placements); (5) failed on the next top build: on release-1's top, whose register trees end one delay stage before the partitions' registers, the north copies get ``cmd``, ``cfg``, ``rst_n`` and ``scan_in`` 2.3 to 12.6 ps before their minima (flat-vs-views-4), while sign-off and flat timing meet those paths; met on release 1.2 with the tree rule and hold floors of finding O (checks-11: every minimum in all four placements, 16.3 ps at the least)
    * - O
      - Review of the top's tree rule and the views' hold floors that hold the budgets of finding N. (1) The floors counted each minimum from the reference register's early clock arrival (129.5 ps at FF), 9.4 ps before the mean register latency that the budgets and their check count from, so a top that met the views exactly would read about 58 ps on ``cmd`` against its 65 ps minimum. (2) The rule adds a whole delay stage (24 ps at SS, 14 ps at FF), and the inputs driven straight from top ports, whose delays count from a top register, lose that much setup: ``scan_in`` about 742 of its 760 ps, the lanes about 485 of 500 ps, and the flow's worst setup at global route fell from 59.3 to 19.7 ps (vrf-cts-trial-1). (3) The rule holds the mean of the top's registers, and a register on an early leaf still launches up to 10 ps before the partitions' at FF. (4) The stage loop did not check its last round. (5) Two figures of the documents did not match the views.
      - medium
      - (1) The floor is the mean register latency plus the minimum, less the hold uncertainty (commit abd2eda). (2) No finer delay step is made; the setup cost is listed, and the budget check fails if a maximum is exceeded. (3) The specification says so; the floors hold every input with a positive minimum whatever register launches it. (4) The stage fails (FLW-39) when the registers still end before the partitions'. (5) Corrected.
      - release-2: top sign-off (slack), budget check with and without the ECO
-     - open
+     - passed for (1), (3), (4) and (5) (checks-11: every minimum met in all four placements). (2) stands: release-2's top missed setup by 4.1 ps on ``scan_in[0]`` behind an HB4 put there for the raised minimum (vrf-signoff-8), and +12.8 ps after the hold fix stage stepped it down (vrf-signoff-9, commit 606fd49). The same repair holds the north copies' ``cmd`` and ``rst_n`` minima with a delay cell ahead of the net that feeds all four copies, and the south copies' ``cmd`` inputs exceed their 480 ps maximum by up to 50.8 ps (checks-11, open)

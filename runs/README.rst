@@ -11,100 +11,114 @@ flow's own report of that stage gives it; sign-off figures are marked as
 such. Area is the standard-cell and macro area of the level, from its
 database.
 
-=====================  =======  ==========  ==================  ========  ========  =========  ====  =============
-Run                    Commit   Level       Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Ovfl  DRC / area
-=====================  =======  ==========  ==================  ========  ========  =========  ====  =============
-trial-synthesis        31da910  both        synthesis           --        --        --         --    see record
-bankrow-place-1        d148780  bankrow     placement           +121      0         --         0     -- / 5,286 um2
-vrf-place-1            673c38d  vrf         placement           +40.9     0         --         --    -- / 1,513 um2
-bankrow-route-1        e7ec9bb  bankrow     global route        +31.8     0         -2.1       0     --
-bankrow-final-1        16f485d  bankrow     GDS, views          +43.4     0         +8.5       0     0 / 5,899 um2
-vrf-cts-1              2c0658e  vrf         clock tree, repair  -7.5      -13.6     +8.0       --    --
-vrf-route-1            2c0658e  vrf         global route        --        --        --         >0    stopped
-bankrow-signoff-1      16f485d  bankrow     sign-off (whole)    +49.0     0         +8.4       --    see record
-bankrow-signoff-2      caee79d  bankrow     sign-off (whole)    +48.1     0         +8.5       --    DRC pass
-bankrow-signoff-3      00685c2  bankrow     sign-off (whole)    +39.0     0         +2.9       --    DRC pass
-vrf-route-2            00685c2  vrf         global route        +46.0     0         +3.6       0     --
-vrf-route-2 (detail)   00685c2  vrf         detailed route      --        --        --         --    3,002, stopped
-bankrow-signoff-4      4dd7082  bankrow     sign-off (whole)    +34.1     0         +6.2       --    DRC pass
-vrf-route-3            a616ab8  vrf         detailed route      -18.7     -56.2     -76.2      0     0, stopped
-vrf-final-1            4b243b1  vrf         GDS                 +73.2     0         -12.5      0     1 / 2,199 um2
-vrf-signoff-1          4b243b1  vrf         sign-off (whole)    +73.2     0         -12.5      --    72 markers
-vrf-place-2            f4b4885  vrf         placement           +81.6     0         --         --    -- / 2,439 um2
-vrf-route-4            2db0418  vrf         detailed route      +31.8     0         +2.2       0     0, stopped
-bankrow-signoff-5      (a)      bankrow     sign-off (whole)    +19.9     0         +3.5       0     DRC pass
-bankrow-signoff-6      990bb98  bankrow     sign-off (whole)    +20.4     0         +4.4       0     DRC pass
-vrf-final-2            0d1483b  vrf         GDS                 -2.9      -2.9      +10.6      0     0 / 3,296 um2
-vrf-signoff-2          0d1483b  vrf         sign-off (whole)    -2.9      -2.9      +10.6      --    DRC pass
-bankrow-final-7a       1efb9c6  bankrow     detailed route      +28.7     0         +3.4       0     stopped
-bankrow-final-7b       e2f5c07  bankrow     setup repair        +28.7     0         +3.4       0     stopped
-bankrow-signoff-7      41fdfef  bankrow     sign-off (whole)    +26.8     0         +3.4       0     DRC pass
-vrf-final-3a           41fdfef  vrf         GDS                 +49.7     0         +9.3       0     0 / 3,096 um2
-vrf-final-3            41fdfef  vrf         detailed route      +59.0     0         -8.9       0     stopped
-vrf-signoff-3          41fdfef  vrf         sign-off (whole)    +58.0     0         -1.4       --    DRC pass
-eco-1                  41fdfef  bankrow_eco detailed route      --        --        --         --    stopped
-eco-2                  6f59517  bankrow_eco detailed route      --        --        --         --    stopped
-eco-3                  8d40511  bankrow_eco GDS, views          +38.4     0         +3.1       --    0 / 174 added
-bankrow-eco-signoff-1  8d40511  bankrow_eco sign-off (whole)    see record                           DRC pass
-vrf-eco-signoff-1      8d40511  vrf_eco     sign-off (whole)    see record                           see record
-ir-probe-1             61dc1dc  bankrow     IR probe (by hand)  --        --        --         --    VDD 0.84%
-bankrow-signoff-8      8ad8273  bankrow     sign-off (whole)    +41.6     0         +6.1       0     PASS
-bankrow-release-1      f1e6343  bankrow     sign-off --release  +41.6     0         +6.1       --    PASS
-vrf-trial-4            23711ff  vrf         route fix           +47.7     0         +12.0      0     stopped (memory)
-vrf-final-4            0496fd7  vrf         GDS                 +46.1     0         +11.9      0     6 / 19,413 cells
-vrf-signoff-4          0496fd7  vrf         sign-off (whole)    +44.5     0         +11.9      --    DRC pass
-flat-vs-views-2        0496fd7  both        flat timing         +25.8     0         +7.0       --    see record
-eco-4                  c195a74  bankrow_eco detailed route      --        --        --         --    444, stopped
-eco-5                  c791c7a  bankrow_eco detailed route      --        --        --         --    444, stopped
-vrf-final-5            1a2a1c0  vrf         detailed route      --        --        --         0     941, stopped
-eco-6                  1a2a1c0  bankrow_eco detailed route      --        --        --         --    489, stopped
-vrf-final-6            8237bc0  vrf         GDS                 +49.7     0         +11.9      0     0 / 19,487 cells
-vrf-signoff-5          8237bc0  vrf         sign-off (whole)    +52.4     0         +11.9      --    PASS
-vrf-release-1          2d6727a  vrf         sign-off --release  +52.4     0         +11.9      --    PASS
-vrf-checks-6           2d6727a  both        project checks      +43.2     0         +3.4       --    all pass
-eco-7                  ac78694  bankrow_eco GDS, views          +48.7     0         +5.8       0     0 / 315 changed
-bankrow-eco-signoff-2  ac78694  bankrow_eco sign-off (whole)    +44.2     0         +5.8       --    PASS
-vrf-eco-signoff-2      ac78694  vrf_eco     sign-off (whole)    +52.4     0         +10.6      --    PASS
-checks-eco-7           71fad1e  both        project checks      +40.9     0         +2.4       --    all pass
-bankrow-eco-release-1  21faa67  bankrow_eco sign-off --release  +44.2     0         +5.8       --    PASS
-vrf-eco-release-1      9371edc  vrf_eco     sign-off --release  +52.4     0         +10.6      --    PASS
-bankrow-signoff-9      f87a6a2  bankrow     sign-off (whole)    +62.8     0         +8.5       0     FAIL: ir
-ir-probe-2             3227295  bankrow     grid probe          --        --        --         --    VDD 0.743%
-eco-8                  ac78694  bankrow_eco GDS, views           +71.4     0         +7.6       0     0 / 0.99%
-bankrow-eco-signoff-3  014c7d9  bankrow_eco sign-off (whole)     +63.6     0         +8.3       --    FAIL: 4 checks
-vrf-final-7            cb9cd38  vrf         GDS                 +44.7     0         +11.5      0     0 markers
-vrf-signoff-6          cb9cd38  vrf         sign-off (whole)    +50.5     0         +11.5      --    FAIL: levels
-vrf-eco-signoff-3      014c7d9  vrf_eco     sign-off (whole)    +48.9     0         +5.5       --    FAIL: lvs, levels
-flat-vs-views-3        cb9cd38  both        view comparison     --        --        --         --    budgets valid
-checks-9               cb9cd38  both        project checks      +66.7     0         -2.9       --    flat hold FAIL
-checks-eco-8           014c7d9  both        project checks      +71.5     0         -6.0       --    flat hold FAIL
-cells-added-2          cb9cd38  both        cell count          --        --        --         --    111,312 cells
-bankrow-signoff-10     90d6aea  bankrow     sign-off (whole)    +64.3     0         +8.8       0     FAIL: clocks
-release-1              209828a  all         make signoff        --        --        --         --    8 of 11 steps
-bankrow-final-11       209828a  bankrow     GDS, views          +53.1     0         +6.8       0     0 / 5,573 um2
-bankrow-signoff-11     209828a  bankrow     sign-off (whole)    +54.6     0         +6.8       0     FAIL: stale row
-bankrow-signoff-11b    3b6c599  bankrow     sign-off (whole)    +54.6     0         +6.8       0     PASS
-vrf-final-8            209828a  vrf         GDS                 +41.5     0         +11.8      0     0 markers
-vrf-signoff-7          3b6c599  vrf         sign-off (whole)    +41.4     0         +11.3      --    PASS
-eco-9                  209828a  bankrow_eco GDS, views           +48.4     0         +9.6       0     0 / 1.31%
-bankrow-eco-signoff-4  3b6c599  bankrow_eco sign-off (whole)    +57.0     0         +6.3       0     FAIL: 3 checks
-vrf-eco-signoff-4      3b6c599  vrf_eco     sign-off (whole)    +41.4     0         +9.0       --    FAIL: levels
-checks-10              3b6c599  both        project checks      +41.4     0         +5.3       --    all pass
-checks-eco-9           3b6c599  both        project checks      +41.4     0         +4.0       --    all pass
-flat-vs-views-4        3b6c599  both        view comparison     --        --        --         --    budgets missed
-flat-vs-views-4e       f02b977  both        view comparison     --        --        --         --    budgets missed
-bankrow-release-2      3b6c599  bankrow     sign-off --release  +54.6     0         +6.8       0     PASS
-vrf-release-2          3b6c599  vrf         sign-off --release  +41.4     0         +11.3      --    PASS
-eco-10                 4c48df4  bankrow_eco GDS, views           +56.0     0         +9.8       0     0 / 0.78%
-bankrow-eco-signoff-5  f02b977  bankrow_eco sign-off (whole)    +56.4     0         +8.0       0     PASS
-bankrow-eco-release-2  f02b977  bankrow_eco sign-off --release  +56.4     0         +8.0       0     PASS
-vrf-eco-release-2      f02b977  vrf_eco     sign-off --release  +41.4     0         +9.2       --    FAIL: lvs
-checks-eco-10          f02b977  both        project checks      +41.4     0         +3.3       --    all pass
-vrf-eco-signoff-5      fe1c3b9  vrf_eco     sign-off (whole)    +41.3     0         +9.2       --    PASS
-views-trial-1          abd2eda  bankrow     views (by hand)     --        --        --         --    691 arcs raised
-vrf-cts-trial-1        fe1c3b9  vrf         global route        +19.7     0         +6.8       0     stopped
-vrf-cts-trial-2        abd2eda  vrf         global route        +22.0     0         +8.0       0     stopped
-=====================  =======  ==========  ==================  ========  ========  =========  ====  =============
+=====================  =======  ===========  ==================  ========  ========  =========  ====  =============
+Run                    Commit   Level        Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Ovfl  DRC / area
+=====================  =======  ===========  ==================  ========  ========  =========  ====  =============
+trial-synthesis        31da910  both         synthesis           --        --        --         --    see record
+bankrow-place-1        d148780  bankrow      placement           +121      0         --         0     -- / 5,286 um2
+vrf-place-1            673c38d  vrf          placement           +40.9     0         --         --    -- / 1,513 um2
+bankrow-route-1        e7ec9bb  bankrow      global route        +31.8     0         -2.1       0     --
+bankrow-final-1        16f485d  bankrow      GDS, views          +43.4     0         +8.5       0     0 / 5,899 um2
+vrf-cts-1              2c0658e  vrf          clock tree, repair  -7.5      -13.6     +8.0       --    --
+vrf-route-1            2c0658e  vrf          global route        --        --        --         >0    stopped
+bankrow-signoff-1      16f485d  bankrow      sign-off (whole)    +49.0     0         +8.4       --    see record
+bankrow-signoff-2      caee79d  bankrow      sign-off (whole)    +48.1     0         +8.5       --    DRC pass
+bankrow-signoff-3      00685c2  bankrow      sign-off (whole)    +39.0     0         +2.9       --    DRC pass
+vrf-route-2            00685c2  vrf          global route        +46.0     0         +3.6       0     --
+vrf-route-2 (detail)   00685c2  vrf          detailed route      --        --        --         --    3,002, stopped
+bankrow-signoff-4      4dd7082  bankrow      sign-off (whole)    +34.1     0         +6.2       --    DRC pass
+vrf-route-3            a616ab8  vrf          detailed route      -18.7     -56.2     -76.2      0     0, stopped
+vrf-final-1            4b243b1  vrf          GDS                 +73.2     0         -12.5      0     1 / 2,199 um2
+vrf-signoff-1          4b243b1  vrf          sign-off (whole)    +73.2     0         -12.5      --    72 markers
+vrf-place-2            f4b4885  vrf          placement           +81.6     0         --         --    -- / 2,439 um2
+vrf-route-4            2db0418  vrf          detailed route      +31.8     0         +2.2       0     0, stopped
+bankrow-signoff-5      (a)      bankrow      sign-off (whole)    +19.9     0         +3.5       0     DRC pass
+bankrow-signoff-6      990bb98  bankrow      sign-off (whole)    +20.4     0         +4.4       0     DRC pass
+vrf-final-2            0d1483b  vrf          GDS                 -2.9      -2.9      +10.6      0     0 / 3,296 um2
+vrf-signoff-2          0d1483b  vrf          sign-off (whole)    -2.9      -2.9      +10.6      --    DRC pass
+bankrow-final-7a       1efb9c6  bankrow      detailed route      +28.7     0         +3.4       0     stopped
+bankrow-final-7b       e2f5c07  bankrow      setup repair        +28.7     0         +3.4       0     stopped
+bankrow-signoff-7      41fdfef  bankrow      sign-off (whole)    +26.8     0         +3.4       0     DRC pass
+vrf-final-3a           41fdfef  vrf          GDS                 +49.7     0         +9.3       0     0 / 3,096 um2
+vrf-final-3            41fdfef  vrf          detailed route      +59.0     0         -8.9       0     stopped
+vrf-signoff-3          41fdfef  vrf          sign-off (whole)    +58.0     0         -1.4       --    DRC pass
+eco-1                  41fdfef  bankrow_eco  detailed route      --        --        --         --    stopped
+eco-2                  6f59517  bankrow_eco  detailed route      --        --        --         --    stopped
+eco-3                  8d40511  bankrow_eco  GDS, views          +38.4     0         +3.1       --    0 / 174 added
+bankrow-eco-signoff-1  8d40511  bankrow_eco  sign-off (whole)    --        --        --         --    DRC pass (record)
+vrf-eco-signoff-1      8d40511  vrf_eco      sign-off (whole)    --        --        --         --    see record
+ir-probe-1             61dc1dc  bankrow      IR probe (by hand)  --        --        --         --    VDD 0.84%
+bankrow-signoff-8      8ad8273  bankrow      sign-off (whole)    +41.6     0         +6.1       0     PASS
+bankrow-release-1      f1e6343  bankrow      sign-off --release  +41.6     0         +6.1       --    PASS
+vrf-trial-4            23711ff  vrf          route fix           +47.7     0         +12.0      0     stopped (memory)
+vrf-final-4            0496fd7  vrf          GDS                 +46.1     0         +11.9      0     6 / 19,413 cells
+vrf-signoff-4          0496fd7  vrf          sign-off (whole)    +44.5     0         +11.9      --    DRC pass
+flat-vs-views-2        0496fd7  both         flat timing         +25.8     0         +7.0       --    see record
+eco-4                  c195a74  bankrow_eco  detailed route      --        --        --         --    444, stopped
+eco-5                  c791c7a  bankrow_eco  detailed route      --        --        --         --    444, stopped
+vrf-final-5            1a2a1c0  vrf          detailed route      --        --        --         0     941, stopped
+eco-6                  1a2a1c0  bankrow_eco  detailed route      --        --        --         --    489, stopped
+vrf-final-6            8237bc0  vrf          GDS                 +49.7     0         +11.9      0     0 / 19,487 cells
+vrf-signoff-5          8237bc0  vrf          sign-off (whole)    +52.4     0         +11.9      --    PASS
+vrf-release-1          2d6727a  vrf          sign-off --release  +52.4     0         +11.9      --    PASS
+vrf-checks-6           2d6727a  both         project checks      +43.2     0         +3.4       --    all pass
+eco-7                  ac78694  bankrow_eco  GDS, views          +48.7     0         +5.8       0     0 / 315 changed
+bankrow-eco-signoff-2  ac78694  bankrow_eco  sign-off (whole)    +44.2     0         +5.8       --    PASS
+vrf-eco-signoff-2      ac78694  vrf_eco      sign-off (whole)    +52.4     0         +10.6      --    PASS
+checks-eco-7           71fad1e  both         project checks      +40.9     0         +2.4       --    all pass
+bankrow-eco-release-1  21faa67  bankrow_eco  sign-off --release  +44.2     0         +5.8       --    PASS
+vrf-eco-release-1      9371edc  vrf_eco      sign-off --release  +52.4     0         +10.6      --    PASS
+bankrow-signoff-9      f87a6a2  bankrow      sign-off (whole)    +62.8     0         +8.5       0     FAIL: ir
+ir-probe-2             3227295  bankrow      grid probe          --        --        --         --    VDD 0.743%
+eco-8                  ac78694  bankrow_eco  GDS, views           +71.4     0         +7.6       0     0 / 0.99%
+bankrow-eco-signoff-3  014c7d9  bankrow_eco  sign-off (whole)     +63.6     0         +8.3       --    FAIL: 4 checks
+vrf-final-7            cb9cd38  vrf          GDS                 +44.7     0         +11.5      0     0 markers
+vrf-signoff-6          cb9cd38  vrf          sign-off (whole)    +50.5     0         +11.5      --    FAIL: levels
+vrf-eco-signoff-3      014c7d9  vrf_eco      sign-off (whole)    +48.9     0         +5.5       --    FAIL: lvs, levels
+flat-vs-views-3        cb9cd38  both         view comparison     --        --        --         --    budgets valid
+checks-9               cb9cd38  both         project checks      +66.7     0         -2.9       --    flat hold FAIL
+checks-eco-8           014c7d9  both         project checks      +71.5     0         -6.0       --    flat hold FAIL
+cells-added-2          cb9cd38  both         cell count          --        --        --         --    111,312 cells
+bankrow-signoff-10     90d6aea  bankrow      sign-off (whole)    +64.3     0         +8.8       0     FAIL: clocks
+release-1              209828a  all          make signoff        --        --        --         --    8 of 11 steps
+bankrow-final-11       209828a  bankrow      GDS, views          +53.1     0         +6.8       0     0 / 5,573 um2
+bankrow-signoff-11     209828a  bankrow      sign-off (whole)    +54.6     0         +6.8       0     FAIL: stale row
+bankrow-signoff-11b    3b6c599  bankrow      sign-off (whole)    +54.6     0         +6.8       0     PASS
+vrf-final-8            209828a  vrf          GDS                 +41.5     0         +11.8      0     0 markers
+vrf-signoff-7          3b6c599  vrf          sign-off (whole)    +41.4     0         +11.3      --    PASS
+eco-9                  209828a  bankrow_eco  GDS, views           +48.4     0         +9.6       0     0 / 1.31%
+bankrow-eco-signoff-4  3b6c599  bankrow_eco  sign-off (whole)    +57.0     0         +6.3       0     FAIL: 3 checks
+vrf-eco-signoff-4      3b6c599  vrf_eco      sign-off (whole)    +41.4     0         +9.0       --    FAIL: levels
+checks-10              3b6c599  both         project checks      +41.4     0         +5.3       --    all pass
+checks-eco-9           3b6c599  both         project checks      +41.4     0         +4.0       --    all pass
+flat-vs-views-4        3b6c599  both         view comparison     --        --        --         --    budgets missed
+flat-vs-views-4e       f02b977  both         view comparison     --        --        --         --    budgets missed
+bankrow-release-2      3b6c599  bankrow      sign-off --release  +54.6     0         +6.8       0     PASS
+vrf-release-2          3b6c599  vrf          sign-off --release  +41.4     0         +11.3      --    PASS
+eco-10                 4c48df4  bankrow_eco  GDS, views           +56.0     0         +9.8       0     0 / 0.78%
+bankrow-eco-signoff-5  f02b977  bankrow_eco  sign-off (whole)    +56.4     0         +8.0       0     PASS
+bankrow-eco-release-2  f02b977  bankrow_eco  sign-off --release  +56.4     0         +8.0       0     PASS
+vrf-eco-release-2      f02b977  vrf_eco      sign-off --release  +41.4     0         +9.2       --    FAIL: lvs
+checks-eco-10          f02b977  both         project checks      +41.4     0         +3.3       --    all pass
+vrf-eco-signoff-5      fe1c3b9  vrf_eco      sign-off (whole)    +41.3     0         +9.2       --    PASS
+views-trial-1          abd2eda  bankrow      views (by hand)     --        --        --         --    691 arcs raised
+vrf-cts-trial-1        fe1c3b9  vrf          global route        +19.7     0         +6.8       0     stopped
+vrf-cts-trial-2        abd2eda  vrf          global route        +22.0     0         +8.0       0     stopped
+release-2              abd2eda  all          make signoff        --        --        --         --    5 pass, 1 FAIL, stopped
+bankrow-final-12       abd2eda  bankrow      GDS, views          +53.1     0         +6.8       0     0 / 5,573 um2
+bankrow-signoff-12     abd2eda  bankrow      sign-off (whole)    +54.6     0         +6.8       0     PASS
+vrf-final-9            abd2eda  vrf          GDS                 -2.9      -2.9      +11.5      0     0 markers
+vrf-signoff-8          abd2eda  vrf          sign-off (whole)    -4.1      -4.1      +11.5      --    FAIL: slack, record
+eco-11                 abd2eda  bankrow_eco  GDS, views           +56.0     0         +9.8       0     0 / 0.78%
+bankrow-eco-signoff-6  abd2eda  bankrow_eco  sign-off (whole)    +56.4     0         +8.0       0     PASS
+vrf-final-9b           606fd49  vrf          hold fix, GDS       +14.0     0         +11.5      0     0 markers
+vrf-signoff-9          606fd49  vrf          sign-off (whole)    +12.8     0         +11.5      --    PASS
+vrf-eco-route-2        606fd49  vrf_eco      route against ECO   +16.8     0         +9.3       0     0 markers
+vrf-eco-signoff-6      606fd49  vrf_eco      sign-off (whole)    +15.6     0         +9.3       --    FAIL: stale row
+vrf-eco-signoff-7      5880510  vrf_eco      sign-off (whole)    +15.6     0         +9.3       --    PASS
+checks-11              4f42d4f  both         project checks      +43.3     0         +5.5       --    budgets FAIL
+checks-eco-11          4f42d4f  both         project checks      +43.3     0         +4.1       --    budgets FAIL
+=====================  =======  ===========  ==================  ========  ========  =========  ====  =============
 
 Stage figures of bankrow-final-1 come from the flow's detailed-route
 report; DRC is the router's own count. vrf-cts-1 and vrf-route-1 ran with
