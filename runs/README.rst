@@ -114,7 +114,7 @@ bankrow-eco-signoff-6  abd2eda  bankrow_eco  sign-off (whole)    +56.4     0    
 vrf-final-9b           606fd49  vrf          hold fix, GDS       +14.0     0         +11.5      0     0 markers
 vrf-signoff-9          606fd49  vrf          sign-off (whole)    +12.8     0         +11.5      --    PASS
 vrf-eco-route-2        606fd49  vrf_eco      route against ECO   +16.8     0         +9.3       0     0 markers
-vrf-eco-signoff-6      606fd49  vrf_eco      sign-off (whole)    +15.6     0         +9.3       --    FAIL: stale row
+vrf-eco-signoff-6      4f42d4f  vrf_eco      sign-off (whole)    +15.6     0         +9.3       --    FAIL: stale row
 vrf-eco-signoff-7      5880510  vrf_eco      sign-off (whole)    +15.6     0         +9.3       --    PASS
 checks-11              4f42d4f  both         project checks      +43.3     0         +5.5       --    budgets FAIL
 checks-eco-11          4f42d4f  both         project checks      +43.3     0         +4.1       --    budgets FAIL

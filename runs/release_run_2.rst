@@ -173,8 +173,9 @@ The partition's database, netlist and DEF are byte for byte those of
 release-1 (the same flow on 14 threads), so its sign-off figures are
 release-1's, and the ECO on it repeated eco-10 with the same 182 changed
 instances, which the frozen exceptions of f02b977 name. The partition's
-step took 56 min against 47 in release-1, because vrf-cts-trial-2 ran
-beside it on 4 threads for 10 min. The top's detailed route took
+step took 56 min against 47 in release-1, because vrf-cts-trial-2 and
+the SS view of views-trial-1 ran beside it on 2 to 4 threads for about
+20 min. The top's detailed route took
 5,720 s against 4,628 s.
 
 The top's sign-off failed on one path:
@@ -213,8 +214,9 @@ as it was:
 ==========================================
 
 In release-2's build folder, after the hold fix stage, the steps that
-followed the top's sign-off ran one by one at commit 606fd49 (the checks
-at 4f42d4f, which only changes the budget comparison):
+followed the top's sign-off ran one by one, the first two at commit
+606fd49 and the rest at 4f42d4f, which only changes the budget
+comparison:
 
 * ``signoff run signoff/vrf.toml --record -j 8`` (vrf-signoff-9):
   ``SIGNOFF PASS vrf: 29 passed``, setup +12.8 ps at SS on ``scan_in[3]``
