@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/vrf/settings.tcl
+source flow/vrf/branch_hold.tcl
 
 open_checkpoint cts
 set_parasitics
@@ -20,6 +21,7 @@ report_corners repair_start
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells $hold_delay_cells]
+branch_hold $hold_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 set_dont_use [get_lib_cells $hold_delay_cells]
 

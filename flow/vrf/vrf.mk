@@ -72,6 +72,7 @@ vrf_cts_inputs          := $(VRF_BUILD)/scan.odb $(VRF_FLOW)/settings.tcl $(VRF_
                            constraints/vrf.func.sdc $(VRF_BANKROW_LIB_SLOW) $(VRF_BANKROW_LIB_FAST) \
                            $(VRF_BANKROW_LIB_SLOW:.lib=.latency) $(VRF_BANKROW_LIB_FAST:.lib=.latency)
 vrf_repair_inputs       := $(VRF_BUILD)/cts.odb $(VRF_FLOW)/settings.tcl $(VRF_FLOW)/repair.tcl \
+                           $(VRF_FLOW)/branch_hold.tcl \
                            constraints/vrf.func.sdc
 vrf_global_route_inputs := $(VRF_BUILD)/repair.odb $(VRF_FLOW)/settings.tcl $(VRF_FLOW)/global_route.tcl \
                            constraints/vrf.func.sdc
