@@ -20,6 +20,7 @@ Finding H is the review of a later change to the top, the partition copies of th
 Finding I is the review of a later change to the partition's power grid, the macro grid without a halo, worked against the kit's DRC deck, the M6 reservation and the IR shares on the databases of the IR probe.
 Findings J to M came from the run records flat-vs-views-2 and cells-added-1, and finding N is the review of the budgets that fix them (Portulaca-VRF Specification, section 9.3), worked from the flat timing of the four placements in flat-vs-views-2 against the constraints, the sign-off configuration and the views.
 Finding O is the review of the top's clock tree rule and the views' hold floors that hold those budgets (Portulaca-VRF Specification, sections 8.1 and 9.3), worked from the trials on release-1's databases.
+Finding P came from the budget check of release 1.2 (checks-11) and the paths that it named.
 
 .. list-table::
    :header-rows: 1
@@ -216,4 +217,10 @@ Finding O is the review of the top's clock tree rule and the views' hold floors 
      - medium
      - (1) The floor is the mean register latency plus the minimum, less the hold uncertainty (commit abd2eda). (2) No finer delay step is made; the setup cost is listed, and the budget check fails if a maximum is exceeded. (3) The specification says so; the floors hold every input with a positive minimum whatever register launches it. (4) The stage fails (FLW-39) when the registers still end before the partitions'. (5) Corrected.
      - release-2: top sign-off (slack), budget check with and without the ECO
-     - passed for (1), (3), (4) and (5) (checks-11: every minimum met in all four placements). (2) stands: release-2's top missed setup by 4.1 ps on ``scan_in[0]`` behind an HB4 put there for the raised minimum (vrf-signoff-8), and +12.8 ps after the hold fix stage stepped it down (vrf-signoff-9, commit 606fd49). The same repair holds the north copies' ``cmd`` and ``rst_n`` minima with a delay cell ahead of the net that feeds all four copies, and the south copies' ``cmd`` inputs exceed their 480 ps maximum by up to 50.8 ps (checks-11, open)
+     - passed for (1), (3), (4) and (5) (checks-11: every minimum met in all four placements). (2) stands: release-2's top missed setup by 4.1 ps on ``scan_in[0]`` behind an HB4 put there for the raised minimum (vrf-signoff-8), and +12.8 ps after the hold fix stage stepped it down (vrf-signoff-9, commit 606fd49). The same repair holds the north copies' ``cmd`` and ``rst_n`` minima with a delay cell ahead of the net that feeds all four copies, and the south copies' ``cmd`` inputs exceed their 480 ps maximum by up to 50.8 ps (checks-11), met on release-3 by the fix of finding P, whose top keeps +16.9 ps of setup at sign-off with ``scan_in[3]`` at 741.9 of its 760 ps
+   * - P
+     - The stock hold repair puts its delay cell at the first driver of a failing path whose loads miss the margin. On a net that feeds all four copies this is the source register's output, so a cell sized for a north copy's raised minimum also delays the south copies' 200 um of spine. On release 1.2 an HB4 of 109 ps at SS, placed for a 2.1 ps miss of ``u_bankrow1`` on ``cmd_wr_kind[0]``, brought the south copies' ``cmd`` 521.3 and 530.8 ps after their registers' mean, against the 480 ps maximum (checks-11).
+     - medium
+     - Ahead of the stock repair, the top's repair stage puts a delay cell beside each partition pin with a budget minimum that misses the hold margin, driving only that net's failing pins, and steps it up from HB1 while they still miss (commit 7b03621). Raising the views' setup arcs to the budget maxima was tried first (views-trial-2, vrf-floor-trial-1) and not kept.
+     - release-3: budget check with and without the ECO, top sign-off
+     - passed (release-3: every class and copy within its maximum and minimum with and without the ECO, the south copies' ``cmd`` at 421.6 and 421.5 ps of 480, the least minimum margin 8.3 ps; top ``SIGNOFF PASS`` with setup +16.9 ps and hold +4.1 ps at FF). The pass's steps up and its taking back for setup did not act in that run.

@@ -11,12 +11,12 @@ The spine holds the exchange stations, and a control strip at the north end hold
 The block has 3,357 signal ports (Portulaca-VRF Interface, section 1.1) and the supply pins ``VDD`` and ``VSS``.
 Its behaviour at the ports is specified in Portulaca-VRF Interface, and the partition is integrated only inside ``vrf``.
 
-The views of release 1.2 come from the second ``make signoff`` from a clean checkout (run release-2, commit abd2eda, runs/release_run_2.rst), with the top's hold fix stage run again after it (commit 606fd49).
-Its partition gives ``SIGNOFF PASS`` (bankrow-signoff-12), and so does its top, placed, routed and signed off on that partition's views (vrf-signoff-9).
+The views of release 1.3 come from the third ``make signoff`` from a clean checkout (run release-3, commit 7b03621, runs/release_run_3.rst), in which every step passed.
+Its partition gives ``SIGNOFF PASS``, and so does its top, placed, routed and signed off on that partition's views.
 After sign-off the bypass was changed by an ECO on the routed partition (Portulaca-VRF Interface, section 4.1 Read after write).
-The ECO partition gives ``SIGNOFF PASS`` (bankrow-eco-signoff-6), and so does the top with it in all four placements, routed again against the ECO partition's M6 shapes (vrf-eco-signoff-7).
-The partition's port budgets of section 3.2 are met on every minimum in all four placements, but the top uses 521.3 and 530.8 ps of the 480 ps ``cmd`` maximum in the south copies (checks-11), although sign-off and flat timing meet those paths.
-``signoff/pending`` lists those misses, and every figure below names the run that produced it.
+The ECO partition gives ``SIGNOFF PASS``, and so does the top with it in all four placements, routed again against the ECO partition's M6 shapes.
+The partition's port budgets of section 3.2 are met on every maximum and every minimum in all four placements, with and without the ECO (release-3's checks and checks-eco).
+``signoff/pending`` holds no row, and every figure below names the run that produced it.
 
 2 Pin plan
 ==========
@@ -90,7 +90,7 @@ That delay is the mean clock latency of the partition's registers, which the par
 The timing views model every data input at the kit's slew limit of 320 ps for setup and at an ideal slew for hold, so a parent must keep the partition's input pins within 320 ps.
 The hold arcs of the inputs with a positive minimum are raised to that minimum, so a parent that meets hold with the views also meets those minima. The lane inputs and ``scan_en`` keep the partition's own hold arcs, and a parent must keep their minimum of 0 ps by launching them no earlier than the partition's registers, as the top's clock tree does.
 
-Flat timing across both levels with extracted parasitics meets setup and hold in func and shift at SS and FF (checks-11 on release 1.2: func setup +43.3 ps at SS, func hold +5.5 ps and shift hold +10.4 ps at FF; with the ECO partition +43.3 ps, +4.1 ps and +10.4 ps, checks-eco-11).
+Flat timing across both levels with extracted parasitics meets setup and hold in func and shift at SS and FF (checks-12 on release-3: func setup +43.3 ps at SS, func hold +5.8 ps and shift hold +7.3 ps at FF; with the ECO partition +43.3 ps, +3.6 ps and +7.3 ps, checks-eco-12).
 The flat sessions read the top's constraints as the top's sign-off run resolved them, so that every port delay counts from the same register as in the top's own timing.
 
 4 Clocks
@@ -179,18 +179,18 @@ The figures of each level are given in the following table.
 =============  ==========  ===========  ==========  =================  ==================
 Level          Power       Current      IR share    IR measured        Run
 =============  ==========  ===========  ==========  =================  ==================
-``bankrow``    75.6 mW     108 mA       1.0%        VDD 0.726%,        bankrow-signoff-12
+``bankrow``    75.6 mW     108 mA       1.0%        VDD 0.726%,        bankrow-signoff-13
                                                     VSS 0.731%
-``vrf``        336.9 mW    481 mA       2.0%        VDD 0.96%,         vrf-signoff-9
+``vrf``        336.8 mW    481 mA       2.0%        VDD 0.96%,         vrf-signoff-10
                                                     VSS 1.03%
-``bankrow``    75.6 mW     108 mA       1.0%        VDD 0.723%,        bankrow-eco-signoff-6
+``bankrow``    75.6 mW     108 mA       1.0%        VDD 0.723%,        bankrow-eco-signoff-7
 after the ECO                                       VSS 0.731%
-``vrf`` with   337.0 mW    481 mA       2.0%        VDD 0.96%,         vrf-eco-signoff-6
+``vrf`` with   337.0 mW    481 mA       2.0%        VDD 0.96%,         vrf-eco-signoff-8
 the ECO                                             VSS 1.03%
 =============  ==========  ===========  ==========  =================  ==================
 
-Of the block's 336.9 mW, the four partitions draw 302.3 mW at the figure of their own run, and the top's own cells 34.6 mW.
-Both levels meet their shares, and the drops of both levels add to 1.76% (IR split check of checks-11), within the rail's 3%.
+Of the block's 336.8 mW, the four partitions draw 302.3 mW at the figure of their own run, and the top's own cells 34.6 mW.
+Both levels meet their shares, and the drops of both levels add to 1.76% (IR split check of checks-12), within the rail's 3%.
 
 8 Layers and the M6 reservation
 ===============================
@@ -280,15 +280,15 @@ The state of each level's views is given in the following table.
 =================  ========================  ==================================================
 Level              Database                  State
 =================  ========================  ==================================================
-``bankrow``        release-2 (as release-1)  written, signed off (bankrow-signoff-12)
-``bankrow_eco``    release-2's ECO step      written, signed off (bankrow-eco-signoff-6)
+``bankrow``        release-3 (as release-1)  written, signed off (bankrow-signoff-13)
+``bankrow_eco``    release-3's ECO step      written, signed off (bankrow-eco-signoff-7)
                    (as eco-10)
-``vrf``            release-2 with its hold   written, signed off (vrf-signoff-9); with the
-                   fix stage of 606fd49      ECO partition routed again against its M6
-                                             shapes, signed off (vrf-eco-signoff-7)
+``vrf``            release-3                 written, signed off (vrf-signoff-10); with the
+                                             ECO partition routed again against its M6
+                                             shapes, signed off (vrf-eco-signoff-8)
 =================  ========================  ==================================================
 
-The top of release-2 was placed, routed and signed off with the views of release-2's partition.
+The top of release-3 was placed, routed and signed off with the views of release-3's partition.
 The ECO partition keeps the frozen partition's outline, pins, pin order, macro placement and clock tree, but not every M6 shape of the frozen partition's abstract: outside the reserved bands the ECO can route M6 where the top has a wire (one short in vrf-eco-release-2 on release 1.1). The top with the ECO partition is therefore routed again with the ECO partition's M6 shapes as obstructions (``make vrf-eco-route``, ``build/vrf_eco``), and an integrator must not route M6 over the partition outside the reserved bands.
 All four placements must use the ECO partition.
-The views of all three levels were built by ``make handoff`` in release-2's build folder after the top's hold fix stage.
+The views of all three levels were built by the hand-off step of release-3's ``make signoff``.

@@ -626,7 +626,7 @@ Ports          Dir.  Max    Min    Top uses        Partition uses   Top       Pa
 =============  ====  =====  =====  ==============  ===============  ========  ==========  ==============  ===========
 
 For an output the partition's earliest change is given, against a minimum of 0 ps.
-The top needs the exchange outputs up to 54.6 ps after the mean in release 1.2 (36.7 ps in flat-vs-views-2), because its stations are clocked later than the partitions at FF, and adds that hold delay itself, on the view's clock-to-output arcs.
+The top needs the exchange outputs up to 48.6 ps after the mean in release-3 (54.6 ps in release 1.2, 36.7 ps in flat-vs-views-2), because its stations are clocked later than the partitions at FF, and adds that hold delay itself, on the view's clock-to-output arcs.
 The top's use of an input runs from the copy's mean register clock arrival to the pin, and of an output from the pin to the top's capture, including its setup and uncertainty.
 ``scan_en`` is held low in func mode, so it has no func path.
 
@@ -640,7 +640,9 @@ The top of release 1.1 delivered 52.4, 7.0, 44.1 and 27.7 ps there, below the mi
 Two rules of the flow now hold the minima.
 The mean of the top's register trees ends at or after the partitions' registers at both corners (section 8.1), so the top's port reference and most of its registers launch no earlier than the registers that they feed. A top register on an early leaf can still launch up to about 10 ps before them at FF.
 Each hold arc of an input with a minimum above 0 ps is raised in the views to that input's earliest allowed change, so that the top's hold repair and sign-off hold every such input to its minimum, whatever register launches it (below).
-On release 1.2 the budget check finds every minimum met in all four placements, by 16.3 ps at the least (``lane``), and every maximum but one. The top holds the north copies' ``cmd`` inputs to their raised minimum with a delay cell at the decoder register's output, ahead of the net that feeds all four copies, so the south copies' ``cmd`` inputs arrive up to 530.8 ps after their registers' mean, against the 480 ps maximum (checks-11). Hold delay on the north branches alone would meet both.
+The north copies sit beside the decoder and the south copies behind about 200 um more spine, so one source often needs hold delay for the north copies alone.
+The top's repair therefore puts the delay for these inputs on the branch of the copy that needs it, beside its pins, ahead of the stock hold repair, which would place it at the source register's output, ahead of the net that feeds all four copies (release 1.2 brought the south copies' ``cmd`` 530.8 ps after their registers' mean in this way, against the 480 ps maximum).
+On release-3 the budget check finds every maximum and every minimum met in all four placements, with and without the ECO. The least margins are 8.3 ps on a minimum (``cmd``, ``u_bankrow1``; 8.2 ps with the ECO) and 15.8 ps on a maximum (``lane``, ``u_bankrow2``), and the south copies' ``cmd`` inputs use 421.6 ps of their 480 ps.
 
 In shift mode every port has 4.0 ns of the 10 ns period on either side, and the func minimum delays.
 Hold does not depend on the period, the top drives every pin over the same wires in both modes, and the scan flop's hold check on its D pin stays in force with the scan enable high.

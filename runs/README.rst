@@ -118,6 +118,21 @@ vrf-eco-signoff-6      4f42d4f  vrf_eco      sign-off (whole)    +15.6     0    
 vrf-eco-signoff-7      5880510  vrf_eco      sign-off (whole)    +15.6     0         +9.3       --    PASS
 checks-11              4f42d4f  both         project checks      +43.3     0         +5.5       --    budgets FAIL
 checks-eco-11          4f42d4f  both         project checks      +43.3     0         +4.1       --    budgets FAIL
+views-trial-2          (b)      bankrow      views (by hand)     --        --        --         --    1,958 arcs raised
+vrf-floor-trial-1      (b)      vrf          global route        -6.9      -703.4    +4.0       0     not kept
+vrf-branch-trial-1     7b03621  vrf          global route        +30.2     0         +6.4       0     kept
+vrf-branch-trial-2     7b03621  vrf          detailed route      +14.6     0         +3.5       0     stopped
+release-3              7b03621  all          make signoff        --        --        --         --    11 of 11 pass
+bankrow-final-13       7b03621  bankrow      GDS, views          +53.1     0         +6.8       0     0 / 5,573 um2
+bankrow-signoff-13     7b03621  bankrow      sign-off (whole)    +54.6     0         +6.8       0     PASS
+vrf-final-10           7b03621  vrf          GDS                 +20.5     0         +4.1       0     0 markers
+vrf-signoff-10         7b03621  vrf          sign-off (whole)    +16.9     0         +4.1       --    PASS
+eco-12                 7b03621  bankrow_eco  GDS, views           +56.0     0         +9.8       0     0 / 0.78%
+bankrow-eco-signoff-7  7b03621  bankrow_eco  sign-off (whole)    +56.4     0         +8.0       0     PASS
+vrf-eco-route-3        7b03621  vrf_eco      route against ECO   +23.3     0         +4.0       0     0 markers
+vrf-eco-signoff-8      7b03621  vrf_eco      sign-off (whole)    +19.7     0         +4.0       --    PASS
+checks-12              7b03621  both         project checks      +43.3     0         +5.8       --    all pass
+checks-eco-12          7b03621  both         project checks      +43.3     0         +3.6       --    all pass
 =====================  =======  ===========  ==================  ========  ========  =========  ====  =============
 
 Stage figures of bankrow-final-1 come from the flow's detailed-route
@@ -135,6 +150,13 @@ misses at the first routed round's extraction, where it was stopped to
 free the machine for vrf-final-2). (a) bankrow-signoff-5 ran on the flow of
 commit 5cd1385 with the first version of the setup repair stage, between
 commits a0ab18e and 990bb98.
+
+(b) views-trial-2 and vrf-floor-trial-1 ran an uncommitted change of
+``flow/bankrow/views.tcl`` on commit 68cea5a, which raised the views'
+setup arcs to the budget maxima; it was not kept
+(``release_run_3.rst``). vrf-branch-trial-2 ran the top from its repair
+stage in release-2's build folder and was stopped 8 min into its detailed
+route to free the machine for release-3.
 
 vrf-place-1 used a partition abstract made from the partition's clock-tree
 database for the top's own trial, since the hand-off views did not exist
@@ -206,3 +228,6 @@ yet; its figures are estimates.
   that hold the partition budgets, their trials on release-1's databases,
   the top routed again against the ECO partition, and the second
   ``make signoff`` from a clean checkout (release-2).
+* ``release_run_3.rst``: the top's hold delay on the partition branches,
+  its trials on release 1.2's tree, and the third ``make signoff`` from a
+  clean checkout (release-3), in which every step passed.
