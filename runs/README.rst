@@ -133,6 +133,8 @@ vrf-eco-route-3        7b03621  vrf_eco      route against ECO   +23.3     0    
 vrf-eco-signoff-8      7b03621  vrf_eco      sign-off (whole)    +19.7     0         +4.0       --    PASS
 checks-12              7b03621  both         project checks      +43.3     0         +5.8       --    all pass
 checks-eco-12          7b03621  both         project checks      +43.3     0         +3.6       --    all pass
+vrf-signoff-11         7b03621  vrf          sign-off --record   +16.9     0         +4.1       --    PASS
+vrf-eco-signoff-9      7b03621  vrf_eco      sign-off --record   +19.7     0         +4.0       --    PASS
 =====================  =======  ===========  ==================  ========  ========  =========  ====  =============
 
 Stage figures of bankrow-final-1 come from the flow's detailed-route

@@ -197,6 +197,17 @@ from ``axi_clk`` into ``u_config_apply.status[2]`` fell from 16.9 to
   top's own timing still does not hold the input maxima; the budget check
   does. In views-trial-2's terms the lanes were 1 to 7 ps over at global
   route, from the views' pessimism against flat timing.
-* ``runs/signoff.csv`` was renewed with ``--record`` by separate whole
-  runs of ``signoff/vrf.toml`` and ``signoff/vrf_eco.toml`` on release-3's
-  databases (section 7).
+
+7. Recorded figures
+===================
+
+Release-3's sign-off steps passed their record check against the figures
+of release 1.2, within 2% of the period on each slack. The figures of
+``vrf`` and ``vrf_eco`` in ``runs/signoff.csv`` were then renewed by whole
+runs with ``--record`` on release-3's databases, in folders of their own
+(vrf-signoff-11, vrf-eco-signoff-9, 7 threads each, side by side, about
+26 min). Both give ``SIGNOFF PASS`` with 29 passed and the record check
+not applicable while recording, and the same figures as release-3's
+steps: ``vrf`` setup +16.9 ps, hold +4.1 ps, 336.85 mW; ``vrf_eco`` setup
++19.7 ps, hold +4.0 ps, 336.99 mW. The partition's figures were not
+recorded again, since its databases did not change.

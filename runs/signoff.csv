@@ -33,30 +33,30 @@ bankrow_eco,wire_length_um,240239
 vrf,bench_read_elements_per_cycle,32
 vrf,bench_read_latency_cycles,9
 vrf,bench_write_elements_per_cycle,16
-vrf,cell_area_um2,3127.61
+vrf,cell_area_um2,3121.53
 vrf,core_area_um2,66721.3
 vrf,die_area_um2,66940
 vrf,excepted_endpoints,0
 vrf,exceptions,2
-vrf,hold_slack_ns,0.011517
+vrf,hold_slack_ns,0.004106
 vrf,period_ns,0.943
-vrf,power_mw,336.872
-vrf,setup_slack_ns,0.012803
+vrf,power_mw,336.849
+vrf,setup_slack_ns,0.016871
 vrf,synth_cells,7390
 vrf,timed_endpoints,23066
-vrf,wire_length_um,548380
+vrf,wire_length_um,547785
 vrf_eco,bench_read_elements_per_cycle,32
 vrf_eco,bench_read_latency_cycles,9
 vrf_eco,bench_write_elements_per_cycle,16
-vrf_eco,cell_area_um2,3127.61
+vrf_eco,cell_area_um2,3121.53
 vrf_eco,core_area_um2,66721.3
 vrf_eco,die_area_um2,66940
 vrf_eco,excepted_endpoints,0
 vrf_eco,exceptions,2
-vrf_eco,hold_slack_ns,0.009279
+vrf_eco,hold_slack_ns,0.004018
 vrf_eco,period_ns,0.943
-vrf_eco,power_mw,337.015
-vrf_eco,setup_slack_ns,0.015597
+vrf_eco,power_mw,336.992
+vrf_eco,setup_slack_ns,0.019671
 vrf_eco,synth_cells,7390
 vrf_eco,timed_endpoints,23066
-vrf_eco,wire_length_um,548380
+vrf_eco,wire_length_um,547785
