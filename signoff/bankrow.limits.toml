@@ -28,3 +28,8 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "die_area_um2"
 max = 11447
+
+# Power recovery: 5% below the 75.6 mW of release 1.3, at TT on the workload
+[[goal]]
+figure = "power_mw"
+max = 72.0

@@ -82,3 +82,8 @@ min = 16
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 9
+
+# Power recovery: 5% below the 336.8 mW of release 1.3, at TT on the workload
+[[goal]]
+figure = "power_mw"
+max = 320.0
