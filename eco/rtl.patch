@@ -38,7 +38,7 @@
  
      // Read address register
      bankrow_stage #(
-@@ -149,6 +151,11 @@
+@@ -150,6 +152,11 @@
        bypass_hit_s4[p] <= write_active & (address_s3 == write_address_s6);
      end
  
@@ -50,7 +50,7 @@
      // Read data register
      bankrow_stage #(
        .WIDTH (64)
-@@ -156,7 +163,7 @@
+@@ -157,7 +164,7 @@
        .clk      (clk),
        .scan_en  (scan_en),
        .enable   (read_sampled_s4[p]),

@@ -135,6 +135,7 @@ module bankrow_bank #(
     // Macro copy
     sram_1r1w_128x64 u_sram (
       .clk           (clk),
+      .scan_en       (scan_en),
       .read_valid    (read_enable_s3[p]),
       .read_address  (address_s3),
       .read_data     (macro_data),

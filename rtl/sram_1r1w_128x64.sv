@@ -4,6 +4,7 @@
 
 module sram_1r1w_128x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        read_valid,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data,
@@ -23,13 +24,33 @@ module sram_1r1w_128x64 (
     assign write_mask[8*b +: 8] = {8{write_strobe[b]}};
   end
 
+  // Port clocks
+  // The macro takes the same energy on every edge of either clock pin,
+  // enabled or not, so each pin is clocked only when its port is enabled.
+  logic read_clk;
+  logic write_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   // Macro
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read_valid),
     .raddr_in  (read_address),
     .rdata_out (read_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),

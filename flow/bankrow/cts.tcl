@@ -12,20 +12,32 @@ set_cell_limits
 set block [ord::get_db_block]
 
 # ============================================================================
-# Macro clock pins off the tree
+# Macro clock gates off the tree
 # ============================================================================
 
 # The tree builder would put the macros on a tree of their own, clocked well
-# apart from the registers around them. Their clock pins leave the net for
-# the build and are hung on the register tree afterwards.
-set macro_pins {}
+# apart from the registers around them. Each macro clock pin is driven by
+# its port's clock gate, whose clock input leaves the net for the build and
+# is hung on the register tree afterwards. The gate is sized for the pin's
+# 25 fF.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach name $macro_clock_pins {
-    set iterm [$inst findITerm $name]
-    lappend macro_pins $inst $iterm [$iterm getNet]
+    set gate ""
+    foreach iterm [[[$inst findITerm $name] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      utl::error FLW 73 "[$inst getName]/$name is not driven by a clock gate"
+    }
+    $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+    set iterm [$gate findITerm CLK]
+    lappend macro_gates $inst $iterm
     $iterm disconnect
   }
 }
@@ -38,6 +50,9 @@ clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -dont_use_dummy_load \
   -repair_clock_nets
 
 # ============================================================================
@@ -47,8 +62,8 @@ clock_tree_synthesis \
 # The macros sample their inputs 50 ps after the clock, so they are clocked
 # ahead of the registers that drive them. Their branch starts on the clock
 # port's own net, where its small load delays every register alike: one
-# buffer beside the clock pin feeds one buffer beside each macro's clock
-# pins.
+# buffer beside the clock pin feeds one buffer beside each macro's two
+# clock gates.
 proc pin_centre {iterms} {
   set sum_x 0
   set sum_y 0
@@ -80,7 +95,7 @@ set root_y      [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 set macro_root  [clock_buffer $macro_root_buffer macro_clock_root $root_x $root_y [$clock_bterm getNet]]
 
 array set pins_of {}
-foreach {inst iterm net} $macro_pins {
+foreach {inst iterm} $macro_gates {
   lappend pins_of([$inst getName]) $iterm
 }
 foreach name [lsort [array names pins_of]] {

@@ -24,8 +24,11 @@ foreach {cell port} [list $tie_low_cell L $tie_high_cell H] {
 # ABC's fanout buffers go; repair sizes and buffers on placed wires instead.
 remove_buffers
 
-# Every switching port gets its own buffer next to the pin.
-buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+# Every switching port gets its own buffer next to the pin. Outputs drive
+# the top's wires beyond the pin; an input's longer nets are buffered by
+# the repair that follows, so inputs take the small buffer.
+buffer_ports -inputs -buffer_cell $input_buffer_cell
+buffer_ports -outputs -buffer_cell $buffer_cell
 
 # ============================================================================
 # Global placement

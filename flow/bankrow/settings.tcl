@@ -127,6 +127,7 @@ set m6_strap_pitch     5.400
 set tap_distance       25.0
 set place_density      0.62
 set buffer_cell        BUFx4_ASAP7_75t_L
+set input_buffer_cell  BUFx2_ASAP7_75t_L
 
 # ============================================================================
 # Scan chain
@@ -147,9 +148,18 @@ set clock_port         clk
 set clock_root_buffer  BUFx12_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
-# Macro clock pins leave the net for the build. Afterwards one buffer at the
-# clock pin feeds one buffer beside each macro.
+# Leaf clusters of up to 40 registers within 60 um, and no dummy loads for
+# balance: at the tree stage the clock network drew 5.0 mW at TT, against
+# 7.6 mW with the builder's defaults and 435 dummy loads, for 269 more hold
+# buffers (power-breakdown-1).
+set clock_cluster_size     40
+set clock_cluster_diameter 60
+
+# The clock gates of the macro clock pins leave the net for the build.
+# Afterwards one buffer at the clock pin feeds one buffer beside each macro.
+# ICGx5 drives the 25 fF pin at about 45 ps of slew at TT, ICGx1 at 175.
 set macro_clock_pins   {rclk wclk}
+set macro_gate_cell    ICGx5_ASAP7_75t_L
 set macro_root_buffer  BUFx12_ASAP7_75t_L
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 
