@@ -74,10 +74,13 @@ if {[llength $port_buffers]} {
 }
 utl::info FLW 35 "[llength $port_buffers] buffers taken out of the clock nets before the tree"
 
+# No dummy loads for balance: they drew 0.61 mW at TT on release 1.3's
+# placement, and the register trees' insertion delay moved by 1.1 ps.
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
+  -dont_use_dummy_load \
   -repair_clock_nets
 
 # ============================================================================

@@ -21,7 +21,8 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 # Port buffers
 # ============================================================================
 
-buffer_ports -buffer_cell $port_buffer_cell
+buffer_ports -inputs -buffer_cell $port_buffer_cell
+buffer_ports -outputs -buffer_cell $output_buffer_cell
 
 # ============================================================================
 # Station guidance
@@ -302,7 +303,40 @@ foreach cell $guided {
 # at SS (vrf-signoff-1), which the placement estimate did not show.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+
+# The exchange nets into the partitions are repaired last, from the small
+# buffers alone. Their paths kept 340 to 560 ps of setup slack at SS in
+# release 1.3, and a large repeater draws its internal power on every
+# toggle of the data (power-breakdown-1).
+set exchange_nets {}
+foreach inst [$block getInsts] {
+  if {![is_partition $inst]} continue
+  foreach iterm [$inst getITerms] {
+    if {[string match xin_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend exchange_nets [$iterm getNet]
+    }
+  }
+}
+foreach net $exchange_nets {
+  $net setDoNotTouch 1
+}
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
+foreach net $exchange_nets {
+  $net setDoNotTouch 0
+}
+set large_buffers {}
+foreach cell [get_lib_cells BUF*_ASAP7_75t_L] {
+  if {[get_name $cell] ni $repeater_cells} {
+    lappend large_buffers $cell
+  }
+}
+set_dont_use $large_buffers
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
+unset_dont_use $large_buffers
+apply_dont_use
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+utl::info FLW 58 "[llength $exchange_nets] exchange nets repaired with [join $repeater_cells {, }]"
+
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement

@@ -29,11 +29,18 @@ array set partition_row    {0 1  1 1  2 0  3 0}
 array set partition_orient {0 R0 1 MY 2 MX 3 R180}
 
 # Every port and every scan port added later is buffered beside its pin.
-set port_buffer_cell BUFx4_ASAP7_75t_L
+# Outputs take the small buffer: their paths kept 151 ps of setup slack at
+# SS on release 1.3. The inputs feed the partitions' lane budgets, which
+# kept 15.8 ps.
+set port_buffer_cell   BUFx4_ASAP7_75t_L
+set output_buffer_cell BUFx2_ASAP7_75t_L
 
 # Longest wire without a repeater, for M5 and M7 at SS with the coupling of
 # the spine's buses (specification, section on the spine's wires)
 set max_wire_length 100
+
+# Repeaters of the exchange nets into the partitions
+set repeater_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 
 # Rows stop short of the partitions so that no top cell abuts their pins.
 set partition_halo_x 1.08
