@@ -15,6 +15,7 @@ SPEF_PATTERN          ?= $(BUILD_DIR)/LEVEL/LEVEL_CORNER.spef
 RESOLVED_SDC_PATTERN  ?= $(BUILD_DIR)/signoff/vrf/timing/MODE/CORNER/effective.sdc
 BLOCK_LIBERTY_PATTERN ?= $(BUILD_DIR)/LEVEL/LEVEL_CORNER.lib
 BANKROW_ABSTRACT      ?= $(BUILD_DIR)/bankrow/bankrow.lef
+VRF_GDS               ?= $(BUILD_DIR)/vrf/final.gds
 BANKROW_START         ?= $(BUILD_DIR)/bankrow/scan.odb
 SYNTH_NETLIST_PATTERN ?= $(BUILD_DIR)/LEVEL/synth.v
 
@@ -37,9 +38,9 @@ TRIAL_ENV          :=
 endif
 
 .PHONY: checks check-scan-shift check-scan-shift-bankrow check-scan-shift-vrf check-fourstate \
-        check-targets check-flat-timing check-budgets check-added-cells check-added-cells-bad
+        check-targets check-flat-timing check-budgets check-m6-cover check-added-cells check-added-cells-bad
 
-checks: check-scan-shift check-fourstate check-targets check-flat-timing check-budgets
+checks: check-scan-shift check-fourstate check-targets check-flat-timing check-budgets check-m6-cover
 
 # ============================================================================
 # Cell models
@@ -223,6 +224,11 @@ check-budgets:
 	  BLOCK_LIBERTY_PATTERN=$(BLOCK_LIBERTY_PATTERN) RESOLVED_SDC_PATTERN=$(RESOLVED_SDC_PATTERN) \
 	  WORK=$(CHECKS_DIR)/budgets bash scripts/compare_views.sh
 
+# Top M6 over the partitions, in the streamed layout, against the cover of
+# the partition's abstract
+check-m6-cover:
+	klayout -zz -r scripts/check_m6_cover.py -rd gds=$(VRF_GDS) -rd lef=$(BANKROW_ABSTRACT) -rd partition=bankrow
+
 # ============================================================================
 # Trial views from the placed databases
 # ============================================================================
@@ -244,9 +250,9 @@ $(TRIAL_DIR)/bankrow.lef: FORCE
 # Checks with the ECO partition
 # ============================================================================
 
-# Scan shift, flat timing, the budgets and the IR split again, with the ECO
-# partition's netlist, views, parasitics and sign-off run in the frozen
-# partition's place, and the top as routed against it.
+# Scan shift, flat timing, the budgets, the top's M6 cover and the IR split
+# again, with the ECO partition's netlist, views, parasitics, abstract and
+# sign-off run in the frozen partition's place, under the top's own wiring.
 ECO_CHECKS_DIR := $(BUILD_DIR)/checks_eco
 
 checks-eco: $(CELL_MODELS)
@@ -256,8 +262,9 @@ checks-eco: $(CELL_MODELS)
 	@ln -sfn $(abspath $(BUILD_DIR)/signoff/vrf_eco) $(ECO_CHECKS_DIR)/runs/vrf
 	@ln -sfn $(abspath $(BUILD_DIR)/signoff/bankrow_eco) $(ECO_CHECKS_DIR)/runs/bankrow
 	@status=0; \
-	$(MAKE) -k check-scan-shift check-flat-timing check-budgets CHECKS_DIR=$(ECO_CHECKS_DIR) CELL_MODELS=$(CELL_MODELS) \
+	$(MAKE) -k check-scan-shift check-flat-timing check-budgets check-m6-cover CHECKS_DIR=$(ECO_CHECKS_DIR) CELL_MODELS=$(CELL_MODELS) \
 	  BANKROW_FINAL_V=$(BUILD_DIR)/bankrow_eco/bankrow.v VRF_FINAL_V=$(BUILD_DIR)/vrf_eco/vrf.v \
+	  VRF_GDS=$(BUILD_DIR)/vrf_eco/final.gds BANKROW_ABSTRACT=$(BUILD_DIR)/bankrow_eco/bankrow.lef \
 	  SPEF_PATTERN=$(ECO_CHECKS_DIR)/levels/LEVEL/LEVEL_CORNER.spef \
 	  BLOCK_LIBERTY_PATTERN=$(ECO_CHECKS_DIR)/levels/LEVEL/LEVEL_CORNER.lib \
 	  RESOLVED_SDC_PATTERN=$(ECO_CHECKS_DIR)/runs/vrf/timing/MODE/CORNER/effective.sdc || status=1; \

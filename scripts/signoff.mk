@@ -36,8 +36,9 @@ HANDOFF_THREADS             ?= 4
 #   signoff-bankrow_eco with vrf-final, signoff-vrf or vrf-eco-gds 6 + 8          = 14
 #   checks and handoff with signoff-vrf_eco                       4 + 4 + 7      = 15
 #
-# The top's route against the ECO partition (vrf-eco-gds, 8 threads) waits
-# for the top's sign-off, and the checks and the hand-off wait for it.
+# The top with the ECO partition (vrf-eco-gds) takes the top's views as
+# they are and streams the merged layout on one thread. It waits for the
+# top's sign-off, and the checks and the hand-off wait for it.
 # In release-1 the partition's step peaked at 30.7 GiB on 14 threads, and
 # the ECO's and the top's flows at 22.0 and 18.5 GiB side by side. The
 # summary's memory column gives each step's figure.
@@ -87,8 +88,8 @@ $(call step,signoff-vrf): $(call step,vrf-final) $(call step,signoff-bankrow) FO
 
 # The frozen partition's database and netlist are passed as old (-o), so
 # that the ECO never rebuilds what the partition's sign-off is reading.
-# The top's route against the ECO partition passes the top's database and
-# the ECO partition's abstract in the same way.
+# The top with the ECO partition passes the top's database and the ECO
+# partition's abstract in the same way.
 $(call step,bankrow-eco): $(call step,bankrow-final) FORCE
 	@$(SIGNOFF_STEP) $(SIGNOFF_MAKE) -o $(ECO_START) -o $(ECO_FROZEN) \
 	  eco-sources bankrow-eco check-eco-size NUM_CORES=$(BANKROW_ECO_THREADS)
@@ -97,7 +98,7 @@ $(call step,signoff-bankrow_eco): $(call step,bankrow-eco) FORCE
 	@$(SIGNOFF_STEP) --verdict $(SIGNOFF) run signoff/bankrow_eco.toml -j $(SIGNOFF_BANKROW_ECO_THREADS)
 
 $(call step,vrf-eco-gds): $(call step,vrf-final) $(call step,bankrow-eco) FORCE | $(call step,signoff-vrf)
-	@$(SIGNOFF_STEP) $(SIGNOFF_MAKE) -o $(VRF_BUILD)/final.odb -o $(VRF_ECO_BANKROW_LEF) vrf-eco-route vrf-eco-gds
+	@$(SIGNOFF_STEP) $(SIGNOFF_MAKE) -o $(VRF_BUILD)/final.odb -o $(VRF_ECO_BANKROW_LEF) vrf-eco vrf-eco-gds
 
 $(call step,signoff-vrf_eco): $(call step,vrf-eco-gds) $(call step,signoff-bankrow_eco) FORCE
 	@$(SIGNOFF_STEP) --verdict $(SIGNOFF) run signoff/vrf_eco.toml -j $(SIGNOFF_VRF_ECO_THREADS)

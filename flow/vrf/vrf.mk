@@ -189,27 +189,23 @@ $(VRF_BUILD)/final.gds: $(VRF_BUILD)/gds.stamp
 	  echo "gds $$(( $$(date +%s) - start )) s" >> $(VRF_BUILD)/logs/runtimes.txt
 	@mv -f $(VRF_BUILD)/final.tmp.gds $@
 
-# The same top with the ECO partition in all four places. Its netlist is the
-# top's own, since the ECO keeps the outline and the pins; its wires are the
-# top's, mended where one meets an M6 shape of the ECO partition.
+# The same top with the ECO partition in all four places. The ECO keeps the
+# outline and the pins, and the partition's abstract closes M6 outside the
+# bands that the top routes in, so the two abstracts are equal and the top's
+# database, netlist, parasitics and wires serve unchanged. Only the merged
+# layout and the partition's views differ.
 VRF_ECO_BUILD        ?= build/vrf_eco
 VRF_ECO_BANKROW_GDS  ?= build/bankrow_eco/final.gds
 VRF_ECO_BANKROW_LEF  ?= build/bankrow_eco/bankrow.lef
-VRF_ECO_ENV          := $(VRF_ENV) VRF_ECO_BUILD=$(VRF_ECO_BUILD) ECO_BANKROW_LEF=$(VRF_ECO_BANKROW_LEF) \
-                        BANKROW_LIB_SLOW=build/bankrow_eco/bankrow_SS.lib BANKROW_LIB_FAST=build/bankrow_eco/bankrow_FF.lib
+VRF_ECO_VIEWS        := final.def final_short_wires.txt vrf.v vrf_SS.spef vrf_FF.spef
 
-$(VRF_ECO_BUILD)/eco_route.stamp: $(VRF_BUILD)/final.odb $(VRF_ECO_BANKROW_LEF) vrf-always
+$(VRF_ECO_BUILD)/final.odb: $(VRF_BUILD)/final.odb $(VRF_ECO_BANKROW_LEF)
 	@mkdir -p $(VRF_ECO_BUILD)/logs
-	@md5sum $(VRF_BUILD)/final.odb $(VRF_ECO_BANKROW_LEF) $(VRF_FLOW)/eco_route.tcl $(VRF_FLOW)/settings.tcl \
-	  flow/common/short_wires.tcl > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(VRF_ECO_BUILD)/final.odb: $(VRF_ECO_BUILD)/eco_route.stamp
-	@echo "== vrf eco_route"
-	@$(VRF_ECO_ENV) CORNERS="$(VRF_CORNERS)" openroad -no_init -no_splash -exit -threads 8 \
-	  $(VRF_FLOW)/eco_route.tcl > $(VRF_ECO_BUILD)/logs/eco_route.log 2>&1 \
-	  || { tail -n 30 $(VRF_ECO_BUILD)/logs/eco_route.log; exit 1; }
-	@grep -E '^\[INFO FLW' $(VRF_ECO_BUILD)/logs/eco_route.log || true
+	@echo "== vrf with the ECO partition"
+	@cmp $(VRF_BANKROW_LEF) $(VRF_ECO_BANKROW_LEF) \
+	  || { echo "the ECO partition's abstract differs from the frozen partition's"; exit 1; }
+	@for view in $(VRF_ECO_VIEWS); do cp -p $(VRF_BUILD)/$$view $(VRF_ECO_BUILD)/$$view; done
+	@cp -p $(VRF_BUILD)/final.odb $@
 
 $(VRF_ECO_BUILD)/gds.stamp: $(VRF_ECO_BUILD)/final.odb flow/common/stream_gds.py vrf-always
 	@mkdir -p $(VRF_ECO_BUILD)/logs
@@ -233,10 +229,10 @@ $(VRF_ECO_BUILD)/final.gds: $(VRF_ECO_BUILD)/gds.stamp
 	  || { tail -n 20 $(VRF_ECO_BUILD)/logs/gds.log; exit 1; }
 	@mv -f $(VRF_ECO_BUILD)/final.tmp.gds $@
 
-vrf-eco-route: $(VRF_ECO_BUILD)/final.odb
-vrf-eco-gds:   $(VRF_ECO_BUILD)/final.gds
+vrf-eco:     $(VRF_ECO_BUILD)/final.odb
+vrf-eco-gds: $(VRF_ECO_BUILD)/final.gds
 
-.PHONY: vrf-eco-route vrf-eco-gds
+.PHONY: vrf-eco vrf-eco-gds
 
 # The bump map that sign-off feeds the IR-drop analysis from, written into
 # signoff/ and committed there
