@@ -21,6 +21,7 @@ Finding I is the review of a later change to the partition's power grid, the mac
 Findings J to M came from the run records flat-vs-views-2 and cells-added-1, and finding N is the review of the budgets that fix them (Portulaca-VRF Specification, section 9.3), worked from the flat timing of the four placements in flat-vs-views-2 against the constraints, the sign-off configuration and the views.
 Finding O is the review of the top's clock tree rule and the views' hold floors that hold those budgets (Portulaca-VRF Specification, sections 8.1 and 9.3), worked from the trials on release-1's databases.
 Finding P came from the budget check of release 1.2 (checks-11) and the paths that it named.
+Finding Q came from the abstract of release 1.3 and the LVS short of release 1.1's top with the ECO partition.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +225,9 @@ Finding P came from the budget check of release 1.2 (checks-11) and the paths th
      - Ahead of the stock repair, the top's repair stage puts a delay cell beside each partition pin with a budget minimum that misses the hold margin, driving only that net's failing pins, and steps it up from HB1 while they still miss (commit 7b03621). Raising the views' setup arcs to the budget maxima was tried first (views-trial-2, vrf-floor-trial-1) and not kept.
      - release-3: budget check with and without the ECO, top sign-off
      - passed (release-3: every class and copy within its maximum and minimum with and without the ECO, the south copies' ``cmd`` at 421.6 and 421.5 ps of 480, the least minimum margin 8.3 ps; top ``SIGNOFF PASS`` with setup +16.9 ps and hold +4.1 ps at FF). The pass's steps up and its taking back for setup did not act in that run.
+   * - Q
+     - The partition's abstract and the view that the top's flow reads showed M6 free between the partition's own 330 M6 rectangles outside the reserved bands, and the top routed there. A change of the partition's M6 wiring can then short against the top (release 1.1's ``vrf_eco:lvs``), so the top with the ECO partition was routed again, and chip integration could route over the partition anywhere on M6, where the requirements give the top a third of the M6 tracks in the bands.
+     - medium
+     - The abstract closes M6 outside the bands, except the supply straps, which the top's grid reaches from M7, and a notch at each M6 signal pin (commit f176802). The top reads the same cover as routing blockages, and the top with the ECO partition takes the top's database and wires unchanged once the two abstracts compare equal. ``make check-m6-cover`` finds any top M6 in the cover of the streamed layout, with and without the ECO; release 1.3's top fails it with 96 pieces.
+     - the top rebuilt on the closed abstract: check-m6-cover, LVS and DRC of the top with the ECO partition
+     - open: the rebuilt top has not yet been run
