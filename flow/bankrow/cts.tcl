@@ -56,6 +56,118 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # ============================================================================
+# Small gated trees
+# ============================================================================
+
+# Below a clock gate with few registers close together, the tree builder
+# still builds an H-tree down to 6 to 10 registers a leaf: 9 BUFx12 for
+# the 64 read data registers of a bank port, within 17 um. Such a tree
+# keeps its first buffer, and its leaves make way for one leaf buffer for
+# every group of up to 32 registers along the tree's longer side (0.52 mW
+# less clock power at the tree stage, power-breakdown-2).
+set small_trees 0
+set small_tree_buffers_removed 0
+set small_tree_buffers_added 0
+set leaf_index 0
+set leaf_master [[ord::get_db] findMaster $small_tree_leaf_buffer]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gate_net [[$gate findITerm GCLK] getNet]
+  if {$gate_net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set root_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+
+  # Buffers and registers below the first buffer
+  set buffers {}
+  set sinks {}
+  set nets [list $root_net]
+  set plain 1
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend buffers [$iterm getInst]
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend sinks $iterm
+      } else {
+        set plain 0
+      }
+    }
+  }
+  if {!$plain || [llength $sinks] > $small_tree_sinks} {
+    continue
+  }
+  set order {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend order [list $iterm $x $y]
+  }
+  set xs [lmap member $order {lindex $member 1}]
+  set ys [lmap member $order {lindex $member 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set groups [expr {int(ceil([llength $sinks] / double($small_tree_leaf_size)))}]
+  if {$dx + $dy > [dbu $small_tree_extent] || $groups >= [llength $buffers]} {
+    continue
+  }
+  set order [lsort -real -index [expr {$dx > $dy ? 1 : 2}] $order]
+
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    incr small_tree_buffers_removed
+  }
+  set size [expr {int(ceil([llength $order] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $order [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 1]}]
+      set sum_y [expr {$sum_y + [lindex $member 2]}]
+    }
+    set name gated_leaf_$leaf_index
+    incr leaf_index
+    set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
+    $buffer setLocation [expr {int($sum_x / [llength $members])}] [expr {int($sum_y / [llength $members])}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm Y] connect $net
+    foreach member $members {
+      [lindex $member 0] connect $net
+    }
+    incr small_tree_buffers_added
+  }
+  incr small_trees
+}
+utl::info FLW 74 "$small_trees small gated trees: $small_tree_buffers_removed buffers taken out, $small_tree_buffers_added leaf buffers put in"
+
+# ============================================================================
 # Macros on the register tree
 # ============================================================================
 

@@ -24,11 +24,11 @@ foreach {cell port} [list $tie_low_cell L $tie_high_cell H] {
 # ABC's fanout buffers go; repair sizes and buffers on placed wires instead.
 remove_buffers
 
-# Every switching port gets its own buffer next to the pin. Outputs drive
-# the top's wires beyond the pin; an input's longer nets are buffered by
-# the repair that follows, so inputs take the small buffer.
-buffer_ports -inputs -buffer_cell $input_buffer_cell
-buffer_ports -outputs -buffer_cell $buffer_cell
+# Every switching port gets its own buffer next to the pin, the small one:
+# an input's longer nets are buffered by the repair that follows, and each
+# output drives a station register or a lane port buffer beside the pin.
+# On release 1.3 the outputs used at most 245.3 ps of their 450 ps budget.
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
 # ============================================================================
 # Global placement

@@ -126,8 +126,7 @@ set m6_strap_pitch     5.400
 
 set tap_distance       25.0
 set place_density      0.62
-set buffer_cell        BUFx4_ASAP7_75t_L
-set input_buffer_cell  BUFx2_ASAP7_75t_L
+set buffer_cell        BUFx2_ASAP7_75t_L
 
 # ============================================================================
 # Scan chain
@@ -154,6 +153,13 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # buffers (power-breakdown-1).
 set clock_cluster_size     40
 set clock_cluster_diameter 60
+
+# Gated trees of at most 96 registers within 40 um (width plus height) get
+# one BUFx8 leaf for every 32 registers below their first buffer.
+set small_tree_sinks       96
+set small_tree_extent      40.0
+set small_tree_leaf_size   32
+set small_tree_leaf_buffer BUFx8_ASAP7_75t_L
 
 # The clock gates of the macro clock pins leave the net for the build.
 # Afterwards one buffer at the clock pin feeds one buffer beside each macro.
