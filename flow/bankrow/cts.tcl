@@ -69,7 +69,6 @@ set small_trees 0
 set small_tree_buffers_removed 0
 set small_tree_buffers_added 0
 set leaf_index 0
-set leaf_master [[ord::get_db] findMaster $small_tree_leaf_buffer]
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
@@ -130,37 +129,28 @@ foreach gate [$block getInsts] {
   }
   set order [lsort -real -index [expr {$dx > $dy ? 1 : 2}] $order]
 
-  foreach buffer $buffers {
-    set net [[$buffer findITerm Y] getNet]
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-    }
-    odb::dbNet_destroy $net
-    [$buffer findITerm A] disconnect
-    odb::dbInst_destroy $buffer
-    incr small_tree_buffers_removed
-  }
+  # The timer's own commands keep its graph in step with the database.
+  remove_buffers {*}[lmap buffer $buffers {get_cells [string map {\\ {}} [$buffer getName]]}]
+  incr small_tree_buffers_removed [llength $buffers]
   set size [expr {int(ceil([llength $order] / double($groups)))}]
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $order [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
     set sum_x 0.0
     set sum_y 0.0
+    set pins {}
     foreach member $members {
       set sum_x [expr {$sum_x + [lindex $member 1]}]
       set sum_y [expr {$sum_y + [lindex $member 2]}]
+      set iterm [lindex $member 0]
+      lappend pins [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
     }
     set name gated_leaf_$leaf_index
     incr leaf_index
-    set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
-    $buffer setLocation [expr {int($sum_x / [llength $members])}] [expr {int($sum_y / [llength $members])}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $root_net
-    [$buffer findITerm Y] connect $net
-    foreach member $members {
-      [lindex $member 0] connect $net
-    }
+    set x [microns [expr {int($sum_x / [llength $members])}]]
+    set y [microns [expr {int($sum_y / [llength $members])}]]
+    insert_buffer -buffer_cell $small_tree_leaf_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    [[lindex $members 0 0] getNet] setSigType CLOCK
     incr small_tree_buffers_added
   }
   incr small_trees
