@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/session.tcl
+source $::env(FLOW_DIR)/common/small_trees.tcl
 
 open_checkpoint $::env(INPUT)
 read_constraints
@@ -64,98 +65,9 @@ clock_tree_synthesis \
 # the 64 read data registers of a bank port, within 17 um. Such a tree
 # keeps its first buffer, and its leaves make way for one leaf buffer for
 # every group of up to 32 registers along the tree's longer side (0.52 mW
-# less clock power at the tree stage, power-breakdown-2).
-set small_trees 0
-set small_tree_buffers_removed 0
-set small_tree_buffers_added 0
-set leaf_index 0
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
-    continue
-  }
-  set gate_net [[$gate findITerm GCLK] getNet]
-  if {$gate_net eq "NULL"} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$gate_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    continue
-  }
-  set root_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+# less clock power at the tree stage).
+merge_small_gated_trees $small_tree_sinks $small_tree_extent $small_tree_leaf_size $small_tree_leaf_buffer
 
-  # Buffers and registers below the first buffer
-  set buffers {}
-  set sinks {}
-  set nets [list $root_net]
-  set plain 1
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[$iterm getInst] getMaster]
-      if {[string match BUF* [$master getName]]} {
-        lappend buffers [$iterm getInst]
-        lappend nets [[[$iterm getInst] findITerm Y] getNet]
-      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
-        lappend sinks $iterm
-      } else {
-        set plain 0
-      }
-    }
-  }
-  if {!$plain || [llength $sinks] > $small_tree_sinks} {
-    continue
-  }
-  set order {}
-  foreach iterm $sinks {
-    lassign [$iterm getAvgXY] found x y
-    lappend order [list $iterm $x $y]
-  }
-  set xs [lmap member $order {lindex $member 1}]
-  set ys [lmap member $order {lindex $member 2}]
-  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set groups [expr {int(ceil([llength $sinks] / double($small_tree_leaf_size)))}]
-  if {$dx + $dy > [dbu $small_tree_extent] || $groups >= [llength $buffers]} {
-    continue
-  }
-  set order [lsort -real -index [expr {$dx > $dy ? 1 : 2}] $order]
-
-  # The timer's own commands keep its graph in step with the database.
-  remove_buffers {*}[lmap buffer $buffers {get_cells [string map {\\ {}} [$buffer getName]]}]
-  incr small_tree_buffers_removed [llength $buffers]
-  set size [expr {int(ceil([llength $order] / double($groups)))}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $order [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set sum_x 0.0
-    set sum_y 0.0
-    set pins {}
-    foreach member $members {
-      set sum_x [expr {$sum_x + [lindex $member 1]}]
-      set sum_y [expr {$sum_y + [lindex $member 2]}]
-      set iterm [lindex $member 0]
-      lappend pins [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-    }
-    set name gated_leaf_$leaf_index
-    incr leaf_index
-    set x [microns [expr {int($sum_x / [llength $members])}]]
-    set y [microns [expr {int($sum_y / [llength $members])}]]
-    insert_buffer -buffer_cell $small_tree_leaf_buffer -load_pins $pins -location [list $x $y] \
-      -buffer_name $name -net_name ${name}_net
-    [[lindex $members 0 0] getNet] setSigType CLOCK
-    incr small_tree_buffers_added
-  }
-  incr small_trees
-}
-utl::info FLW 74 "$small_trees small gated trees: $small_tree_buffers_removed buffers taken out, $small_tree_buffers_added leaf buffers put in"
 
 # ============================================================================
 # Macros on the register tree

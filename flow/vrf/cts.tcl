@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/vrf/settings.tcl
+source flow/common/small_trees.tcl
 
 open_checkpoint scan
 set_parasitics
@@ -82,6 +83,12 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -dont_use_dummy_load \
   -repair_clock_nets
+
+# Each station's gated tree holds about 70 registers within 3 by 24 um, on
+# 9 to 13 BUFx12 of the tree builder (324 for the stations, 3.3 mW at TT in
+# release 1.3). The trees get their leaf level before the delay stages
+# below are counted.
+merge_small_gated_trees $small_tree_sinks $small_tree_extent $small_tree_leaf_size $small_tree_leaf_buffer
 
 # ============================================================================
 # Far register groups

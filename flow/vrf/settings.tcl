@@ -226,6 +226,13 @@ set clock_leaf_reach   25.0
 set clock_group_radius 10.0
 set clock_group_buffer BUFx8_ASAP7_75t_L
 
+# Gated trees of at most 96 registers within 40 um (width plus height) get
+# one BUFx8 leaf for every 32 registers below their first buffer.
+set small_tree_sinks       96
+set small_tree_extent      40.0
+set small_tree_leaf_size   32
+set small_tree_leaf_buffer BUFx8_ASAP7_75t_L
+
 # The partitions' clock pins are fed by a branch of their own from the clock
 # port, and every register tree is delayed to the partitions' own insertion
 # delay, the mean clock latency of their registers. Delay chains use the

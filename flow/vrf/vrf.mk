@@ -69,6 +69,7 @@ vrf_picture_inputs   := $(VRF_BUILD)/place.odb $(VRF_FLOW)/settings.tcl $(VRF_FL
 vrf_scan_inputs         := $(VRF_BUILD)/place.odb $(VRF_FLOW)/settings.tcl $(VRF_FLOW)/scan.tcl \
                            constraints/vrf.func.sdc
 vrf_cts_inputs          := $(VRF_BUILD)/scan.odb $(VRF_FLOW)/settings.tcl $(VRF_FLOW)/cts.tcl \
+                           flow/common/small_trees.tcl \
                            constraints/vrf.func.sdc $(VRF_BANKROW_LIB_SLOW) $(VRF_BANKROW_LIB_FAST) \
                            $(VRF_BANKROW_LIB_SLOW:.lib=.latency) $(VRF_BANKROW_LIB_FAST:.lib=.latency)
 vrf_repair_inputs       := $(VRF_BUILD)/cts.odb $(VRF_FLOW)/settings.tcl $(VRF_FLOW)/repair.tcl \
