@@ -51,23 +51,18 @@ clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
-  -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter \
   -dont_use_dummy_load \
   -repair_clock_nets
 
 # ============================================================================
-# Small gated trees
+# Gated trees
 # ============================================================================
 
-# Below a clock gate with few registers close together, the tree builder
-# still builds an H-tree down to 6 to 10 registers a leaf: 9 BUFx12 for
-# the 64 read data registers of a bank port, within 17 um. Such a tree
-# keeps its first buffer, and its leaves make way for one leaf buffer for
-# every group of up to 32 registers along the tree's longer side (0.52 mW
-# less clock power at the tree stage).
+# Below a clock gate the tree builder builds an H-tree down to 6 to 10
+# registers a leaf: 9 BUFx12 for the 64 read data registers of a bank port,
+# within 17 um. Each gated tree within the limits keeps its first buffer and
+# gets one leaf level.
 merge_small_gated_trees $small_tree_sinks $small_tree_extent $small_tree_leaf_size $small_tree_leaf_buffer
-
 
 # ============================================================================
 # Macros on the register tree

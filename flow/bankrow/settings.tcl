@@ -147,18 +147,22 @@ set clock_port         clk
 set clock_root_buffer  BUFx12_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
-# Leaf clusters of up to 40 registers within 60 um, and no dummy loads for
-# balance: at the tree stage the clock network drew 5.0 mW at TT, against
-# 7.6 mW with the builder's defaults and 435 dummy loads, for 269 more hold
-# buffers (power-breakdown-1).
-set clock_cluster_size     40
-set clock_cluster_diameter 60
-
-# Gated trees of at most 96 registers within 40 um (width plus height) get
-# one BUFx8 leaf for every 32 registers below their first buffer.
-set small_tree_sinks       96
-set small_tree_extent      40.0
-set small_tree_leaf_size   32
+# No dummy loads for balance: at the tree stage they drew 1.21 mW at TT of
+# the clock network's 7.56 mW (power-breakdown-1). Larger leaf clusters of
+# the tree builder saved another 1.3 mW but spread the gated trees' delays:
+# routed with clusters of 40 within 60 um, ten exchange-out registers were
+# clocked 67 ps after the mean at SS, against 47 ps, and 38 clock pins saw
+# up to 98 ps of slew at TT, against 60.
+#
+# Below each clock gate with at most 400 registers within 100 um (width
+# plus height), the tree keeps its first buffer and gets one BUFx8 leaf
+# for every 24 registers. At the tree stage that took the clock network
+# from 6.47 to 5.18 mW, with 39.8 ps of port register skew and 51.2 ps of
+# clock slew at SS on global route parasitics, against 44.3 and 69.5 ps
+# for release 1.3's tree.
+set small_tree_sinks       400
+set small_tree_extent      100.0
+set small_tree_leaf_size   24
 set small_tree_leaf_buffer BUFx8_ASAP7_75t_L
 
 # The clock gates of the macro clock pins leave the net for the build.
