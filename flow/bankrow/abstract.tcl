@@ -39,8 +39,12 @@ set die        [$block getDieArea]
 set die_rect   [format "RECT 0 0 %.3f %.3f ;" [microns [$die xMax]] [microns [$die yMax]]]
 set whole      {M1 M2 M3 M4 M5}
 
+# A notch leaves two spacings on each side of its pin and 0.1 um beyond its
+# end. At one spacing, the end-of-line keepout of the top wire that lands on
+# the pin (0.032 um beside it, with 0.25 nm to spare) reached the cover,
+# and the top's detailed route stopped at about 1,000 M6 spacing markers.
 set spacing    [[[ord::get_db_tech] findLayer M6] getSpacing]
-set notch_x    [expr {[dbu $pin_depth] + 2 * $spacing}]
+set notch_x    [expr {[dbu $pin_depth] + [dbu 0.1]}]
 set die_x      [$die xMax]
 set die_y      [$die yMax]
 set cuts       {}
@@ -60,8 +64,8 @@ foreach bterm [$block getBTerms] {
         lappend cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         continue
       }
-      set y0 [expr {[$box yMin] - $spacing}]
-      set y1 [expr {[$box yMax] + $spacing}]
+      set y0 [expr {[$box yMin] - 2 * $spacing}]
+      set y1 [expr {[$box yMax] + 2 * $spacing}]
       if {[$box xMin] < $die_x / 2} {
         lappend cuts [list 0 $y0 $notch_x $y1]
       } else {
