@@ -40,17 +40,20 @@ set die_rect   [format "RECT 0 0 %.3f %.3f ;" [microns [$die xMax]] [microns [$d
 set whole      {M1 M2 M3 M4 M5}
 
 # A notch leaves two spacings on each side of its pin and 0.1 um beyond its
-# end. At one spacing, the end-of-line keepout of the top wire that lands on
-# the pin (0.032 um beside it, with 0.25 nm to spare) reached the cover,
-# and the top's detailed route stopped at about 1,000 M6 spacing markers.
+# end, room for the end-of-line keepout of the top wire that lands on the
+# pin.
 set spacing    [[[ord::get_db_tech] findLayer M6] getSpacing]
 set notch_x    [expr {[dbu $pin_depth] + [dbu 0.1]}]
 set die_x      [$die xMax]
 set die_y      [$die yMax]
 set cuts       {}
+# The cover also stays two spacings clear of each band. The partition's own
+# wires keep their spacing from the band obstruction, and a cover at the
+# band's edge put about 1,000 M6 spacing markers on the top's wires in the
+# bands' outer tracks.
 foreach band $band_ranges {
   lassign $band low high
-  lappend cuts [list 0 [dbu $low] $die_x [dbu $high]]
+  lappend cuts [list 0 [expr {[dbu $low] - 2 * $spacing}] $die_x [expr {[dbu $high] + 2 * $spacing}]]
 }
 set notch_count 0
 foreach bterm [$block getBTerms] {
