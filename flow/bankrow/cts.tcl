@@ -62,7 +62,8 @@ clock_tree_synthesis \
 # registers a leaf: 9 BUFx12 for the 64 read data registers of a bank port,
 # within 17 um. Each gated tree within the limits keeps its first buffer and
 # gets one leaf level.
-merge_small_gated_trees $small_tree_sinks $small_tree_extent $small_tree_leaf_size $small_tree_leaf_buffer
+merge_small_gated_trees $small_tree_sinks $small_tree_extent $small_tree_leaf_size \
+  $small_tree_leaf_extent $small_tree_leaf_buffer $small_tree_delay_buffer
 
 # ============================================================================
 # Macros on the register tree

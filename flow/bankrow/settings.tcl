@@ -3,6 +3,17 @@
 # ============================================================================
 
 # ============================================================================
+# Flavours
+# ============================================================================
+
+# The registers are RVT: on release 1.3's partition they drew 0.43 mW less
+# at TT than in LVT (power-breakdown-1), for about 20 ps more clock to
+# output at SS. Every other RVT cell stays out of synthesis and repair.
+set flavours       {LVT SLVT RVT}
+set scan_flop_cell SDFHx1_ASAP7_75t_R
+lappend dont_use_patterns *_ASAP7_75t_R
+
+# ============================================================================
 # Outline
 # ============================================================================
 
@@ -163,7 +174,9 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set small_tree_sinks       400
 set small_tree_extent      100.0
 set small_tree_leaf_size   24
+set small_tree_leaf_extent 20.0
 set small_tree_leaf_buffer BUFx8_ASAP7_75t_L
+set small_tree_delay_buffer BUFx4_ASAP7_75t_L
 
 # The clock gates of the macro clock pins leave the net for the build.
 # Afterwards one buffer at the clock pin feeds one buffer beside each macro.

@@ -88,7 +88,8 @@ clock_tree_synthesis \
 # 9 to 13 BUFx12 of the tree builder (324 for the stations, 3.3 mW at TT in
 # release 1.3). The trees get their leaf level before the delay stages
 # below are counted.
-merge_small_gated_trees $small_tree_sinks $small_tree_extent $small_tree_leaf_size $small_tree_leaf_buffer
+merge_small_gated_trees $small_tree_sinks $small_tree_extent $small_tree_leaf_size \
+  $small_tree_leaf_extent $small_tree_leaf_buffer $small_tree_delay_buffer
 
 # ============================================================================
 # Far register groups

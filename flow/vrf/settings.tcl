@@ -231,7 +231,9 @@ set clock_group_buffer BUFx8_ASAP7_75t_L
 set small_tree_sinks       96
 set small_tree_extent      40.0
 set small_tree_leaf_size   32
+set small_tree_leaf_extent 20.0
 set small_tree_leaf_buffer BUFx8_ASAP7_75t_L
+set small_tree_delay_buffer BUFx4_ASAP7_75t_L
 
 # The partitions' clock pins are fed by a branch of their own from the clock
 # port, and every register tree is delayed to the partitions' own insertion
