@@ -47,10 +47,11 @@ set notch_x    [expr {[dbu $pin_depth] + [dbu 0.1]}]
 set die_x      [$die xMax]
 set die_y      [$die yMax]
 set cuts       {}
-# The cover also stays two spacings clear of each band. The partition's own
-# wires keep their spacing from the band obstruction, and a cover at the
-# band's edge put about 1,000 M6 spacing markers on the top's wires in the
-# bands' outer tracks.
+# The cover stays two spacings clear of each band and of each supply strap.
+# The top reads the cover as routing blockages of its own, which its router
+# keeps apart from the partition's pins and from its own wires: with no
+# clearance the top's first detailed route iteration gave about 1,300 M6
+# spacing markers, against 263 on release 1.3's abstract.
 foreach band $band_ranges {
   lassign $band low high
   lappend cuts [list 0 [expr {[dbu $low] - 2 * $spacing}] $die_x [expr {[dbu $high] + 2 * $spacing}]]
@@ -64,7 +65,8 @@ foreach bterm [$block getBTerms] {
         continue
       }
       if {$supply} {
-        lappend cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend cuts [list [expr {[$box xMin] - 2 * $spacing}] [expr {[$box yMin] - 2 * $spacing}] \
+          [expr {[$box xMax] + 2 * $spacing}] [expr {[$box yMax] + 2 * $spacing}]]
         continue
       }
       set y0 [expr {[$box yMin] - 2 * $spacing}]
