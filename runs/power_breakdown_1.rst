@@ -108,16 +108,19 @@ same way (vrf-cts-power-trial-1, vrf-place-power-trial-1).
 Candidate                                Measured on                 Saving (mW)     Taken
 =======================================  ==========================  ==============  ==========
 No dummy loads, partition                clock tree (7.56 mW)        1.21            yes
-Clusters of 40 within 60 um, partition   clock tree, with the above  2.52 in all     yes
+Clusters of 40 within 60 um, partition   clock tree, with the above  2.52 in all     no (6)
 Clusters of 30 or 20, partition          clock tree                  2.43, 2.16      no
 Clusters of 30, no BUFx12, partition     clock tree                  2.58            no (1)
 Buffer cap derate 0.3 or 1.0             clock tree, clusters of 40  2.66            no (2)
 Macro clock gates                        macro pins' activity        1.13 (3)        yes
 Input port buffers BUFx2, partition      final database, estimate    about 0.25      yes
-Flops to RVT, partition                  final database              0.43            no (4)
+Small gated trees, partition (5)         clock tree, clusters of 40  0.52            changed (6)
+Output port buffers BUFx2, partition     final database, estimate    about 0.3       yes
+Flops to RVT, partition                  final database              0.43            yes (6)
 Clock tree to RVT, partition             final database              0.58            no (4)
 Every cell to RVT, partition             final database              1.73            no (4)
 No dummy loads, top                      clock tree (4.86 mW)        0.61            yes
+Small gated trees, top (5)               clock tree, no dummy loads  1.78            yes
 Exchange repeaters from BUFx2 to BUFx4f  placement (24.43 mW)        2.95            yes
 Output port buffers BUFx2, top           estimate                    about 0.5       yes
 =======================================  ==========================  ==============  ==========
@@ -127,7 +130,18 @@ buffers and 3 ps less setup slack, for 0.14 mW. (3) The read and write
 clocks of each macro are idle in 1.5% and 3.5% of the cycles; the saving
 is 2.85 mW a pin times those shares, less the gates' own power. (4) Kept
 for later: each costs setup at both levels, and together they give less
-than the clock tree changes.
+than the clock tree changes. (5) Below a clock gate with at most 96
+registers within 40 um, the tree builder's H-tree ends in leaves of 6 to
+10 registers (9 BUFx12 for the 64 read data registers of a bank port, 9
+to 13 for each station's 70 registers). The tree keeps its first buffer
+and gets one BUFx8 leaf for every 32 registers: in the partition 97
+buffers gave way to 33 (clock network 5.05 to 4.53 mW), at the top 310 to
+93 (4.25 to 2.47 mW). The mean register latency moved by 0.6 ps in the
+partition and 1.3 ps at the top. (6) Decided by the routed partition trial
+and the clock tree trials that followed it (power-trial-1): the clusters
+failed the clock check, the partition's gated trees now get their leaf
+level with their latency kept, and the registers went to RVT to make up
+the difference.
 
 Clusters of 40 registers raised the mean register latency by 11.6 ps
 at SS and added 269 hold buffers; the top's tree follows the partitions'
@@ -154,19 +168,20 @@ Change                             Level          Estimate (mW)
 =================================  =============  ==============
 Clock tree without dummy loads,    bankrow        -2.5
 clusters of 40
+Small gated trees                  bankrow        -0.5
 Macro clock gates                  bankrow        -1.1
-Input port buffers BUFx2           bankrow        -0.25
-Partition                          bankrow        75.57 to 71.7
+Port buffers BUFx2                 bankrow        -0.55
+Partition                          bankrow        75.57 to 70.9
 No dummy loads                     vrf            -0.6
+Small gated trees                  vrf            -1.8
 Exchange repeaters BUFx2 to x4f    vrf            -3.0
 Output port buffers BUFx2          vrf            -0.5
-Top's own cells                    vrf            34.56 to 30.5
-Top with four partitions           vrf            336.85 to 317.3
+Top's own cells                    vrf            34.56 to 28.7
+Top with four partitions           vrf            336.85 to 312.3
 =================================  =============  ==============
 
-The partition's estimate leaves 0.3 mW under its goal, so the Vt swap
-of registers and clock buffers (about 1.0 mW) stays the next step if the
-rebuilt partition misses it. The macro clock gates are an RTL change:
+The Vt swap of registers and clock buffers (about 1.0 mW a partition)
+stays the next step if a rebuilt level misses its goal. The macro clock gates are an RTL change:
 the SRAM wrapper gates each macro clock pin with its port's enable, so
 the function, latency and throughput are unchanged.
 

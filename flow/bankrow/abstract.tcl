@@ -39,22 +39,22 @@ set die        [$block getDieArea]
 set die_rect   [format "RECT 0 0 %.3f %.3f ;" [microns [$die xMax]] [microns [$die yMax]]]
 set whole      {M1 M2 M3 M4 M5}
 
-# A notch leaves two spacings on each side of its pin and 0.1 um beyond its
-# end, room for the end-of-line keepout of the top wire that lands on the
-# pin.
+# The cover keeps three M6 spacings (0.096 um) from every signal pin, band
+# and supply strap, and a notch reaches 0.1 um beyond its pin's end. The
+# top reads the cover as routing blockages of its own, which its router
+# takes as wide metal, with the 0.072 um spacing of M6 wider than 0.032:
+# at one and two spacings the top's detailed route kept about 1,000 M6
+# spacing markers between the blockages and the wires on the partition's
+# pins.
 set spacing    [[[ord::get_db_tech] findLayer M6] getSpacing]
+set clearance  [expr {3 * $spacing}]
 set notch_x    [expr {[dbu $pin_depth] + [dbu 0.1]}]
 set die_x      [$die xMax]
 set die_y      [$die yMax]
 set cuts       {}
-# The cover stays two spacings clear of each band and of each supply strap.
-# The top reads the cover as routing blockages of its own, which its router
-# keeps apart from the partition's pins and from its own wires: with no
-# clearance the top's first detailed route iteration gave about 1,300 M6
-# spacing markers, against 263 on release 1.3's abstract.
 foreach band $band_ranges {
   lassign $band low high
-  lappend cuts [list 0 [expr {[dbu $low] - 2 * $spacing}] $die_x [expr {[dbu $high] + 2 * $spacing}]]
+  lappend cuts [list 0 [expr {[dbu $low] - $clearance}] $die_x [expr {[dbu $high] + $clearance}]]
 }
 set notch_count 0
 foreach bterm [$block getBTerms] {
@@ -65,12 +65,12 @@ foreach bterm [$block getBTerms] {
         continue
       }
       if {$supply} {
-        lappend cuts [list [expr {[$box xMin] - 2 * $spacing}] [expr {[$box yMin] - 2 * $spacing}] \
-          [expr {[$box xMax] + 2 * $spacing}] [expr {[$box yMax] + 2 * $spacing}]]
+        lappend cuts [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+          [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
         continue
       }
-      set y0 [expr {[$box yMin] - 2 * $spacing}]
-      set y1 [expr {[$box yMax] + 2 * $spacing}]
+      set y0 [expr {[$box yMin] - $clearance}]
+      set y1 [expr {[$box yMax] + $clearance}]
       if {[$box xMin] < $die_x / 2} {
         lappend cuts [list 0 $y0 $notch_x $y1]
       } else {
