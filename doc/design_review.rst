@@ -228,6 +228,6 @@ Finding Q came from the abstract of release 1.3 and the LVS short of release 1.1
    * - Q
      - The partition's abstract and the view that the top's flow reads showed M6 free between the partition's own 330 M6 rectangles outside the reserved bands, and the top routed there. A change of the partition's M6 wiring can then short against the top (release 1.1's ``vrf_eco:lvs``), so the top with the ECO partition was routed again, and chip integration could route over the partition anywhere on M6, where the requirements give the top a third of the M6 tracks in the bands.
      - medium
-     - The abstract closes M6 outside the bands, except the supply straps, which the top's grid reaches from M7, and a notch at each M6 signal pin (commit f176802). The top reads the same cover as routing blockages, and the top with the ECO partition takes the top's database and wires unchanged once the two abstracts compare equal. ``make check-m6-cover`` finds any top M6 in the cover of the streamed layout, with and without the ECO; release 1.3's top fails it with 96 pieces.
+     - The abstract closes M6 outside the bands, except the supply straps, which the top's grid reaches from M7, and a notch at each M6 signal pin, with 0.096 um of clearance from each (commits f176802 and 33e68ac). The top reads the same cover as routing blockages, and the top with the ECO partition takes the top's database and wires unchanged once the two abstracts compare equal. ``make check-m6-cover`` finds any top M6 in the cover of the streamed layout, with and without the ECO; release 1.3's top fails it with 73 pieces.
      - the top rebuilt on the closed abstract: check-m6-cover, LVS and DRC of the top with the ECO partition
-     - open: the rebuilt top has not yet been run
+     - open: the ECO partition's abstract equals the frozen partition's (eco-power-trial-1), but the top's detailed route on the closed abstract stalled on M6 spacing to the blockages in vrf-power-trial-1 to 3, where the clearance was one or two M6 spacings and the router took the blockages as wide metal (0.072 um); vrf-power-trial-4 with three spacings had not finished

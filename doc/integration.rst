@@ -207,7 +207,8 @@ M8, M9     top power grid, with the block's supply pins on M9
 =========  =======================================================================================
 
 A third of the M6 tracks over each partition is left to the top, in three bands across the lane half that lie outside the tile rows, because the bank buses need M6 over the tiles.
-The partition's abstract shows these bands free, and the top routes through them and uses no other M6 over a partition.
+The partition's abstract of release 1.3 shows these bands free and the partition's own M6 shapes as obstructions, so a parent can route M6 between those shapes; release 1.3's top does so in 73 short pieces at the partitions' spine edges (``make check-m6-cover``).
+On the main branch the abstract closes M6 outside the bands, except the supply straps and a notch at each M6 signal pin, with 0.096 um of clearance from each, and the top reads the same cover as its own routing blockages (design review finding Q). That abstract is not yet released.
 In checks-10, 36.4% of the M6 tracks of release-1's routed partition were free.
 The partition keeps all of M6 over its bank half, so M7 there has no way down; the top closes it to its global router and blocks it for its detailed router, which otherwise dropped wires from it onto the partition's M6 shapes beside the partition's edge (vrf-signoff-4, runs/vrf_signoff_5.rst).
 The block takes every metal layer, and the chip must route nothing over it.
@@ -289,6 +290,7 @@ Level              Database                  State
 =================  ========================  ==================================================
 
 The top of release-3 was placed, routed and signed off with the views of release-3's partition.
-The ECO partition keeps the frozen partition's outline, pins, pin order, macro placement and clock tree, but not every M6 shape of the frozen partition's abstract: outside the reserved bands the ECO can route M6 where the top has a wire (one short in vrf-eco-release-2 on release 1.1). The top with the ECO partition is therefore routed again with the ECO partition's M6 shapes as obstructions (``make vrf-eco-route``, ``build/vrf_eco``), and an integrator must not route M6 over the partition outside the reserved bands.
+The ECO partition keeps the frozen partition's outline, pins, pin order, macro placement and clock tree, but not every M6 shape of the frozen partition's abstract: outside the reserved bands the ECO can route M6 where the top has a wire (one short in vrf-eco-release-2 on release 1.1). Release 1.3's top with the ECO partition was therefore routed again with the ECO partition's M6 shapes as obstructions, and an integrator must not route M6 over the partition outside the reserved bands.
+With the closed abstract of the main branch, the ECO partition's abstract equals the frozen partition's (eco-power-trial-1), and the top with the ECO partition takes the top's database and wires as they are (``make vrf-eco``, ``build/vrf_eco``).
 All four placements must use the ECO partition.
 The views of all three levels were built by the hand-off step of release-3's ``make signoff``.

@@ -129,6 +129,8 @@ The units are listed in the following table.
      - For each of rd0, rd1 and wr, a bank-side and a lane-side 4x4 crossbar.
 
 The macro is wrapped by ``rtl/sram_1r1w_128x64.sv`` and each clock gate by ``rtl/clock_gate.sv``.
+The wrapper clocks each macro clock pin through a clock gate enabled by its port's enable (``ren_in`` for ``rclk``, ``wen_in`` for ``wclk``), because the macro takes the same energy on every clock edge whether its port is enabled or not.
+A macro port that is not enabled does nothing on an edge, so the gates change no result and no cycle.
 Simulation uses the project's model ``model/fakeregfile_128x64.sv``, which has the macro's pin names and bit mask and is read-first.
 The kit's Verilog model is used nowhere, because it has one address, no mask and ORs each write into the stored word.
 
@@ -504,6 +506,35 @@ The exchange stations along both spine edges draw most of the spine's current, s
 The spine then holds eleven M7 supply straps, which take about 77 of its 625 M7 tracks, 28 more than the seven straps of the earlier grid.
 The worst points of run vrf-grid-ir-1 are such cells at the north end of the spine, a clock buffer at 7.8 mV (1.11%) on VDD and a cell near the east stations at 8.7 mV (1.25%) on VSS.
 
+7.5 Power by group
+------------------
+
+The power goals are 72.0 mW for the partition and 320.0 mW for the top with its four partitions, at TT on the workload, with and without the ECO.
+The power of each level by group of cells and nets is given in the following table, in mW, from ``scripts/power_breakdown.tcl`` on the sign-off runs of release 1.3 (bankrow-signoff-13, vrf-signoff-10) and of the partition trial of commit 029c02e (power-signoff-1).
+Clock buffers include the macro branch and the far register buffers, and switching power is counted at the driver of each net.
+It rests on the typical-only macro model and is an estimate.
+
+======================  ==============  ==============  ==============
+Group                   bankrow, 1.3    bankrow, trial  vrf's own, 1.3
+======================  ==============  ==============  ==============
+Macros                  46.81           45.72           --
+Clock buffers           6.55            4.65            4.45
+Clock gates             0.08            0.32            0.09
+Dummy loads             0.82            0               0.35
+Register clock pins     5.57            5.65            3.28
+Register data           5.69            5.73            2.95
+Hold buffers            0.77            0.83            0.75
+Port buffers            1.91            1.67            2.97
+Repeaters               0.03            0.08            15.56
+Repair buffers          2.58            2.61            0.00
+Logic                   4.76            4.71            4.16
+Total                   75.57           71.96           34.56
+======================  ==============  ==============  ==============
+
+The top of release 1.3 draws 336.85 mW with its four partitions at 75.57 mW.
+The macros take 1.345 pJ on each edge of either clock pin, enabled or not, so their clock pins are gated by the port enables (section 3).
+The partition's trial failed the clock check, and the flow has changed its clock tree since (``runs/power_trial_1.rst``).
+
 8 Clocks, resets and modes
 ==========================
 
@@ -550,7 +581,7 @@ The outcome of each reset is specified in Portulaca-VRF Interface, section 8.
 
 The modes are ``func`` and ``shift``.
 Scan is full, with multiplexed scan flops of type SDFH, which has only a QN output.
-Each clock gate is an ICGx1 behind the wrapper, with its SE pin driven by ``scan_en``.
+Each clock gate is an ICGx1 behind the wrapper, with its SE pin driven by ``scan_en``. The flow sizes the 16 macro clock gates of a partition up to ICGx5, which drives the macro's 25 fF clock pin.
 The top has five chains, and no chain mixes ``clk`` and ``axi_clk`` flops.
 Chains 0..3 are ``clk`` chains.
 Chain p runs from ``scan_in[p]`` through the chain of ``u_bankrow{p}``, then from the partition's ``scan_out`` through the top's ``clk`` flops of that partition's quadrant to ``scan_out[p]``.

@@ -135,6 +135,19 @@ checks-12              7b03621  both         project checks      +43.3     0    
 checks-eco-12          7b03621  both         project checks      +43.3     0         +3.6       --    all pass
 vrf-signoff-11         7b03621  vrf          sign-off --record   +16.9     0         +4.1       --    PASS
 vrf-eco-signoff-9      7b03621  vrf_eco      sign-off --record   +19.7     0         +4.0       --    PASS
+power-breakdown-1      7b03621  both         power by kind       --        --        --         --    see record
+cts-power-trial-1      7b03621  both         clock tree          --        --        --         --    see record
+vrf-place-power-1      bf39bc3  vrf          placement           +90.8     0         --         --    -- / 2,117 um2
+bankrow-power-trial-1  029c02e  bankrow      GDS, views          +44.0     0         +6.8       0     0 / (c)
+power-signoff-1        029c02e  bankrow      sign-off (whole)    +41.8     0         +6.8       --    FAIL (c)
+eco-power-trial-1      029c02e  bankrow_eco  ECO, views          --        --        --         --    1.01% (c)
+eco-power-signoff-1    029c02e  bankrow_eco  sign-off (whole)    +41.2     0         +9.8       --    FAIL (c)
+cts-power-trial-2      0438c8e  bankrow      clock tree, GR      --        --        --         --    see record
+bankrow-power-trial-2  0438c8e  bankrow      global route        +13.8     0         -71.4      0     (d)
+vrf-power-trial-1      f176802  vrf          detailed route      --        --        --         0     1,070, stopped
+vrf-power-trial-2      21d85c4  vrf          detailed route      --        --        --         0     8,404, stopped
+vrf-power-trial-3      8022a37  vrf          detailed route      --        --        --         0     4,736, stopped
+vrf-power-trial-4      33e68ac  vrf          detailed route      --        --        --         --    (d)
 =====================  =======  ===========  ==================  ========  ========  =========  ====  =============
 
 Stage figures of bankrow-final-1 come from the flow's detailed-route
@@ -159,6 +172,14 @@ setup arcs to the budget maxima; it was not kept
 (``release_run_3.rst``). vrf-branch-trial-2 ran the top from its repair
 stage in release-2's build folder and was stopped 8 min into its detailed
 route to free the machine for release-3.
+
+(c) The power trials (``power_trial_1.rst``) ran in folders of their own.
+bankrow-power-trial-1 measured 71.96 mW and failed the clock check (port
+skew 66.8 ps at SS, clock slew 97.8 ps at TT); its ECO measured 72.00 mW.
+The top trials ran on its views and stopped in detailed routing on M6
+spacing to the closed abstract; their placement and tree stages passed.
+vrf-power-trial-1 to 3 are listed with their last iteration's count.
+(d) Running when the record was written.
 
 vrf-place-1 used a partition abstract made from the partition's clock-tree
 database for the top's own trial, since the hand-off views did not exist
@@ -233,3 +254,9 @@ yet; its figures are estimates.
 * ``release_run_3.rst``: the top's hold delay on the partition branches,
   its trials on release 1.2's tree, and the third ``make signoff`` from a
   clean checkout (release-3), in which every step passed.
+* ``power_breakdown_1.rst``: the power of release 1.3 by kind of cell and
+  net at both levels, the candidates measured on its databases, the plan,
+  and the hold margins that fell in release 1.3 traced.
+* ``power_trial_1.rst``: the partition rebuilt with the first power
+  changes, its clock check misses, the clock tree trials that followed,
+  the top trials on the closed M6 abstract and the ECO on the trial.

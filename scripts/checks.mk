@@ -274,6 +274,24 @@ checks-eco: $(CELL_MODELS)
 .PHONY: checks-eco
 
 # ============================================================================
+# Power by kind of cell
+# ============================================================================
+
+# For the run records: each level's sign-off power split by kind of cell
+# and net, from the inputs that its sign-off run wrote.
+power-breakdown:
+	@mkdir -p $(CHECKS_DIR)/power
+	@for level in bankrow vrf; do \
+	  SIGNOFF_RUN=$(BUILD_DIR)/signoff/$$level BREAKDOWN=$(CHECKS_DIR)/power/$$level.txt \
+	    $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/power_breakdown.tcl \
+	    > $(CHECKS_DIR)/power/$$level.log 2>&1 \
+	    || { grep -v '^\[' $(CHECKS_DIR)/power/$$level.log | tail -n 20; exit 1; }; \
+	  head -n 14 $(CHECKS_DIR)/power/$$level.txt; \
+	done
+
+.PHONY: power-breakdown
+
+# ============================================================================
 # Cells added after synthesis
 # ============================================================================
 

@@ -2,7 +2,9 @@
 
 Portulaca-VRF is the polymorphic 2D vector register file of a matrix-vector core. It holds 16 KB of 64-bit elements in a 4x4 array of banks, each bank two copies of the ASAP7 1R1W macro `fakeregfile_128x64`. Eight 2D registers of 16x16 elements are read and written as rows, columns, the main diagonal, 4x4 blocks and transposed blocks, with 32 elements read and 16 written every cycle and a read latency of 9 cycles. The design is implemented in ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as four hardened bank-row partitions (`bankrow`, u_bankrow0 to u_bankrow3) around a top level (`vrf`) that holds the view decoder, the AXI4-Lite configuration registers and the exchange stations in a vertical spine.
 
-**Status: release 1.3 is built by the third `make signoff` from a clean checkout (run release-3, commit 7b03621), in which all eleven steps passed. Its partition, top, ECO partition and top with the ECO partition give `SIGNOFF PASS`, and the project's checks pass with and without the ECO, the partition budget check included. `signoff/pending` holds no row.** The partition's and the ECO partition's DEF are byte for byte those of release-2, which repeated release-1 and eco-10. The top's repair stage now puts the hold delay that a partition input with a budget minimum needs beside that copy's pins (commit 7b03621): the stock repair had put it at the source register's output, ahead of the net that feeds all four copies, which brought the south copies' `cmd` up to 530.8 ps after their registers' mean against the 480 ps maximum in release 1.2. Release 1.2 (tag `release-1.2`, run release-2) missed that maximum and was not one passing `make signoff`; release 1.1 (tag `release-1.1`) missed the minima and LVS with the ECO; release 1.0 (commit 295a38a) was built stage by stage.
+**Status: release 1.3 (tag `release-1.3`) is the signed-off release. It was built by the third `make signoff` from a clean checkout (run release-3, commit 7b03621), in which all eleven steps passed, and its partition, top, ECO partition and top with the ECO partition give `SIGNOFF PASS` against the limits of their time. The limits now carry power goals of 72.0 mW for the partition and 320.0 mW for the top, which release 1.3 misses at 75.57 and 336.85 mW; `signoff/pending` lists the four goals.** The main branch carries the power recovery and the closed M6 abstract of design review finding Q, and has not been rebuilt in one `make signoff`. In its trials the partition reached 71.96 mW with the first changes but failed the clock check (`runs/power_trial_1.rst`), and the top on the closed abstract has not yet finished its detailed route. Release 1.2 (tag `release-1.2`) missed a budget maximum; release 1.1 (tag `release-1.1`) missed the minima and LVS with the ECO; release 1.0 (commit 295a38a) was built stage by stage.
+
+The sign-off runs of release 1.3 are given in the following table.
 
 | Configuration | Database | Sign-off run | Verdict |
 |---|---|---|---|
@@ -11,7 +13,7 @@ Portulaca-VRF is the polymorphic 2D vector register file of a matrix-vector core
 | `signoff/bankrow_eco.toml` | release-3's ECO step (the same as eco-10) | bankrow-eco-signoff-7 (release-3's step), 30 passed | `SIGNOFF PASS` |
 | `signoff/vrf_eco.toml` | release-3's top routed against the ECO partition | vrf-eco-signoff-8 (release-3's step), 30 passed | `SIGNOFF PASS` |
 
-Between commit 7b03621 and the tag `release-1.3`, only records, documents, `signoff/pending` and the recorded sign-off figures change. The record of the run, the cause of release 1.2's budget miss, its fix and the trials is `runs/release_run_3.rst`; those of release-2 and release-1 are `runs/release_run_2.rst` and `runs/release_run_1.rst`.
+Between commit 7b03621 and the tag `release-1.3`, only records, documents, `signoff/pending` and the recorded sign-off figures change. The record of the run, the cause of release 1.2's budget miss, its fix and the trials is `runs/release_run_3.rst`; those of release-2 and release-1 are `runs/release_run_2.rst` and `runs/release_run_1.rst`. Release 1.3's power by kind of cell and the plan of the recovery are `runs/power_breakdown_1.rst`.
 
 ![vrf, routed](runs/images/vrf_final_small.png)
 
@@ -38,6 +40,7 @@ The requirements' targets are set against the measured figures of release-3 in t
 | Clock slew at TT | at most 60 ps | bankrow 53.3 ps, vrf 34.0 ps, bankrow_eco 50.5 ps | the sign-off runs above |
 | Scan shift through every chain | no wrong bit | the partition chain and all 5 top chains pass on the final netlists, with and without the ECO | checks-12, checks-eco-12 |
 | Crossings clk and axi_clk, 0 to 60 ps | 0 ps or more | hold +7.3 ps at FF, setup +96.1 ps at SS (flat) | checks-12 |
+| Power at TT on the workload | bankrow at most 72.0 mW, vrf at most 320.0 mW (goals) | bankrow 75.57 mW, vrf 336.85 mW, with the ECO 75.61 and 336.99 mW: not met; main's partition trial 71.96 mW (72.00 with the ECO), not signed off | bankrow-signoff-13, vrf-signoff-10, bankrow-eco-signoff-7, vrf-eco-signoff-8, power-signoff-1, eco-power-signoff-1 |
 | Line and branch coverage | 90% | 100% | bankrow-signoff-13, vrf-signoff-10 |
 | Mutants caught | 26 of 30 and 14 of 20 | bankrow 28 of 30 and 17 of 20, vrf 29 of 30 and 18 of 20; ECO configuration 27 of 30 and 14 of 20 | bankrow-signoff-13, vrf-signoff-10, bankrow-eco-signoff-7 |
 | Cells | about 95,000 and 32 macros (estimate) | 112,463 placed (top 19,571 and four partition copies of 23,223) and 32 macros | checks-12 |
@@ -59,10 +62,11 @@ The main targets are given in the following table.
 | `make bankrow-place`, `make vrf-place` | a level from synthesis to a placed database under `build/LEVEL/` |
 | `make bankrow-final bankrow-views` | the partition to GDS, with its abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
 | `make vrf-final` | the top to GDS, through its route fix and hold fix stages |
-| `make checks` | the project's own checks: scan shift through every chain, four-state reset simulation, SLVT share, utilization and outline, channels, M6 reservation, IR split, clock slew, flat timing across both levels, and the partition budgets of every port class in the four placements (`check-budgets`) |
+| `make checks` | the project's own checks: scan shift through every chain, four-state reset simulation, SLVT share, utilization and outline, channels, M6 reservation, IR split, clock slew, flat timing across both levels, the partition budgets of every port class in the four placements (`check-budgets`), and no top M6 over a partition outside its bands in the streamed layout (`check-m6-cover`) |
 | `make handoff` | the hand-off views of both levels and of the ECO partition under `build/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode |
 | `make eco-sources bankrow-eco` | the bypass ECO: patched copies of the sources, and the ECO on the partition's routed database under `build/bankrow_eco/` |
-| `make signoff` | every level rebuilt from a clean checkout to GDS, the sign-off command on each, `make checks`, the ECO partition, the top routed again against it (`signoff/vrf_eco.toml`), `make checks-eco` and the hand-off views, as steps that run side by side, with a summary of the steps at the end |
+| `make signoff` | every level rebuilt from a clean checkout to GDS, the sign-off command on each, `make checks`, the ECO partition, the top with it (`signoff/vrf_eco.toml`), `make checks-eco` and the hand-off views, as steps that run side by side, with a summary of the steps at the end |
+| `make power-breakdown` | each level's sign-off power split by kind of cell and net, from the folder of its sign-off run, under `build/checks/power/` |
 
 Each flow stage writes a checkpoint and is redone only when the content of its inputs changes. `NUM_CORES` (default 4) pins the thread count, and a stage's thread count is one of its inputs: in a build folder that `make signoff` made, the partition's stages ran on 14 threads, so a target run there later needs `bankrow_ROUTE_THREADS=14`, since the router's thread count is part of its stages' stamps, or it routes the partition again. `build/` may be a link to a folder elsewhere.
 
@@ -72,17 +76,19 @@ Each step writes its log to `build/signoff_steps/STEP.log`. The target ends with
 
 ## 3. Open items
 
-`signoff/pending` holds no row. What stays weak, or was not run, is listed here.
+`signoff/pending` lists the power goals of both levels, with and without the ECO, which release 1.3 misses, and the two open items of the main branch below. What stays weak, or was not run, is listed here.
 
-* The top's hold margins fell with the branch delay: its worst hold at sign-off is +4.1 ps at FF (`u_decoder.view_valid[2]` into `u_bankrow1/cmd_wr_valid`, which met the repair's 10 ps margin on placement estimates and so got no branch cell), against +11.5 ps in release 1.2; the crossing hold from `axi_clk` to `clk` fell from 16.9 to 7.3 ps and flat shift hold from 10.4 to 7.3 ps, and neither path was traced. The routed stages repair hold only below 0 ps.
+* Power: release 1.3 draws 75.57 mW in the partition and 336.85 mW in the top against goals of 72.0 and 320.0 mW. The partition trial of commit 029c02e drew 71.96 mW (72.00 mW with the ECO, just over its goal) but failed the clock check: ten exchange-out registers were clocked 66.8 ps from the mean at SS (limit 47.15 ps) and 38 clock pins saw up to 97.8 ps of slew at TT (limit 60 ps), from the larger leaf clusters (power-signoff-1). The flow now has no clusters, merges the gated trees with their latency kept and puts the registers in RVT (commit 0438c8e); at global route that flow read -71.4 ps of hold at FF on 400 macro input pins, and it had not been routed when this revision was taken.
+* The top with the power changes has not been routed: on the closed M6 abstract its detailed route stalled in three trials on M6 spacing between the new blockages and its wires on the partition pins (`runs/power_trial_1.rst`, section 4), and a fourth with 0.096 um of clearance was running. Design review finding Q stays open, and the top with the ECO partition, which now takes the top's wires as they are, has not been built on it.
+* The top's station trees now take the leaf groups and the kept latency of commit 0438c8e, which the top trials did not run.
+* The frozen exceptions of `signoff/bankrow_eco.toml` name the cells of release 1.3's partition; a rebuilt partition needs them found again from the frozen check (eco-power-signoff-1 failed it).
+* The top's hold margins that fell in release 1.3 were traced (`runs/power_breakdown_1.rst`, section 6): the +4.1 ps path met the repair's margin on placement estimates and got no branch cell, and the 7.3 ps crossing from `axi_clk` ends on a far register group 41.5 ps behind its tree buffer. Neither was changed.
 * The branch pass's steps up (HB1 to HB4), its taking back of a step for setup and its second cell after an HB4 did not act in any run; every net took one HB1.
 * The top's own timing does not hold the partition's input maxima; the budget check does. Raising the views' setup arcs to the maxima was tried (views-trial-2, vrf-floor-trial-1): the views read the lanes about 15 ps more pessimistic than flat timing, and the top's global route ended at -6.9 ps with 6% SLVT.
-* The top's register trees end a whole delay stage after the partitions' (16.3 ps at SS, 10.8 ps at FF), which costs the inputs fed straight from top ports that much setup: the top's worst setup path is `scan_in[3]` into `u_bankrow3` at +16.9 ps, and the top uses 741.9 of the 760 ps `scan_in` maximum and 484.2 of the 500 ps lane maximum (design review finding O).
+* The top's register trees end a whole delay stage after the partitions' (16.3 ps at SS, 10.8 ps at FF in release 1.3), which costs the inputs fed straight from top ports that much setup: release 1.3's worst top setup path is `scan_in[3]` into `u_bankrow3` at +16.9 ps, with 741.9 of the 760 ps `scan_in` maximum used (design review finding O).
+* The exchange repeaters of the smaller sizes move the latest exchange-in arrival 12 ps later at placement, against a maximum that release-3 used to 414.3 of 450 ps.
 * In release-2's build folder the top's global route from the new repair stage gave +14.6 ps where a clean folder gave +30.2 ps (vrf-branch-trial-2); the cause was not traced.
-* The hold of the top's input ports depends on which register near the mean clock arrival is the port reference: a trial with a reference that the check chose itself gave -3.0 ps at FF in shift on `rst_n` into the top's reset register, which is clocked about 53 ps after that register (`runs/release_run_1.rst`, section 4).
-* The frozen exceptions of `signoff/bankrow_eco.toml` name the cells of the partition that release-1, release-2 and release-3 built alike; a build that differs can name the removed buffers differently, and the list must then be found again from the frozen check.
-* The top with the ECO partition is routed again against the ECO partition's M6 shapes rather than kept clear of them from the start; the top's view of the partition does not close M6 outside the reserved bands.
-* The far-register buffers of the partition's clock tree sit beside the tree buffer, up to 30 um from their registers; the leaf of `far_register_clock_12` reached 78.3 ps when routed again by eco-9.
+* The hold of the top's input ports depends on which register near the mean clock arrival is the port reference (`runs/release_run_1.rst`, section 4).
 * Mutants: on the ECO configuration the control class is at its bar (14 of 20), with survivors in the strobe OR of the write enable that the merge no longer lets reach an output.
 
 ## 4. Layout of the repository
