@@ -510,28 +510,28 @@ The worst points of run vrf-grid-ir-1 are such cells at the north end of the spi
 ------------------
 
 The power goals are 72.0 mW for the partition and 320.0 mW for the top with its four partitions, at TT on the workload, with and without the ECO.
-The power of each level by group of cells and nets is given in the following table, in mW, from ``scripts/power_breakdown.tcl`` on the sign-off runs of release 1.3 (bankrow-signoff-13, vrf-signoff-10) and of the partition trial of commit 029c02e (power-signoff-1).
+The power of each level by group of cells and nets is given in the following table, in mW, from ``scripts/power_breakdown.tcl`` on the sign-off runs of release 1.3 (bankrow-signoff-13, vrf-signoff-10), of the partition trial of commit 029c02e (power-signoff-1) and of the top built on that partition with the changes of commit 33e68ac (vrf-power-signoff-1).
 Clock buffers include the macro branch and the far register buffers, and switching power is counted at the driver of each net.
 It rests on the typical-only macro model and is an estimate.
 
-======================  ==============  ==============  ==============
-Group                   bankrow, 1.3    bankrow, trial  vrf's own, 1.3
-======================  ==============  ==============  ==============
-Macros                  46.81           45.72           --
-Clock buffers           6.55            4.65            4.45
-Clock gates             0.08            0.32            0.09
-Dummy loads             0.82            0               0.35
-Register clock pins     5.57            5.65            3.28
-Register data           5.69            5.73            2.95
-Hold buffers            0.77            0.83            0.75
-Port buffers            1.91            1.67            2.97
-Repeaters               0.03            0.08            15.56
-Repair buffers          2.58            2.61            0.00
-Logic                   4.76            4.71            4.16
-Total                   75.57           71.96           34.56
-======================  ==============  ==============  ==============
+======================  ==============  ==============  ==============  ==============
+Group                   bankrow, 1.3    bankrow, trial  vrf's own, 1.3  vrf's own, trial
+======================  ==============  ==============  ==============  ==============
+Macros                  46.81           45.72           --              --
+Clock buffers           6.55            4.65            4.45            2.37
+Clock gates             0.08            0.32            0.09            0.08
+Dummy loads             0.82            0               0.35            0
+Register clock pins     5.57            5.65            3.28            3.29
+Register data           5.69            5.73            2.95            2.94
+Hold buffers            0.77            0.83            0.75            0.72
+Port buffers            1.91            1.67            2.97            2.48
+Repeaters               0.03            0.08            15.56           12.63
+Repair buffers          2.58            2.61            0.00            0.00
+Logic                   4.76            4.71            4.16            4.12
+Total                   75.57           71.96           34.56           28.64
+======================  ==============  ==============  ==============  ==============
 
-The top of release 1.3 draws 336.85 mW with its four partitions at 75.57 mW.
+The top of release 1.3 draws 336.85 mW with its four partitions at 75.57 mW, and the top trial 316.48 mW with four partitions at 71.96 mW.
 The macros take 1.345 pJ on each edge of either clock pin, enabled or not, so their clock pins are gated by the port enables (section 3).
 The partition's trial failed the clock check, and the flow has changed its clock tree since (``runs/power_trial_1.rst``).
 

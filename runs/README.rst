@@ -147,7 +147,9 @@ bankrow-power-trial-2  0438c8e  bankrow      global route        +13.8     0    
 vrf-power-trial-1      f176802  vrf          detailed route      --        --        --         0     1,070, stopped
 vrf-power-trial-2      21d85c4  vrf          detailed route      --        --        --         0     8,404, stopped
 vrf-power-trial-3      8022a37  vrf          detailed route      --        --        --         0     4,736, stopped
-vrf-power-trial-4      33e68ac  vrf          detailed route      --        --        --         --    (d)
+vrf-power-trial-4      33e68ac  vrf          GDS                 +13.3     0         +2.3       0     0 / 2,616 um2
+vrf-power-signoff-1    33e68ac  vrf          sign-off (whole)    +6.5      0         +2.3       --    FAIL (c)
+vrf-eco-power-sign-1   33e68ac  vrf_eco      sign-off (whole)    +6.0      0         +2.8       --    FAIL (c)
 =====================  =======  ===========  ==================  ========  ========  =========  ====  =============
 
 Stage figures of bankrow-final-1 come from the flow's detailed-route
@@ -176,10 +178,14 @@ route to free the machine for release-3.
 (c) The power trials (``power_trial_1.rst``) ran in folders of their own.
 bankrow-power-trial-1 measured 71.96 mW and failed the clock check (port
 skew 66.8 ps at SS, clock slew 97.8 ps at TT); its ECO measured 72.00 mW.
-The top trials ran on its views and stopped in detailed routing on M6
-spacing to the closed abstract; their placement and tree stages passed.
-vrf-power-trial-1 to 3 are listed with their last iteration's count.
-(d) Running when the record was written.
+The top trials ran on its views; 1 to 3 stopped in detailed routing on
+M6 spacing to the closed abstract and are listed with their last
+iteration's count, and 4 routed clean on three spacings of clearance.
+vrf-power-signoff-1 measured 316.48 mW and failed only on levels, the
+met goal's pending row and the record's figures; vrf-eco-power-sign-1, the
+top with the ECO partition on the same wires, measured 316.64 mW, passed
+LVS and DRC and failed on the same three. (d) Running when the record
+was written.
 
 vrf-place-1 used a partition abstract made from the partition's clock-tree
 database for the top's own trial, since the hand-off views did not exist

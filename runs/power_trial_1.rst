@@ -136,8 +136,56 @@ closed M6 abstract of finding Q, on 8 threads.
   The router takes the top's blockages as wide metal, for which the M6
   spacing table asks 0.072 um, more than the two spacings (0.064 um) of
   the notch.
-* vrf-power-trial-4 runs with a clearance of three spacings (0.096 um)
-  around every signal pin, band and supply strap (commit 33e68ac).
+* vrf-power-trial-4 ran with a clearance of three spacings (0.096 um)
+  around every signal pin, band and supply strap (commit 33e68ac). Its
+  first iteration left 218 M6 spacing markers (release-3: 263), and the
+  route ended with none after 26 iterations, with +13.3 ps of setup at SS
+  and +2.3 ps of hold at FF on extracted wires. It went through GDS.
+
+Its sign-off run (vrf-power-signoff-1, 8 threads) measured 316.48 mW, of
+which the top's own cells draw 28.64 mW, against 336.85 and 34.56 mW in
+release 1.3. Every timing, layout and function check passed: setup +6.5
+ps at SS (``scan_in[3]`` into ``u_bankrow3``; release-3 +16.9 ps on the
+same path), hold +2.3 ps at FF, clock slew 43.9 ps, IR drop 0.98%, DRC,
+LVS. It failed on levels (trial 1's partition report is a FAIL), on the
+pending row for the top's goal, which it found met, and on the record
+check's figures. ``make check-m6-cover`` gave, on this top and on release
+1.3's:
+
+::
+
+   PASS  m6_cover           4 placements of bankrow, 71132 top M6 shapes, none over a partition outside its bands
+   FAIL  m6_cover           4 placements of bankrow, 72270 top M6 shapes: 73 pieces of top M6 over a partition outside its bands, first at (121.284, 82.052) 0.103 x 0.032 um, ...
+
+The script of power-breakdown-1 splits the top's own power as given in
+the following table (mW).
+
+======================  ============  ==========
+Group                   Release 1.3   Trial 4
+======================  ============  ==========
+Clock buffers           4.45          2.37
+Clock gates             0.09          0.08
+Dummy loads             0.35          0
+Register clock pins     3.28          3.29
+Register data           2.95          2.94
+Hold buffers            0.75          0.72
+Port buffers            2.97          2.48
+Repeaters               15.56         12.63
+Logic                   4.16          4.12
+Total                   34.56         28.64
+======================  ============  ==========
+
+The routed top is pictured in ``runs/images/vrf_power_trial_4_small.png``
+(``flow/vrf/picture.tcl`` on its final database, reduced to 405 x 661
+pixels with 256 colours by ImageMagick); the partitions' lane halves show
+the M6 bands between the closed cover.
+
+The top with the ECO partition (``make vrf-eco``) took this top's database
+and wires as they are, with the ECO partition's views and GDS, and
+``check-m6-cover`` passed on its streamed layout as well. Its sign-off run
+(vrf-eco-power-sign-1, 6 threads) measured 316.64 mW and passed LVS
+and DRC with the ECO partition in all four placements (setup +6.0 ps,
+hold +2.8 ps), and failed on the same three checks as the top.
 
 The top's placement gave 87.5 ps of setup at SS with 2,056 um2 of top
 cells (release-3: 90.8 ps, 2,469 um2), and the tree stage took 318 buffers
@@ -160,11 +208,13 @@ the figures of the record check.
 6. Not done
 ===========
 
-* No top with these changes has been routed; the top with the ECO
-  partition, its LVS and DRC and ``check-m6-cover`` on a top built on the
-  closed abstract have not run.
+* The top trials ran on trial 1's partition and its ECO, whose sign-off
+  runs failed, so the top's levels checks could not pass, and the top's setup at sign-off
+  fell to +6.5 ps on ``scan_in[3]``, since its register trees now end one
+  more delay stage (five) after the partitions' later registers.
 * bankrow-power-trial-2 was still in detailed routing when this record
-  was written; its power and clock checks are not known.
+  was written (27 markers after its sixth iteration on 7 threads); its
+  power and clock checks are not known, and no ECO or top ran on it.
 * The top's station trees in the flow now take the leaf groups and the
   kept latency of commit 0438c8e; the top trials ran the earlier merge.
 * The frozen exceptions of ``signoff/bankrow_eco.toml`` were not renewed

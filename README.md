@@ -2,7 +2,7 @@
 
 Portulaca-VRF is the polymorphic 2D vector register file of a matrix-vector core. It holds 16 KB of 64-bit elements in a 4x4 array of banks, each bank two copies of the ASAP7 1R1W macro `fakeregfile_128x64`. Eight 2D registers of 16x16 elements are read and written as rows, columns, the main diagonal, 4x4 blocks and transposed blocks, with 32 elements read and 16 written every cycle and a read latency of 9 cycles. The design is implemented in ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as four hardened bank-row partitions (`bankrow`, u_bankrow0 to u_bankrow3) around a top level (`vrf`) that holds the view decoder, the AXI4-Lite configuration registers and the exchange stations in a vertical spine.
 
-**Status: release 1.3 (tag `release-1.3`) is the signed-off release. It was built by the third `make signoff` from a clean checkout (run release-3, commit 7b03621), in which all eleven steps passed, and its partition, top, ECO partition and top with the ECO partition give `SIGNOFF PASS` against the limits of their time. The limits now carry power goals of 72.0 mW for the partition and 320.0 mW for the top, which release 1.3 misses at 75.57 and 336.85 mW; `signoff/pending` lists the four goals.** The main branch carries the power recovery and the closed M6 abstract of design review finding Q, and has not been rebuilt in one `make signoff`. In its trials the partition reached 71.96 mW with the first changes but failed the clock check (`runs/power_trial_1.rst`), and the top on the closed abstract has not yet finished its detailed route. Release 1.2 (tag `release-1.2`) missed a budget maximum; release 1.1 (tag `release-1.1`) missed the minima and LVS with the ECO; release 1.0 (commit 295a38a) was built stage by stage.
+**Status: release 1.3 (tag `release-1.3`) is the signed-off release. It was built by the third `make signoff` from a clean checkout (run release-3, commit 7b03621), in which all eleven steps passed, and its partition, top, ECO partition and top with the ECO partition give `SIGNOFF PASS` against the limits of their time. The limits now carry power goals of 72.0 mW for the partition and 320.0 mW for the top, which release 1.3 misses at 75.57 and 336.85 mW; `signoff/pending` lists the four goals.** The main branch carries the power recovery and the closed M6 abstract of design review finding Q, and has not been rebuilt in one `make signoff`. In its trials the partition reached 71.96 mW with the first changes but failed the clock check, and the top built on it with the top's changes and the closed abstract measured 316.48 mW and passed every timing, layout and function check of its sign-off (`runs/power_trial_1.rst`); the flow has changed the partition's clock tree since, and that flow has not been routed. Release 1.2 (tag `release-1.2`) missed a budget maximum; release 1.1 (tag `release-1.1`) missed the minima and LVS with the ECO; release 1.0 (commit 295a38a) was built stage by stage.
 
 The sign-off runs of release 1.3 are given in the following table.
 
@@ -40,7 +40,7 @@ The requirements' targets are set against the measured figures of release-3 in t
 | Clock slew at TT | at most 60 ps | bankrow 53.3 ps, vrf 34.0 ps, bankrow_eco 50.5 ps | the sign-off runs above |
 | Scan shift through every chain | no wrong bit | the partition chain and all 5 top chains pass on the final netlists, with and without the ECO | checks-12, checks-eco-12 |
 | Crossings clk and axi_clk, 0 to 60 ps | 0 ps or more | hold +7.3 ps at FF, setup +96.1 ps at SS (flat) | checks-12 |
-| Power at TT on the workload | bankrow at most 72.0 mW, vrf at most 320.0 mW (goals) | bankrow 75.57 mW, vrf 336.85 mW, with the ECO 75.61 and 336.99 mW: not met; main's partition trial 71.96 mW (72.00 with the ECO), not signed off | bankrow-signoff-13, vrf-signoff-10, bankrow-eco-signoff-7, vrf-eco-signoff-8, power-signoff-1, eco-power-signoff-1 |
+| Power at TT on the workload | bankrow at most 72.0 mW, vrf at most 320.0 mW (goals) | bankrow 75.57 mW, vrf 336.85 mW, with the ECO 75.61 and 336.99 mW: not met; main's trials 71.96 mW for the partition (72.00 with the ECO) and 316.48 mW for the top, not signed off | bankrow-signoff-13, vrf-signoff-10, bankrow-eco-signoff-7, vrf-eco-signoff-8, power-signoff-1, eco-power-signoff-1, vrf-power-signoff-1 |
 | Line and branch coverage | 90% | 100% | bankrow-signoff-13, vrf-signoff-10 |
 | Mutants caught | 26 of 30 and 14 of 20 | bankrow 28 of 30 and 17 of 20, vrf 29 of 30 and 18 of 20; ECO configuration 27 of 30 and 14 of 20 | bankrow-signoff-13, vrf-signoff-10, bankrow-eco-signoff-7 |
 | Cells | about 95,000 and 32 macros (estimate) | 112,463 placed (top 19,571 and four partition copies of 23,223) and 32 macros | checks-12 |
@@ -76,10 +76,10 @@ Each step writes its log to `build/signoff_steps/STEP.log`. The target ends with
 
 ## 3. Open items
 
-`signoff/pending` lists the power goals of both levels, with and without the ECO, which release 1.3 misses, and the two open items of the main branch below. What stays weak, or was not run, is listed here.
+`signoff/pending` lists the power goals of both levels, with and without the ECO, which release 1.3 misses, and the main branch's missing `make signoff`. What stays weak, or was not run, is listed here.
 
 * Power: release 1.3 draws 75.57 mW in the partition and 336.85 mW in the top against goals of 72.0 and 320.0 mW. The partition trial of commit 029c02e drew 71.96 mW (72.00 mW with the ECO, just over its goal) but failed the clock check: ten exchange-out registers were clocked 66.8 ps from the mean at SS (limit 47.15 ps) and 38 clock pins saw up to 97.8 ps of slew at TT (limit 60 ps), from the larger leaf clusters (power-signoff-1). The flow now has no clusters, merges the gated trees with their latency kept and puts the registers in RVT (commit 0438c8e); at global route that flow read -71.4 ps of hold at FF on 400 macro input pins, and it had not been routed when this revision was taken.
-* The top with the power changes has not been routed: on the closed M6 abstract its detailed route stalled in three trials on M6 spacing between the new blockages and its wires on the partition pins (`runs/power_trial_1.rst`, section 4), and a fourth with 0.096 um of clearance was running. Design review finding Q stays open, and the top with the ECO partition, which now takes the top's wires as they are, has not been built on it.
+* The top on the closed M6 abstract routed clean only in the fourth trial, with 0.096 um of clearance around the partition's pins, bands and straps; three trials with less stalled on M6 spacing to the new blockages (`runs/power_trial_1.rst`, section 4). On the fourth, `check-m6-cover` passed with and without the ECO and the top with the ECO partition passed LVS and DRC on the top's own wires, but these ran on a trial partition that failed its own sign-off, so design review finding Q is to be repeated in a release run. The top's setup at sign-off fell to +6.5 ps on `scan_in[3]`, since the partition's registers are later and the top's trees end five delay stages after them.
 * The top's station trees now take the leaf groups and the kept latency of commit 0438c8e, which the top trials did not run.
 * The frozen exceptions of `signoff/bankrow_eco.toml` name the cells of release 1.3's partition; a rebuilt partition needs them found again from the frozen check (eco-power-signoff-1 failed it).
 * The top's hold margins that fell in release 1.3 were traced (`runs/power_breakdown_1.rst`, section 6): the +4.1 ps path met the repair's margin on placement estimates and got no branch cell, and the 7.3 ps crossing from `axi_clk` ends on a far register group 41.5 ps behind its tree buffer. Neither was changed.
