@@ -63,7 +63,7 @@ clock_tree_synthesis \
 # within 17 um. Each gated tree within the limits keeps its first buffer and
 # gets one leaf level.
 merge_small_gated_trees $small_tree_sinks $small_tree_extent $small_tree_leaf_size \
-  $small_tree_leaf_extent $small_tree_leaf_buffer $small_tree_delay_buffer
+  $small_tree_leaf_extent $small_tree_leaf_buffer $small_tree_delay_buffer $small_tree_keep_latency
 
 # ============================================================================
 # Macros on the register tree

@@ -177,6 +177,7 @@ set small_tree_leaf_size   24
 set small_tree_leaf_extent 20.0
 set small_tree_leaf_buffer BUFx8_ASAP7_75t_L
 set small_tree_delay_buffer BUFx4_ASAP7_75t_L
+set small_tree_keep_latency 1
 
 # The clock gates of the macro clock pins leave the net for the build.
 # Afterwards one buffer at the clock pin feeds one buffer beside each macro.

@@ -38,7 +38,7 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-proc merge_small_gated_trees {max_sinks max_extent leaf_size leaf_extent leaf_buffer delay_buffer} {
+proc merge_small_gated_trees {max_sinks max_extent leaf_size leaf_extent leaf_buffer delay_buffer keep_latency} {
   set block [ord::get_db_block]
   set small_trees 0
   set small_tree_buffers_removed 0
@@ -134,13 +134,13 @@ proc merge_small_gated_trees {max_sinks max_extent leaf_size leaf_extent leaf_bu
       incr small_tree_buffers_added
     }
 
-    # The registers keep the tree's delay, within half a delay buffer, so
-    # that the balance of the gates above stands.
+    # Where asked, the registers keep the tree's delay, within half a delay
+    # buffer, so that the balance of the gates above stands.
     set root_input [get_pins [string map {\\ {}} [[[lindex $loads 0] getInst] getName]]/A]
     estimate_parasitics -placement
     set after [mean_arrival $sink_pins]
     set step 0.0
-    while {$before - $after > $step / 2} {
+    while {$keep_latency && $before - $after > $step / 2} {
       set name gated_delay_$delay_index
       incr delay_index
       lassign [[[lindex $loads 0] getInst] getLocation] x y

@@ -89,7 +89,7 @@ clock_tree_synthesis \
 # release 1.3). The trees get their leaf level before the delay stages
 # below are counted.
 merge_small_gated_trees $small_tree_sinks $small_tree_extent $small_tree_leaf_size \
-  $small_tree_leaf_extent $small_tree_leaf_buffer $small_tree_delay_buffer
+  $small_tree_leaf_extent $small_tree_leaf_buffer $small_tree_delay_buffer $small_tree_keep_latency
 
 # ============================================================================
 # Far register groups

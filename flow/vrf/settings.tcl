@@ -227,13 +227,17 @@ set clock_group_radius 10.0
 set clock_group_buffer BUFx8_ASAP7_75t_L
 
 # Gated trees of at most 96 registers within 40 um (width plus height) get
-# one BUFx8 leaf for every 32 registers below their first buffer.
+# one BUFx8 leaf for every 32 registers below their first buffer. The
+# stations' trees give up their former latency: a later station would move
+# the top's register mean, from which the port delays count, further after
+# the partitions' (vrf-power-trial-4 passed sign-off this way).
 set small_tree_sinks       96
 set small_tree_extent      40.0
 set small_tree_leaf_size   32
-set small_tree_leaf_extent 20.0
+set small_tree_leaf_extent 40.0
 set small_tree_leaf_buffer BUFx8_ASAP7_75t_L
 set small_tree_delay_buffer BUFx4_ASAP7_75t_L
+set small_tree_keep_latency 0
 
 # The partitions' clock pins are fed by a branch of their own from the clock
 # port, and every register tree is delayed to the partitions' own insertion
