@@ -215,7 +215,12 @@ the figures of the record check.
 * bankrow-power-trial-2 was still in detailed routing when this record
   was written (27 markers after its sixth iteration on 7 threads); its
   power and clock checks are not known, and no ECO or top ran on it.
-* The top's station trees in the flow now take the leaf groups and the
-  kept latency of commit 0438c8e; the top trials ran the earlier merge.
+* The top's station trees in the flow now take the halved leaf groups of
+  commit 0438c8e, without the kept latency (commit 209f959): on trial 1's
+  views its tree stage gave 111 leaves, where the top trials had 96, and
+  its registers end at 502.2 ps at SS against the partitions' 484.1 ps
+  (vrf-power-trial-4: 502.7 ps). With the latency kept they ended at
+  509.3 ps, which would have cost the port-fed inputs another 6.6 ps of
+  setup. Only the tree stage of this was run.
 * The frozen exceptions of ``signoff/bankrow_eco.toml`` were not renewed
   for a new partition database.
