@@ -2,7 +2,7 @@
 
 Portulaca-VRF is the polymorphic 2D vector register file of a matrix-vector core. It holds 16 KB of 64-bit elements in a 4x4 array of banks, each bank two copies of the ASAP7 1R1W macro `fakeregfile_128x64`. Eight 2D registers of 16x16 elements are read and written as rows, columns, the main diagonal, 4x4 blocks and transposed blocks, with 32 elements read and 16 written every cycle and a read latency of 9 cycles. The design is implemented in ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as four hardened bank-row partitions (`bankrow`, u_bankrow0 to u_bankrow3) around a top level (`vrf`) that holds the view decoder, the AXI4-Lite configuration registers and the exchange stations in a vertical spine.
 
-**Status: release 1.3 (tag `release-1.3`) is the signed-off release. It was built by the third `make signoff` from a clean checkout (run release-3, commit 7b03621), in which all eleven steps passed, and its partition, top, ECO partition and top with the ECO partition give `SIGNOFF PASS` against the limits of their time. The limits now carry power goals of 72.0 mW for the partition and 320.0 mW for the top, which release 1.3 misses at 75.57 and 336.85 mW; `signoff/pending` lists the four goals.** The main branch carries the power recovery and the closed M6 abstract of design review finding Q, and has not been rebuilt in one `make signoff`. In its trials the partition reached 71.96 mW with the first changes but failed the clock check, and the top built on it with the top's changes and the closed abstract measured 316.48 mW and passed every timing, layout and function check of its sign-off (`runs/power_trial_1.rst`); the flow has changed the partition's clock tree since, and that flow has not been routed. Release 1.2 (tag `release-1.2`) missed a budget maximum; release 1.1 (tag `release-1.1`) missed the minima and LVS with the ECO; release 1.0 (commit 295a38a) was built stage by stage.
+**Status: release 1.3 (tag `release-1.3`, commit 58fb861) is the signed-off release. It was built by the third `make signoff` from a clean checkout (run release-3, commit 7b03621), in which all eleven steps passed, and its partition, top, ECO partition and top with the ECO partition give `SIGNOFF PASS` against the limits of their time. The limits now carry power goals of 72.0 mW for the partition and 320.0 mW for the top, which release 1.3 misses at 75.57 and 336.85 mW; `signoff/pending` lists the four goals.** The main branch carries the power recovery and the closed M6 abstract of design review finding Q, and has not been rebuilt in one `make signoff`. In its trials the partition reached 71.96 mW with the first changes but failed the clock check, and the top built on it with the top's changes and the closed abstract measured 316.48 mW and passed every timing, layout and function check of its sign-off (`runs/power_trial_1.rst`); the flow has changed the partition's clock tree since, and that flow has not been routed. Release 1.2 (tag `release-1.2`) missed a budget maximum; release 1.1 (tag `release-1.1`) missed the minima and LVS with the ECO; release 1.0 (commit 295a38a) was built stage by stage.
 
 The sign-off runs of release 1.3 are given in the following table.
 
