@@ -212,9 +212,11 @@ the figures of the record check.
   runs failed, so the top's levels checks could not pass, and the top's setup at sign-off
   fell to +6.5 ps on ``scan_in[3]``, since its register trees now end one
   more delay stage (five) after the partitions' later registers.
-* bankrow-power-trial-2 was still in detailed routing when this record
-  was written (27 markers after its sixth iteration on 7 threads); its
-  power and clock checks are not known, and no ECO or top ran on it.
+* bankrow-power-trial-2's detailed route was killed by the kernel's
+  out-of-memory handler at 21.5 GB, after five optimization iterations
+  with 27 markers left, while the sign-off runs of the top trials ran
+  beside it; it was not run again. Its power and clock checks are not
+  known, and no ECO or top ran on it.
 * The top's station trees in the flow now take the halved leaf groups of
   commit 0438c8e, without the kept latency (commit 209f959): on trial 1's
   views its tree stage gave 111 leaves, where the top trials had 96, and

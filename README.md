@@ -78,7 +78,7 @@ Each step writes its log to `build/signoff_steps/STEP.log`. The target ends with
 
 `signoff/pending` lists the power goals of both levels, with and without the ECO, which release 1.3 misses, and the main branch's missing `make signoff`. What stays weak, or was not run, is listed here.
 
-* Power: release 1.3 draws 75.57 mW in the partition and 336.85 mW in the top against goals of 72.0 and 320.0 mW. The partition trial of commit 029c02e drew 71.96 mW (72.00 mW with the ECO, just over its goal) but failed the clock check: ten exchange-out registers were clocked 66.8 ps from the mean at SS (limit 47.15 ps) and 38 clock pins saw up to 97.8 ps of slew at TT (limit 60 ps), from the larger leaf clusters (power-signoff-1). The flow now has no clusters, merges the gated trees with their latency kept and puts the registers in RVT (commit 0438c8e); at global route that flow read -71.4 ps of hold at FF on 400 macro input pins, and it had not been routed when this revision was taken.
+* Power: release 1.3 draws 75.57 mW in the partition and 336.85 mW in the top against goals of 72.0 and 320.0 mW. The partition trial of commit 029c02e drew 71.96 mW (72.00 mW with the ECO, just over its goal) but failed the clock check: ten exchange-out registers were clocked 66.8 ps from the mean at SS (limit 47.15 ps) and 38 clock pins saw up to 97.8 ps of slew at TT (limit 60 ps), from the larger leaf clusters (power-signoff-1). The flow now has no clusters, merges the gated trees with their latency kept and puts the registers in RVT (commit 0438c8e); at global route that flow read -71.4 ps of hold at FF on 400 macro input pins, and its detailed route was killed for memory (the kernel's out-of-memory handler, beside two sign-off runs) before it ended, so it has not been routed.
 * The top on the closed M6 abstract routed clean only in the fourth trial, with 0.096 um of clearance around the partition's pins, bands and straps; three trials with less stalled on M6 spacing to the new blockages (`runs/power_trial_1.rst`, section 4). On the fourth, `check-m6-cover` passed with and without the ECO and the top with the ECO partition passed LVS and DRC on the top's own wires, but these ran on a trial partition that failed its own sign-off, so design review finding Q is to be repeated in a release run. The top's setup at sign-off fell to +6.5 ps on `scan_in[3]`, since the partition's registers are later and the top's trees end five delay stages after them.
 * The top's station trees now take the halved leaf groups of commit 0438c8e without the kept latency (111 leaves at the tree stage on trial 1's views, where vrf-power-trial-4 had 96); only the tree stage of that was run.
 * The frozen exceptions of `signoff/bankrow_eco.toml` name the cells of release 1.3's partition; a rebuilt partition needs them found again from the frozen check (eco-power-signoff-1 failed it).
