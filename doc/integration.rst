@@ -192,7 +192,7 @@ the ECO                                             VSS 1.03%
 Of the block's 336.8 mW, the four partitions draw 302.3 mW at the figure of their own run, and the top's own cells 34.6 mW.
 Both levels meet their shares, and the drops of both levels add to 1.76% (IR split check of checks-12), within the rail's 3%.
 
-The main branch's run release-4, which is not released, gives the partition 71.6 mW (102 mA; VDD 0.579%, VSS 0.635%; bankrow-signoff-14) and the block 315.4 mW (451 mA; VDD 0.737%, VSS 0.979%; vrf-signoff-11), of which the top's own cells draw 28.8 mW; its drops add to 1.61% (checks-13). Its ECO partition has not been signed off.
+The main branch's run release-4, which is not released, gives the partition 71.6 mW (102 mA; VDD 0.579%, VSS 0.635%; bankrow-signoff-14) and the block 315.4 mW (451 mA; VDD 0.737%, VSS 0.979%; vrf-signoff-12), of which the top's own cells draw 28.8 mW; its drops add to 1.61% (checks-13). Its ECO partition has not been signed off.
 
 8 Layers and the M6 reservation
 ===============================

@@ -510,7 +510,7 @@ The worst points of run vrf-grid-ir-1 are such cells at the north end of the spi
 ------------------
 
 The power goals are 72.0 mW for the partition and 320.0 mW for the top with its four partitions, at TT on the workload, with and without the ECO.
-The power of each level by group of cells and nets is given in the following table, in mW, from ``scripts/power_breakdown.tcl`` on the sign-off runs of release 1.3 (bankrow-signoff-13, vrf-signoff-10) and of run release-4, the fourth ``make signoff`` from a clean checkout (bankrow-signoff-14 on commit a4777b3, vrf-signoff-11 on the top after the flavour step of commit d4da1f7).
+The power of each level by group of cells and nets is given in the following table, in mW, from ``scripts/power_breakdown.tcl`` on the sign-off runs of release 1.3 (bankrow-signoff-13, vrf-signoff-10) and of run release-4, the fourth ``make signoff`` from a clean checkout (bankrow-signoff-14 on commit a4777b3, vrf-signoff-12 on the top after the flavour step of commit d4da1f7).
 Release-4 is not a release: its ECO partition and the top with it were not signed off (``runs/release_run_4.rst``).
 Clock buffers include the macro branch and the far register buffers, and switching power is counted at the driver of each net.
 It rests on the typical-only macro model and is an estimate.

@@ -157,7 +157,7 @@ drprobe-1              a4777b3  bankrow_eco  detailed route      --        --   
 eco-ndr-1              951e19f  bankrow_eco  ECO, views          +31.8     0         +8.8       0     0.91% (e)
 bankrow-eco-signoff-8  951e19f  bankrow_eco  sign-off (whole)    +36.6     0         +8.8       --    FAIL (e)
 vrf-flavour-1          d4da1f7  vrf          hold fix, GDS       +17.3     0         +11.9      0     0 / --
-vrf-signoff-11         d4da1f7  vrf          sign-off (whole)    +9.4      0         +11.9      --    PASS
+vrf-signoff-12         d4da1f7  vrf          sign-off (whole)    +9.4      0         +11.9      --    PASS
 checks-14              d4da1f7  both         project checks      +44.4     0         +5.8       --    all pass
 cells-added-3          c86d5af  both         cell count          --        --        --         --    109,269 cells
 power-breakdown-2      d4da1f7  both         power by kind       --        --        --         --    see record
@@ -210,7 +210,7 @@ commit a4777b3 with release 1.3's recorded figures, pending rows and
 frozen exceptions; its partition and top sign-off steps failed on those
 (and the top on -0.9 ps of setup on ``scan_in[2]``), its ECO route was
 stopped on 3,999 M1 spacing markers, and the four steps after the ECO did
-not run. bankrow-signoff-14 and vrf-signoff-11 signed off its partition
+not run. bankrow-signoff-14 and vrf-signoff-12 signed off its partition
 and its top after the flavour step with ``--record``, in folders of their
 own; vrf-flavour-1 ran the top's hold fix, final and GDS stages again on
 release-4's routed top.

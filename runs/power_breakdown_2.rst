@@ -7,7 +7,7 @@ Run record: power breakdown of release-4 (power-breakdown-2)
 
 ``scripts/power_breakdown.tcl`` (``make power-breakdown``, the method of
 power-breakdown-1) was run on the folders of bankrow-signoff-14
-(release-4's partition, commit a4777b3) and vrf-signoff-11 (release-4's
+(release-4's partition, commit a4777b3) and vrf-signoff-12 (release-4's
 top after the flavour step, commit d4da1f7), each 1 thread. Release-4 is
 the fourth ``make signoff`` from a clean checkout and not a release
 (``release_run_4.rst``); release 1.4 has not been built, so the table is
@@ -105,7 +105,7 @@ Partition (bankrow-signoff-14), first lines of the script's output:
    logic                12119     1.990     1.066     1.654     0.007     4.717
    total                                                                 71.647
 
-Top (vrf-signoff-11):
+Top (vrf-signoff-12):
 
 ::
 

@@ -119,7 +119,7 @@ cannot give them the rule's spacing at the clock pins.
   routed top (vrf-flavour-1, the stage and final stages again in a folder
   of their own) it swapped ``input1241`` and ``input1242`` to
   ``BUFx4_ASAP7_75t_SL`` and the stage's setup rose from +7.0 to +17.3 ps.
-  Its sign-off with ``--record`` (vrf-signoff-11, 6 threads, the
+  Its sign-off with ``--record`` (vrf-signoff-12, 6 threads, the
   partition's report of bankrow-signoff-14) gave ``SIGNOFF PASS``, 29
   checks passed: 315.38 mW, setup +9.4 ps at SS on the same port path,
   hold +11.9 ps at FF, clock slew 43.7 ps at TT, IR drop 0.979% (VSS),

@@ -159,11 +159,18 @@ reason = "the chain is stitched after placement; the RTL ties scan_out low"
 start  = "build/bankrow/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "place4336", "place4337", "place4338", "place4339", "place4340", "place4341",
-  "place4342", "place4343", "place4344", "place4345", "place4346", "place4347",
-  "place4348", "place4349", "place4350", "place4351", "place4352", "place4353",
-  "place4354", "place4355", "place4356", "place4357",
-  "_17408_",
+  "_26790_", "_26791_", "_26795_", "_26796_", "_26802_", "_26803_",
+  "_26804_", "_26805_", "_26806_", "_26807_", "_26808_", "_26809_",
+  "_26810_", "_26811_", "_26836_", "_26837_", "_26843_", "_26846_",
+  "_26847_", "_26894_", "_26895_", "_26951_", "_26952_", "_26953_",
+  "_26954_", "_26955_", "_26956_", "_26957_", "_26958_",
+  "hold5759", "hold5760", "hold5761", "load_slew6477", "place3558", "place3559",
+  "place3560", "place3561", "place4753", "place4754", "place4755", "place4756",
+  "place4757", "place4758", "place4759", "place4760", "place4761", "place4762",
+  "place4763", "place4764", "place4765", "place4766", "place4767", "place4768",
+  "place4769", "place4770", "place4771", "place4772", "wire6493",
+  "g_bank[0].u_bank.write_enable_s6$_SDFF_PN0_",
+  "g_bank[2].u_bank.write_enable_s6$_SDFF_PN0_",
   "g_bank*.u_bank.u_written_s7.data_out[64]*",
   "g_bank*.u_bank.u_written_s7.data_out[65]*",
   "g_bank*.u_bank.u_written_s7.data_out[66]*",
@@ -173,7 +180,7 @@ except = [
   "g_bank*.u_bank.u_written_s7.data_out[70]*",
   "g_bank*.u_bank.u_written_s7.data_out[71]*",
 ]
-reason = "The merge holds the eight write strobes of each bank in u_written_s7 bits 64 to 71, which adds 32 flip-flops as sinks of that stage's existing clock gate. The 22 buffers place4336 to place4357 of the frozen design are left without loads by the patch and are removed. The cell _17408_ (NAND2x1) drives a rerouted net over the slew limit and is sized up one step by the routed rounds, which moves it 0.216 um and flips it in place. The names are those of the frozen database of release-1 (the clean make signoff) under the ECO of eco-10; another build of the partition can give those buffers other names."
+reason = "The merge holds the eight write strobes of each bank in u_written_s7 bits 64 to 71, which adds 32 flip-flops as sinks of that stage's existing clock gate. Synthesis merges the four banks' write_enable_s6 registers, which share one input, into one: the frozen netlist keeps it under bank 2's name and the ECO's synthesis under bank 0's, so the patch matches no register of that name, removes the frozen one and places the new one beside it (one clock sink removed, one added). The cones that read that register are then built again, the bypass address compares and write-enable terms among them: 29 of their cells (_26790_ to _26958_) are not reused and are removed, and so are 29 buffers of those cones (place3558 to place3561, place4753 to place4772, hold5759 to hold5761, load_slew6477, wire6493) are removed with them. These are the 59 cells of the patch report's 'cells removed' list; no kept cell moves. The names are those of release-4's partition database (the clean make signoff of commit a4777b3, whose partition flow main has kept) under the ECO of commit 951e19f; another build of the partition can give these cells other names."
 
 # ----------------------------------------------------------------------------
 # ECO size

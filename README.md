@@ -2,7 +2,7 @@
 
 Portulaca-VRF is the polymorphic 2D vector register file of a matrix-vector core. It holds 16 KB of 64-bit elements in a 4x4 array of banks, each bank two copies of the ASAP7 1R1W macro `fakeregfile_128x64`. Eight 2D registers of 16x16 elements are read and written as rows, columns, the main diagonal, 4x4 blocks and transposed blocks, with 32 elements read and 16 written every cycle and a read latency of 9 cycles. The design is implemented in ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as four hardened bank-row partitions (`bankrow`, u_bankrow0 to u_bankrow3) around a top level (`vrf`) that holds the view decoder, the AXI4-Lite configuration registers and the exchange stations in a vertical spine.
 
-**Status: release 1.3 (tag `release-1.3`, commit 58fb861) is the signed-off release. It was built by the third `make signoff` from a clean checkout (run release-3, commit 7b03621), in which all eleven steps passed, and its partition, top, ECO partition and top with the ECO partition give `SIGNOFF PASS` against the limits of their time. The limits now carry power goals of 72.0 mW for the partition and 320.0 mW for the top, which release 1.3 misses at 75.57 and 336.85 mW.** The main branch carries the power recovery and the closed M6 abstract of design review finding Q. Its first clean `make signoff` (run release-4, commit a4777b3, `runs/release_run_4.rst`) built both levels, and their databases are signed off with the main branch's recorded figures: the partition at 71.647 mW (bankrow-signoff-14, `SIGNOFF PASS`) and the top, after the flavour step that commit d4da1f7 added to its hold fix stage, at 315.38 mW (vrf-signoff-11, `SIGNOFF PASS`); `make checks` passed on both. Release-4's ECO route did not converge (3,999 M1 spacing markers from a routing rule that the merged clock tree leaves carry); run again with commit 951e19f, the ECO partition passed every check of its sign-off but frozen, at 71.636 mW (bankrow-eco-signoff-8), since its exceptions still name release 1.3's cells. The top with the ECO partition was not built, and release 1.4 has not been built. Release 1.2 (tag `release-1.2`) missed a budget maximum; release 1.1 (tag `release-1.1`) missed the minima and LVS with the ECO; release 1.0 (commit 295a38a) was built stage by stage.
+**Status: release 1.3 (tag `release-1.3`, commit 58fb861) is the signed-off release. It was built by the third `make signoff` from a clean checkout (run release-3, commit 7b03621), in which all eleven steps passed, and its partition, top, ECO partition and top with the ECO partition give `SIGNOFF PASS` against the limits of their time. The limits now carry power goals of 72.0 mW for the partition and 320.0 mW for the top, which release 1.3 misses at 75.57 and 336.85 mW.** The main branch carries the power recovery and the closed M6 abstract of design review finding Q. Its first clean `make signoff` (run release-4, commit a4777b3, `runs/release_run_4.rst`) built both levels, and their databases are signed off with the main branch's recorded figures: the partition at 71.647 mW (bankrow-signoff-14, `SIGNOFF PASS`) and the top, after the flavour step that commit d4da1f7 added to its hold fix stage, at 315.38 mW (vrf-signoff-12, `SIGNOFF PASS`); `make checks` passed on both. Release-4's ECO route did not converge (3,999 M1 spacing markers from a routing rule that the merged clock tree leaves carry); run again with commit 951e19f, the ECO partition passed every check of its sign-off but frozen, at 71.636 mW (bankrow-eco-signoff-8), since its exceptions still name release 1.3's cells. The top with the ECO partition was not built, and release 1.4 has not been built. Release 1.2 (tag `release-1.2`) missed a budget maximum; release 1.1 (tag `release-1.1`) missed the minima and LVS with the ECO; release 1.0 (commit 295a38a) was built stage by stage.
 
 The sign-off runs of release 1.3 are given in the following table.
 
@@ -20,7 +20,7 @@ The main branch's sign-off runs on release-4's databases are given in the follow
 | Configuration | Database | Sign-off run | Verdict |
 |---|---|---|---|
 | `signoff/bankrow.toml` | release-4 (commit a4777b3) | bankrow-signoff-14, 28 passed | `SIGNOFF PASS` |
-| `signoff/vrf.toml` | release-4's top after the flavour step (vrf-flavour-1, commit d4da1f7) | vrf-signoff-11, 29 passed | `SIGNOFF PASS` |
+| `signoff/vrf.toml` | release-4's top after the flavour step (vrf-flavour-1, commit d4da1f7) | vrf-signoff-12, 29 passed | `SIGNOFF PASS` |
 | `signoff/bankrow_eco.toml` | the ECO of commit 951e19f on release-4's partition (eco-ndr-1) | bankrow-eco-signoff-8, 28 passed, failed frozen (exceptions of release 1.3's cells) | open |
 | `signoff/vrf_eco.toml` | not built | not run | open |
 
@@ -49,7 +49,7 @@ The requirements' targets are set against the measured figures of release-3 in t
 | Clock slew at TT | at most 60 ps | bankrow 53.3 ps, vrf 34.0 ps, bankrow_eco 50.5 ps | the sign-off runs above |
 | Scan shift through every chain | no wrong bit | the partition chain and all 5 top chains pass on the final netlists, with and without the ECO | checks-12, checks-eco-12 |
 | Crossings clk and axi_clk, 0 to 60 ps | 0 ps or more | hold +7.3 ps at FF, setup +96.1 ps at SS (flat) | checks-12 |
-| Power at TT on the workload | bankrow at most 72.0 mW, vrf at most 320.0 mW (goals) | release 1.3: bankrow 75.57 mW, vrf 336.85 mW, with the ECO 75.61 and 336.99 mW, not met; main branch (run release-4): bankrow 71.647 mW and vrf 315.38 mW, met and signed off, with the ECO not signed off | bankrow-signoff-13, vrf-signoff-10, bankrow-eco-signoff-7, vrf-eco-signoff-8, bankrow-signoff-14, vrf-signoff-11 |
+| Power at TT on the workload | bankrow at most 72.0 mW, vrf at most 320.0 mW (goals) | release 1.3: bankrow 75.57 mW, vrf 336.85 mW, with the ECO 75.61 and 336.99 mW, not met; main branch (run release-4): bankrow 71.647 mW and vrf 315.38 mW, met and signed off, with the ECO not signed off | bankrow-signoff-13, vrf-signoff-10, bankrow-eco-signoff-7, vrf-eco-signoff-8, bankrow-signoff-14, vrf-signoff-12 |
 | Line and branch coverage | 90% | 100% | bankrow-signoff-13, vrf-signoff-10 |
 | Mutants caught | 26 of 30 and 14 of 20 | bankrow 28 of 30 and 17 of 20, vrf 29 of 30 and 18 of 20; ECO configuration 27 of 30 and 14 of 20 | bankrow-signoff-13, vrf-signoff-10, bankrow-eco-signoff-7 |
 | Cells | about 95,000 and 32 macros (estimate) | 112,463 placed (top 19,571 and four partition copies of 23,223) and 32 macros | checks-12 |
@@ -87,7 +87,7 @@ Each step writes its log to `build/signoff_steps/STEP.log`. The target ends with
 
 `signoff/pending` lists the frozen check of the ECO partition, the power goal of the top with the ECO partition, which the main branch has not built, and the main branch's missing `make signoff`. What stays weak, or was not run, is listed here.
 
-* Release 1.4 has not been built. Run release-4 (`runs/release_run_4.rst`) ran on release 1.3's recorded figures, pending rows and frozen exceptions, so its sign-off steps could not pass; its partition and its top after the flavour step were signed off afterwards with `--record` (bankrow-signoff-14, vrf-signoff-11). The flavour step of the top's hold fix stage (commit d4da1f7) ran only on release-4's routed top (vrf-flavour-1), not from a clean checkout.
+* Release 1.4 has not been built. Run release-4 (`runs/release_run_4.rst`) ran on release 1.3's recorded figures, pending rows and frozen exceptions, so its sign-off steps could not pass; its partition and its top after the flavour step were signed off afterwards with `--record` (bankrow-signoff-14, vrf-signoff-12). The flavour step of the top's hold fix stage (commit d4da1f7) ran only on release-4's routed top (vrf-flavour-1), not from a clean checkout.
 * ECO: release-4's ECO route was stopped on 3,999 M1 spacing markers between the merged gated trees' leaf wires, which the ECO keeps, and their registers: the merge gives the leaf nets the tree's non-default rule. Commit 951e19f takes the rule off the kept clock nets that drive registers before the ECO's route; with it the ECO on release-4's partition routed clean (eco-ndr-1, 0.91% changed) and its sign-off passed every check but frozen at 71.636 mW (bankrow-eco-signoff-8); the frozen check's 59 placement and 2 clock tree changes were not yet reasoned into exceptions, and the top with the ECO partition was not built (`runs/release_run_4.rst`, section 5). The merge itself still passes the rule to the leaves, so the partition's own route holds its leaf wires to double spacing; the partition was not built again without it. The frozen exceptions of `signoff/bankrow_eco.toml` name release 1.3's cells until an ECO of the new partition is signed off.
 * The partition's first routed round read 330 slew and capacitance misses (52 in release-3); four routed rounds took them to 2, and detailed routing took 116 min against 58. The cause was not traced.
 * The partition's power goal is met by 0.35 mW (71.647 against 72.0); the ECO added 0.04 mW on the trial partition.
