@@ -161,6 +161,11 @@ vrf-signoff-12         d4da1f7  vrf          sign-off (whole)    +9.4      0    
 checks-14              d4da1f7  both         project checks      +44.4     0         +5.8       --    all pass
 cells-added-3          c86d5af  both         cell count          --        --        --         --    109,269 cells
 power-breakdown-2      d4da1f7  both         power by kind       --        --        --         --    see record
+bankrow-eco-frozen-1   c4e3d83  bankrow_eco  sign-off --only     --        --        --         --    FAIL (f)
+bankrow-eco-signoff-9  c4e3d83  bankrow_eco  sign-off (whole)    +36.6     0         +8.8       --    PASS
+vrf-eco-r4             27969f9  vrf_eco      GDS                 +17.3     0         +11.9      --    -- / --
+vrf-eco-signoff-10     c4e3d83  vrf_eco      sign-off --record   +21.9     0         +11.6      --    PASS
+checks-eco-14          c4e3d83  both         checks with ECO     +56.4     0         +5.9       --    all pass
 vrf-power-trial-1      f176802  vrf          detailed route      --        --        --         0     1,070, stopped
 vrf-power-trial-2      21d85c4  vrf          detailed route      --        --        --         0     8,404, stopped
 vrf-power-trial-3      8022a37  vrf          detailed route      --        --        --         0     4,736, stopped
@@ -214,6 +219,12 @@ not run. bankrow-signoff-14 and vrf-signoff-12 signed off its partition
 and its top after the flavour step with ``--record``, in folders of their
 own; vrf-flavour-1 ran the top's hold fix, final and GDS stages again on
 release-4's routed top.
+(f) bankrow-eco-frozen-1, bankrow-eco-signoff-9, vrf-eco-r4,
+vrf-eco-signoff-10 and checks-eco-14 ran in eco-ndr-1's folder on
+release-4's partition with the ECO of commit 951e19f and on the top of
+vrf-flavour-1. bankrow-eco-frozen-1 ran the frozen check alone with the
+renewed exceptions: every item passed, and it failed only on the three
+pending rows of that check, which were then removed.
 
 vrf-place-1 used a partition abstract made from the partition's clock-tree
 database for the top's own trial, since the hand-off views did not exist
