@@ -173,3 +173,55 @@ The summary that ``make signoff`` printed at the end of release-4:
    checks-eco           not run         -         -  needs bankrow-eco (FAIL), signoff-bankrow_eco (not run), signoff-vrf_eco (not run)
    handoff              not run         -         -  needs bankrow-eco (FAIL)
    make signoff: 8 of 11 steps did not pass, 3:38:01 in all
+
+7. The ECO partition's exceptions and the top with it
+=====================================================
+
+The 59 placement changes of bankrow-eco-signoff-8 are the 59 cells of the
+``cells removed`` list in the patch report (``reports/patch.rpt`` of the
+ECO's build folder); the frozen check's dumps of the start and final
+layouts show no kept cell moved. Their cause is one register:
+
+* Synthesis merges the four banks' ``write_enable_s6`` registers, which
+  share one input, into one. The frozen netlist keeps it under the name of
+  bank 2 and the ECO's synthesis under that of bank 0, so the patch,
+  which matches registers by name, finds neither in the other netlist: it
+  removes the frozen register and places the new one beside it (the two
+  clock tree changes), and counts 606 changed end points.
+* The cones that read that register are built again, the bypass address
+  compares and the write-enable terms among them. 29 of their cells
+  (``_26790_`` to ``_26958_``: XOR, XNOR, AND4, OR4, AO21 and others) are
+  not reused and are removed, and so are 29 buffers of those cones
+  (``place3558`` to ``place3561``, ``place4753`` to ``place4772``,
+  ``hold5759`` to ``hold5761``, ``load_slew6477``, ``wire6493``).
+
+The exceptions of ``signoff/bankrow_eco.toml`` now name these 61 cells
+and the 32 added strobe registers, with that reason (commit c4e3d83), and
+the 23 names of release 1.3's database are gone. With them, in
+eco-ndr-1's folder:
+
+* bankrow-eco-frozen-1 (the frozen check alone, 4 threads): every item
+  passed (59 placement and 34 clock tree changes allowed); it failed only
+  on the three pending rows of that check, which were removed.
+* bankrow-eco-signoff-9 (6 threads): ``SIGNOFF PASS``, 30 checks passed,
+  71.636 mW, setup +36.6 ps, hold +8.8 ps, ECO share 0.905%, every figure
+  within 2% of the record.
+* vrf-eco-r4: ``make vrf-eco vrf-eco-gds`` on vrf-flavour-1's top and this
+  ECO partition. The two abstracts compared equal, the top's database and
+  views were taken as they are, and the merged layout was streamed in
+  10 s.
+* vrf-eco-signoff-10 (7 threads, ``--record``): ``SIGNOFF PASS``, 29
+  checks passed, 315.33 mW against the 320.0 mW goal, setup +21.9 ps at
+  SS, hold +11.6 ps at FF; LVS and DRC of the top with the ECO master
+  passed (the DRC deck on 143 of the die's 714 windows, as sign-off draws
+  them). Its figures were recorded and the goal's pending row removed.
+* checks-eco-14 (``make checks-eco``, 2 threads): scan shift through all
+  chains, flat timing (func setup +56.4 ps at SS, hold +5.9 ps at FF;
+  shift hold +12.4 ps at FF), the budgets of all four placements,
+  ``check-m6-cover`` (71,710 top M6 shapes, none over a partition outside
+  its bands) and the IR split (0.62% + 0.98% of the 3%) passed.
+
+The patch's treatment of the renamed merged register is a weakness of the
+ECO flow, not of the design: a match of registers by their inputs would
+keep the frozen register and its fan-out cones. It was not changed, since
+a new ECO flow would need its own run before the release.
