@@ -187,7 +187,8 @@ layouts show no kept cell moved. Their cause is one register:
   bank 2 and the ECO's synthesis under that of bank 0, so the patch,
   which matches registers by name, finds neither in the other netlist: it
   removes the frozen register and places the new one beside it (the two
-  clock tree changes), and counts 606 changed end points.
+  clock tree changes), and counts the end points that it feeds among the
+  changed ones (606 in all, the merge's own included).
 * The cones that read that register are built again, the bypass address
   compares and the write-enable terms among them. 29 of their cells
   (``_26790_`` to ``_26958_``: XOR, XNOR, AND4, OR4, AO21 and others) are
