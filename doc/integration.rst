@@ -11,11 +11,11 @@ The spine holds the exchange stations, and a control strip at the north end hold
 The block has 3,357 signal ports (Portulaca-VRF Interface, section 1.1) and the supply pins ``VDD`` and ``VSS``.
 Its behaviour at the ports is specified in Portulaca-VRF Interface, and the partition is integrated only inside ``vrf``.
 
-The views of release 1.3 come from the third ``make signoff`` from a clean checkout (run release-3, commit 7b03621, runs/release_run_3.rst), in which every step passed.
+The views of release 1.4 come from the fifth ``make signoff`` from a clean checkout (run release-5, commit 1223271, runs/release_run_5.rst), in which every step passed.
 Its partition gives ``SIGNOFF PASS``, and so does its top, placed, routed and signed off on that partition's views.
 After sign-off the bypass was changed by an ECO on the routed partition (Portulaca-VRF Interface, section 4.1 Read after write).
-The ECO partition gives ``SIGNOFF PASS``, and so does the top with it in all four placements, routed again against the ECO partition's M6 shapes.
-The partition's port budgets of section 3.2 are met on every maximum and every minimum in all four placements, with and without the ECO (release-3's checks and checks-eco).
+The ECO partition gives ``SIGNOFF PASS``, and so does the top with it in all four placements, which keeps the top's wires, since the two abstracts are equal.
+The partition's port budgets of section 3.2 are met on every maximum and every minimum in all four placements, with and without the ECO (release-5's checks and checks-eco).
 ``signoff/pending`` holds no row, and every figure below names the run that produced it.
 
 2 Pin plan
@@ -90,7 +90,7 @@ That delay is the mean clock latency of the partition's registers, which the par
 The timing views model every data input at the kit's slew limit of 320 ps for setup and at an ideal slew for hold, so a parent must keep the partition's input pins within 320 ps.
 The hold arcs of the inputs with a positive minimum are raised to that minimum, so a parent that meets hold with the views also meets those minima. The lane inputs and ``scan_en`` keep the partition's own hold arcs, and a parent must keep their minimum of 0 ps by launching them no earlier than the partition's registers, as the top's clock tree does.
 
-Flat timing across both levels with extracted parasitics meets setup and hold in func and shift at SS and FF (checks-12 on release-3: func setup +43.3 ps at SS, func hold +5.8 ps and shift hold +7.3 ps at FF; with the ECO partition +43.3 ps, +3.6 ps and +7.3 ps, checks-eco-12).
+Flat timing across both levels with extracted parasitics meets setup and hold in func and shift at SS and FF (checks-15 on release 1.4: func setup +44.4 ps at SS, func hold +5.8 ps and shift hold +11.8 ps at FF; with the ECO partition +56.5 ps, +5.9 ps and +12.4 ps, checks-eco-15).
 The flat sessions read the top's constraints as the top's sign-off run resolved them, so that every port delay counts from the same register as in the top's own timing.
 
 4 Clocks
@@ -108,7 +108,7 @@ Port         func        shift       Requirement
 
 ``axi_clk`` must reach its port 0 to 60 ps after the coincident ``clk`` edge, in both modes.
 The paths between the two clocks are timed paths without synchronizers, and a divider that leaves this window breaks the configuration path.
-In vrf-signoff-1 the worst crossing kept 14.2 ps of hold at FF and 334.2 ps of setup at SS across the whole window.
+In release 1.4's flat timing (checks-15, with the window as source latency) the worst crossing keeps 12.4 ps of hold at FF and 121.4 ps of setup at SS, both from ``axi_clk`` to ``clk``, and the same with the ECO partition (checks-eco-15).
 Only the top has ``axi_clk``, and the partitions run on ``clk`` alone.
 
 5 Resets
@@ -141,15 +141,15 @@ The chains are given in the following table.
 =======  ========  ==============  ==========  ===========  ================
 Chain    Clock     Partition       Top flops   Length       Inversions
 =======  ========  ==============  ==========  ===========  ================
-0        clk       4,636           793         5,429        even
-1        clk       4,636           709         5,345        even
+0        clk       4,636           789         5,425        even
+1        clk       4,636           713         5,349        even
 2        clk       4,636           604         5,240        even
 3        clk       4,636           604         5,240        even
 4        axi_clk   none            39          39           odd
 =======  ========  ==============  ==========  ===========  ================
 
-The counts are those of release-1, whose netlists passed the scan shift check with 128 bits through every chain (checks-10), and of vrf-final-6 before it. With the ECO partition each partition's part of chains 0 to 3 holds 4,668 flops, 32 more (checks-eco-10).
-With the ECO partition, each partition chain holds 4,668 flops (32 more strobe flops), and chains 0 to 3 hold 5,461, 5,377, 5,272 and 5,272 flops; they passed the same check (checks-eco of eco-7).
+The counts are those of release 1.4, whose netlists passed the scan shift check with 128 bits through every chain (checks-15).
+With the ECO partition, each partition chain holds 4,668 flops (32 more strobe flops), and chains 0 to 3 hold 5,457, 5,381, 5,272 and 5,272 flops; they passed the same check (checks-eco-15).
 Every flop inverts, because SDFH has only a QN output. A bit therefore leaves ``scan_out[4]`` inverted and the other chains unchanged.
 From commit b4cb098 on, each chain enters its partition at its own port and the top's flops follow the partition's scan_out.
 
@@ -179,20 +179,19 @@ The figures of each level are given in the following table.
 =============  ==========  ===========  ==========  =================  ==================
 Level          Power       Current      IR share    IR measured        Run
 =============  ==========  ===========  ==========  =================  ==================
-``bankrow``    75.6 mW     108 mA       1.0%        VDD 0.726%,        bankrow-signoff-13
-                                                    VSS 0.731%
-``vrf``        336.8 mW    481 mA       2.0%        VDD 0.96%,         vrf-signoff-10
-                                                    VSS 1.03%
-``bankrow``    75.6 mW     108 mA       1.0%        VDD 0.723%,        bankrow-eco-signoff-7
-after the ECO                                       VSS 0.731%
-``vrf`` with   337.0 mW    481 mA       2.0%        VDD 0.96%,         vrf-eco-signoff-8
-the ECO                                             VSS 1.03%
+``bankrow``    71.6 mW     102 mA       1.0%        VDD 0.579%,        bankrow-signoff-15
+                                                    VSS 0.635%
+``vrf``        315.4 mW    451 mA       2.0%        VDD 0.737%,        vrf-signoff-13
+                                                    VSS 0.979%
+``bankrow``    71.6 mW     102 mA       1.0%        VDD 0.572%,        bankrow-eco-signoff-10
+after the ECO                                       VSS 0.621%
+``vrf`` with   315.3 mW    450 mA       2.0%        VDD 0.737%,        vrf-eco-signoff-11
+the ECO                                             VSS 0.979%
 =============  ==========  ===========  ==========  =================  ==================
 
-Of the block's 336.8 mW, the four partitions draw 302.3 mW at the figure of their own run, and the top's own cells 34.6 mW.
-Both levels meet their shares, and the drops of both levels add to 1.76% (IR split check of checks-12), within the rail's 3%.
-
-The main branch's run release-4, which is not released, gives the partition 71.6 mW (102 mA; VDD 0.579%, VSS 0.635%; bankrow-signoff-14) and the block 315.4 mW (451 mA; VDD 0.737%, VSS 0.979%; vrf-signoff-12), of which the top's own cells draw 28.8 mW; its drops add to 1.61% (checks-13). Its ECO partition has not been signed off.
+Of the block's 315.4 mW, the four partitions draw 286.6 mW at the figure of their own run, and the top's own cells 28.8 mW.
+Both levels meet their shares, and the drops of both levels add to 1.61% (IR split check of checks-15; 1.60% with the ECO, checks-eco-15), within the rail's 3%.
+Release 1.3 drew 336.8 mW (75.6 mW in each partition).
 
 8 Layers and the M6 reservation
 ===============================
@@ -209,9 +208,9 @@ M8, M9     top power grid, with the block's supply pins on M9
 =========  =======================================================================================
 
 A third of the M6 tracks over each partition is left to the top, in three bands across the lane half that lie outside the tile rows, because the bank buses need M6 over the tiles.
-The partition's abstract of release 1.3 shows these bands free and the partition's own M6 shapes as obstructions, so a parent can route M6 between those shapes; release 1.3's top does so in 73 short pieces at the partitions' spine edges (``make check-m6-cover``).
-On the main branch the abstract closes M6 outside the bands, except the supply straps and a notch at each M6 signal pin, with 0.096 um of clearance from each, and the top reads the same cover as its own routing blockages (design review finding Q). That abstract is not yet released.
-In checks-10, 36.4% of the M6 tracks of release-1's routed partition were free.
+From release 1.4 on, the partition's abstract closes M6 outside the bands, except the supply straps and a notch at each M6 signal pin, with 0.096 um of clearance from each, and the top reads the same cover as its own routing blockages (design review finding Q); no top M6 lies over a partition outside its bands (``make check-m6-cover``, checks-15 and checks-eco-15).
+The abstract of release 1.3 showed the bands free and the partition's own M6 shapes as obstructions, so a parent could route M6 between those shapes, and release 1.3's top does so in 73 short pieces at the partitions' spine edges.
+In checks-15, 33.5% of the M6 tracks of release 1.4's routed partition are free.
 The partition keeps all of M6 over its bank half, so M7 there has no way down; the top closes it to its global router and blocks it for its detailed router, which otherwise dropped wires from it onto the partition's M6 shapes beside the partition's edge (vrf-signoff-4, runs/vrf_signoff_5.rst).
 The block takes every metal layer, and the chip must route nothing over it.
 
@@ -283,16 +282,14 @@ The state of each level's views is given in the following table.
 =================  ========================  ==================================================
 Level              Database                  State
 =================  ========================  ==================================================
-``bankrow``        release-3 (as release-1)  written, signed off (bankrow-signoff-13)
-``bankrow_eco``    release-3's ECO step      written, signed off (bankrow-eco-signoff-7)
-                   (as eco-10)
-``vrf``            release-3                 written, signed off (vrf-signoff-10); with the
-                                             ECO partition routed again against its M6
-                                             shapes, signed off (vrf-eco-signoff-8)
+``bankrow``        release-5                 written, signed off (bankrow-signoff-15)
+``bankrow_eco``    release-5's ECO step      written, signed off (bankrow-eco-signoff-10)
+``vrf``            release-5                 written, signed off (vrf-signoff-13); with the
+                                             ECO partition on the same wires, signed off
+                                             (vrf-eco-signoff-11)
 =================  ========================  ==================================================
 
-The top of release-3 was placed, routed and signed off with the views of release-3's partition.
-The ECO partition keeps the frozen partition's outline, pins, pin order, macro placement and clock tree, but not every M6 shape of the frozen partition's abstract: outside the reserved bands the ECO can route M6 where the top has a wire (one short in vrf-eco-release-2 on release 1.1). Release 1.3's top with the ECO partition was therefore routed again with the ECO partition's M6 shapes as obstructions, and an integrator must not route M6 over the partition outside the reserved bands.
-With the closed abstract of the main branch, the ECO partition's abstract equals the frozen partition's (eco-power-trial-1), and the top with the ECO partition takes the top's database and wires as they are (``make vrf-eco``, ``build/vrf_eco``).
+The top of release-5 was placed, routed and signed off with the views of release-5's partition.
+The ECO partition keeps the frozen partition's outline, pins, pin order, macro placement and clock tree, but not every M6 shape of the frozen partition's abstract: outside the reserved bands the ECO can route M6 where the top has a wire (one short in vrf-eco-release-2 on release 1.1), so release 1.3's top with the ECO partition was routed again with the ECO partition's M6 shapes as obstructions. With the closed abstract of release 1.4, the ECO partition's abstract equals the frozen partition's (release-5's ``vrf-eco-gds`` step compares them), and the top with the ECO partition takes the top's database and wires as they are (``make vrf-eco``, ``build/vrf_eco``). An integrator must not route M6 over the partition outside the reserved bands.
 All four placements must use the ECO partition.
-The views of all three levels were built by the hand-off step of release-3's ``make signoff``.
+The views of all three levels were built by the hand-off step of release-5's ``make signoff``.

@@ -510,13 +510,13 @@ The worst points of run vrf-grid-ir-1 are such cells at the north end of the spi
 ------------------
 
 The power goals are 72.0 mW for the partition and 320.0 mW for the top with its four partitions, at TT on the workload, with and without the ECO.
-The power of each level by group of cells and nets is given in the following table, in mW, from ``scripts/power_breakdown.tcl`` on the sign-off runs of release 1.3 (bankrow-signoff-13, vrf-signoff-10) and of run release-4, the fourth ``make signoff`` from a clean checkout (bankrow-signoff-14 on commit a4777b3, vrf-signoff-12 on the top after the flavour step of commit d4da1f7).
-Release-4 is not a release: its ECO partition and the top with it were not signed off (``runs/release_run_4.rst``).
+The power of each level by group of cells and nets is given in the following table, in mW, from ``scripts/power_breakdown.tcl`` on the sign-off runs of release 1.3 (bankrow-signoff-13, vrf-signoff-10) and of release 1.4.
+The release 1.4 columns were measured on release-4's partition (bankrow-signoff-14) and on its top after the flavour step (vrf-signoff-12), whose final layouts release 1.4's build (run release-5) repeats byte for byte, with the same sign-off totals.
 Clock buffers include the macro branch and the far register buffers, and switching power is counted at the driver of each net.
 It rests on the typical-only macro model and is an estimate.
 
 ======================  ==============  ==============  ==============  ==============
-Group                   bankrow, 1.3    bankrow, r-4    vrf's own, 1.3  vrf's own, r-4
+Group                   bankrow, 1.3    bankrow, 1.4    vrf's own, 1.3  vrf's own, 1.4
 ======================  ==============  ==============  ==============  ==============
 Macros                  46.81           45.72           --              --
 Clock buffers           6.55            5.14            4.45            2.43
@@ -532,9 +532,9 @@ Logic                   4.76            4.72            4.16            4.20
 Total                   75.57           71.65           34.56           28.79
 ======================  ==============  ==============  ==============  ==============
 
-The top of release 1.3 draws 336.85 mW with its four partitions at 75.57 mW, and the top of release-4 315.38 mW with four partitions at 71.65 mW.
+The top of release 1.3 draws 336.85 mW with its four partitions at 75.57 mW, and the top of release 1.4 315.38 mW with four partitions at 71.65 mW.
 The macros take 1.345 pJ on each edge of either clock pin, enabled or not, so their clock pins are gated by the port enables (section 3).
-The partition's goal is met by 0.35 mW; the ECO adds about 0.04 mW (eco-power-signoff-1 on the trial partition).
+The partition's goal is met by 0.35 mW. With the ECO, release 1.4's partition draws 71.636 mW and the top 315.33 mW (bankrow-eco-signoff-10, vrf-eco-signoff-11).
 
 8 Clocks, resets and modes
 ==========================

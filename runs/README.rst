@@ -11,168 +11,183 @@ flow's own report of that stage gives it; sign-off figures are marked as
 such. Area is the standard-cell and macro area of the level, from its
 database.
 
-=====================  =======  ===========  ==================  ========  ========  =========  ====  =============
-Run                    Commit   Level        Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Ovfl  DRC / area
-=====================  =======  ===========  ==================  ========  ========  =========  ====  =============
-trial-synthesis        31da910  both         synthesis           --        --        --         --    see record
-bankrow-place-1        d148780  bankrow      placement           +121      0         --         0     -- / 5,286 um2
-vrf-place-1            673c38d  vrf          placement           +40.9     0         --         --    -- / 1,513 um2
-bankrow-route-1        e7ec9bb  bankrow      global route        +31.8     0         -2.1       0     --
-bankrow-final-1        16f485d  bankrow      GDS, views          +43.4     0         +8.5       0     0 / 5,899 um2
-vrf-cts-1              2c0658e  vrf          clock tree, repair  -7.5      -13.6     +8.0       --    --
-vrf-route-1            2c0658e  vrf          global route        --        --        --         >0    stopped
-bankrow-signoff-1      16f485d  bankrow      sign-off (whole)    +49.0     0         +8.4       --    see record
-bankrow-signoff-2      caee79d  bankrow      sign-off (whole)    +48.1     0         +8.5       --    DRC pass
-bankrow-signoff-3      00685c2  bankrow      sign-off (whole)    +39.0     0         +2.9       --    DRC pass
-vrf-route-2            00685c2  vrf          global route        +46.0     0         +3.6       0     --
-vrf-route-2 (detail)   00685c2  vrf          detailed route      --        --        --         --    3,002, stopped
-bankrow-signoff-4      4dd7082  bankrow      sign-off (whole)    +34.1     0         +6.2       --    DRC pass
-vrf-route-3            a616ab8  vrf          detailed route      -18.7     -56.2     -76.2      0     0, stopped
-vrf-final-1            4b243b1  vrf          GDS                 +73.2     0         -12.5      0     1 / 2,199 um2
-vrf-signoff-1          4b243b1  vrf          sign-off (whole)    +73.2     0         -12.5      --    72 markers
-vrf-place-2            f4b4885  vrf          placement           +81.6     0         --         --    -- / 2,439 um2
-vrf-route-4            2db0418  vrf          detailed route      +31.8     0         +2.2       0     0, stopped
-bankrow-signoff-5      (a)      bankrow      sign-off (whole)    +19.9     0         +3.5       0     DRC pass
-bankrow-signoff-6      990bb98  bankrow      sign-off (whole)    +20.4     0         +4.4       0     DRC pass
-vrf-final-2            0d1483b  vrf          GDS                 -2.9      -2.9      +10.6      0     0 / 3,296 um2
-vrf-signoff-2          0d1483b  vrf          sign-off (whole)    -2.9      -2.9      +10.6      --    DRC pass
-bankrow-final-7a       1efb9c6  bankrow      detailed route      +28.7     0         +3.4       0     stopped
-bankrow-final-7b       e2f5c07  bankrow      setup repair        +28.7     0         +3.4       0     stopped
-bankrow-signoff-7      41fdfef  bankrow      sign-off (whole)    +26.8     0         +3.4       0     DRC pass
-vrf-final-3a           41fdfef  vrf          GDS                 +49.7     0         +9.3       0     0 / 3,096 um2
-vrf-final-3            41fdfef  vrf          detailed route      +59.0     0         -8.9       0     stopped
-vrf-signoff-3          41fdfef  vrf          sign-off (whole)    +58.0     0         -1.4       --    DRC pass
-eco-1                  41fdfef  bankrow_eco  detailed route      --        --        --         --    stopped
-eco-2                  6f59517  bankrow_eco  detailed route      --        --        --         --    stopped
-eco-3                  8d40511  bankrow_eco  GDS, views          +38.4     0         +3.1       --    0 / 174 added
-bankrow-eco-signoff-1  8d40511  bankrow_eco  sign-off (whole)    --        --        --         --    DRC pass (record)
-vrf-eco-signoff-1      8d40511  vrf_eco      sign-off (whole)    --        --        --         --    see record
-ir-probe-1             61dc1dc  bankrow      IR probe (by hand)  --        --        --         --    VDD 0.84%
-bankrow-signoff-8      8ad8273  bankrow      sign-off (whole)    +41.6     0         +6.1       0     PASS
-bankrow-release-1      f1e6343  bankrow      sign-off --release  +41.6     0         +6.1       --    PASS
-vrf-trial-4            23711ff  vrf          route fix           +47.7     0         +12.0      0     stopped (memory)
-vrf-final-4            0496fd7  vrf          GDS                 +46.1     0         +11.9      0     6 / 19,413 cells
-vrf-signoff-4          0496fd7  vrf          sign-off (whole)    +44.5     0         +11.9      --    DRC pass
-flat-vs-views-2        0496fd7  both         flat timing         +25.8     0         +7.0       --    see record
-eco-4                  c195a74  bankrow_eco  detailed route      --        --        --         --    444, stopped
-eco-5                  c791c7a  bankrow_eco  detailed route      --        --        --         --    444, stopped
-vrf-final-5            1a2a1c0  vrf          detailed route      --        --        --         0     941, stopped
-eco-6                  1a2a1c0  bankrow_eco  detailed route      --        --        --         --    489, stopped
-vrf-final-6            8237bc0  vrf          GDS                 +49.7     0         +11.9      0     0 / 19,487 cells
-vrf-signoff-5          8237bc0  vrf          sign-off (whole)    +52.4     0         +11.9      --    PASS
-vrf-release-1          2d6727a  vrf          sign-off --release  +52.4     0         +11.9      --    PASS
-vrf-checks-6           2d6727a  both         project checks      +43.2     0         +3.4       --    all pass
-eco-7                  ac78694  bankrow_eco  GDS, views          +48.7     0         +5.8       0     0 / 315 changed
-bankrow-eco-signoff-2  ac78694  bankrow_eco  sign-off (whole)    +44.2     0         +5.8       --    PASS
-vrf-eco-signoff-2      ac78694  vrf_eco      sign-off (whole)    +52.4     0         +10.6      --    PASS
-checks-eco-7           71fad1e  both         project checks      +40.9     0         +2.4       --    all pass
-bankrow-eco-release-1  21faa67  bankrow_eco  sign-off --release  +44.2     0         +5.8       --    PASS
-vrf-eco-release-1      9371edc  vrf_eco      sign-off --release  +52.4     0         +10.6      --    PASS
-bankrow-signoff-9      f87a6a2  bankrow      sign-off (whole)    +62.8     0         +8.5       0     FAIL: ir
-ir-probe-2             3227295  bankrow      grid probe          --        --        --         --    VDD 0.743%
-eco-8                  ac78694  bankrow_eco  GDS, views           +71.4     0         +7.6       0     0 / 0.99%
-bankrow-eco-signoff-3  014c7d9  bankrow_eco  sign-off (whole)     +63.6     0         +8.3       --    FAIL: 4 checks
-vrf-final-7            cb9cd38  vrf          GDS                 +44.7     0         +11.5      0     0 markers
-vrf-signoff-6          cb9cd38  vrf          sign-off (whole)    +50.5     0         +11.5      --    FAIL: levels
-vrf-eco-signoff-3      014c7d9  vrf_eco      sign-off (whole)    +48.9     0         +5.5       --    FAIL: lvs, levels
-flat-vs-views-3        cb9cd38  both         view comparison     --        --        --         --    budgets valid
-checks-9               cb9cd38  both         project checks      +66.7     0         -2.9       --    flat hold FAIL
-checks-eco-8           014c7d9  both         project checks      +71.5     0         -6.0       --    flat hold FAIL
-cells-added-2          cb9cd38  both         cell count          --        --        --         --    111,312 cells
-bankrow-signoff-10     90d6aea  bankrow      sign-off (whole)    +64.3     0         +8.8       0     FAIL: clocks
-release-1              209828a  all          make signoff        --        --        --         --    8 of 11 steps
-bankrow-final-11       209828a  bankrow      GDS, views          +53.1     0         +6.8       0     0 / 5,573 um2
-bankrow-signoff-11     209828a  bankrow      sign-off (whole)    +54.6     0         +6.8       0     FAIL: stale row
-bankrow-signoff-11b    3b6c599  bankrow      sign-off (whole)    +54.6     0         +6.8       0     PASS
-vrf-final-8            209828a  vrf          GDS                 +41.5     0         +11.8      0     0 markers
-vrf-signoff-7          3b6c599  vrf          sign-off (whole)    +41.4     0         +11.3      --    PASS
-eco-9                  209828a  bankrow_eco  GDS, views           +48.4     0         +9.6       0     0 / 1.31%
-bankrow-eco-signoff-4  3b6c599  bankrow_eco  sign-off (whole)    +57.0     0         +6.3       0     FAIL: 3 checks
-vrf-eco-signoff-4      3b6c599  vrf_eco      sign-off (whole)    +41.4     0         +9.0       --    FAIL: levels
-checks-10              3b6c599  both         project checks      +41.4     0         +5.3       --    all pass
-checks-eco-9           3b6c599  both         project checks      +41.4     0         +4.0       --    all pass
-flat-vs-views-4        3b6c599  both         view comparison     --        --        --         --    budgets missed
-flat-vs-views-4e       f02b977  both         view comparison     --        --        --         --    budgets missed
-bankrow-release-2      3b6c599  bankrow      sign-off --release  +54.6     0         +6.8       0     PASS
-vrf-release-2          3b6c599  vrf          sign-off --release  +41.4     0         +11.3      --    PASS
-eco-10                 4c48df4  bankrow_eco  GDS, views           +56.0     0         +9.8       0     0 / 0.78%
-bankrow-eco-signoff-5  f02b977  bankrow_eco  sign-off (whole)    +56.4     0         +8.0       0     PASS
-bankrow-eco-release-2  f02b977  bankrow_eco  sign-off --release  +56.4     0         +8.0       0     PASS
-vrf-eco-release-2      f02b977  vrf_eco      sign-off --release  +41.4     0         +9.2       --    FAIL: lvs
-checks-eco-10          f02b977  both         project checks      +41.4     0         +3.3       --    all pass
-vrf-eco-signoff-5      fe1c3b9  vrf_eco      sign-off (whole)    +41.3     0         +9.2       --    PASS
-views-trial-1          abd2eda  bankrow      views (by hand)     --        --        --         --    691 arcs raised
-vrf-cts-trial-1        fe1c3b9  vrf          global route        +19.7     0         +6.8       0     stopped
-vrf-cts-trial-2        abd2eda  vrf          global route        +22.0     0         +8.0       0     stopped
-release-2              abd2eda  all          make signoff        --        --        --         --    5 pass, 1 FAIL, stopped
-bankrow-final-12       abd2eda  bankrow      GDS, views          +53.1     0         +6.8       0     0 / 5,573 um2
-bankrow-signoff-12     abd2eda  bankrow      sign-off (whole)    +54.6     0         +6.8       0     PASS
-vrf-final-9            abd2eda  vrf          GDS                 -2.9      -2.9      +11.5      0     0 markers
-vrf-signoff-8          abd2eda  vrf          sign-off (whole)    -4.1      -4.1      +11.5      --    FAIL: slack, record
-eco-11                 abd2eda  bankrow_eco  GDS, views           +56.0     0         +9.8       0     0 / 0.78%
-bankrow-eco-signoff-6  abd2eda  bankrow_eco  sign-off (whole)    +56.4     0         +8.0       0     PASS
-vrf-final-9b           606fd49  vrf          hold fix, GDS       +14.0     0         +11.5      0     0 markers
-vrf-signoff-9          606fd49  vrf          sign-off (whole)    +12.8     0         +11.5      --    PASS
-vrf-eco-route-2        606fd49  vrf_eco      route against ECO   +16.8     0         +9.3       0     0 markers
-vrf-eco-signoff-6      4f42d4f  vrf_eco      sign-off (whole)    +15.6     0         +9.3       --    FAIL: stale row
-vrf-eco-signoff-7      5880510  vrf_eco      sign-off (whole)    +15.6     0         +9.3       --    PASS
-checks-11              4f42d4f  both         project checks      +43.3     0         +5.5       --    budgets FAIL
-checks-eco-11          4f42d4f  both         project checks      +43.3     0         +4.1       --    budgets FAIL
-views-trial-2          (b)      bankrow      views (by hand)     --        --        --         --    1,958 arcs raised
-vrf-floor-trial-1      (b)      vrf          global route        -6.9      -703.4    +4.0       0     not kept
-vrf-branch-trial-1     7b03621  vrf          global route        +30.2     0         +6.4       0     kept
-vrf-branch-trial-2     7b03621  vrf          detailed route      +14.6     0         +3.5       0     stopped
-release-3              7b03621  all          make signoff        --        --        --         --    11 of 11 pass
-bankrow-final-13       7b03621  bankrow      GDS, views          +53.1     0         +6.8       0     0 / 5,573 um2
-bankrow-signoff-13     7b03621  bankrow      sign-off (whole)    +54.6     0         +6.8       0     PASS
-vrf-final-10           7b03621  vrf          GDS                 +20.5     0         +4.1       0     0 markers
-vrf-signoff-10         7b03621  vrf          sign-off (whole)    +16.9     0         +4.1       --    PASS
-eco-12                 7b03621  bankrow_eco  GDS, views           +56.0     0         +9.8       0     0 / 0.78%
-bankrow-eco-signoff-7  7b03621  bankrow_eco  sign-off (whole)    +56.4     0         +8.0       0     PASS
-vrf-eco-route-3        7b03621  vrf_eco      route against ECO   +23.3     0         +4.0       0     0 markers
-vrf-eco-signoff-8      7b03621  vrf_eco      sign-off (whole)    +19.7     0         +4.0       --    PASS
-checks-12              7b03621  both         project checks      +43.3     0         +5.8       --    all pass
-checks-eco-12          7b03621  both         project checks      +43.3     0         +3.6       --    all pass
-vrf-signoff-11         7b03621  vrf          sign-off --record   +16.9     0         +4.1       --    PASS
-vrf-eco-signoff-9      7b03621  vrf_eco      sign-off --record   +19.7     0         +4.0       --    PASS
-power-breakdown-1      7b03621  both         power by kind       --        --        --         --    see record
-cts-power-trial-1      7b03621  both         clock tree          --        --        --         --    see record
-vrf-place-power-1      bf39bc3  vrf          placement           +90.8     0         --         --    -- / 2,117 um2
-bankrow-power-trial-1  029c02e  bankrow      GDS, views          +44.0     0         +6.8       0     0 / (c)
-power-signoff-1        029c02e  bankrow      sign-off (whole)    +41.8     0         +6.8       --    FAIL (c)
-eco-power-trial-1      029c02e  bankrow_eco  ECO, views          --        --        --         --    1.01% (c)
-eco-power-signoff-1    029c02e  bankrow_eco  sign-off (whole)    +41.2     0         +9.8       --    FAIL (c)
-cts-power-trial-2      0438c8e  bankrow      clock tree, GR      --        --        --         --    see record
-bankrow-power-trial-2  0438c8e  bankrow      detailed route      +13.8     0         -71.4      0     27, killed (d)
-cts-power-trial-3      a4777b3  bankrow      clock tree, GR      +16.2     0         -25.6      0     see record
-release-4              a4777b3  all          make signoff        --        --        --         --    3 pass, 3 FAIL (e)
-bankrow-final-r4       a4777b3  bankrow      GDS, views          +26.6     0         +10.5      0     0 / --
-signoff-bankrow-r4     a4777b3  bankrow      sign-off (whole)    +26.9     0         +10.5      --    FAIL (e)
-bankrow-signoff-14     a4777b3  bankrow      sign-off (whole)    +26.9     0         +10.5      --    PASS
-vrf-final-r4           a4777b3  vrf          GDS                 +7.0      0         +11.9      0     0 / --
-signoff-vrf-r4         a4777b3  vrf          sign-off (whole)    -0.9      -0.9      +11.9      --    FAIL (e)
-checks-13              a4777b3  both         project checks      +34.1     0         +5.8       --    all pass
-eco-r4                 a4777b3  bankrow_eco  ECO, detail route   --        --        --         0     6,208, stopped
-drprobe-1              a4777b3  bankrow_eco  detailed route      --        --        --         0     marker report
-eco-ndr-1              951e19f  bankrow_eco  ECO, views          +31.8     0         +8.8       0     0.91% (e)
-bankrow-eco-signoff-8  951e19f  bankrow_eco  sign-off (whole)    +36.6     0         +8.8       --    FAIL (e)
-vrf-flavour-1          d4da1f7  vrf          hold fix, GDS       +17.3     0         +11.9      0     0 / --
-vrf-signoff-12         d4da1f7  vrf          sign-off (whole)    +9.4      0         +11.9      --    PASS
-checks-14              d4da1f7  both         project checks      +44.4     0         +5.8       --    all pass
-cells-added-3          c86d5af  both         cell count          --        --        --         --    109,269 cells
-power-breakdown-2      d4da1f7  both         power by kind       --        --        --         --    see record
-bankrow-eco-frozen-1   c4e3d83  bankrow_eco  sign-off --only     --        --        --         --    FAIL (f)
-bankrow-eco-signoff-9  c4e3d83  bankrow_eco  sign-off (whole)    +36.6     0         +8.8       --    PASS
-vrf-eco-r4             27969f9  vrf_eco      GDS                 +17.3     0         +11.9      --    -- / --
-vrf-eco-signoff-10     c4e3d83  vrf_eco      sign-off --record   +21.9     0         +11.6      --    PASS
-checks-eco-14          c4e3d83  both         checks with ECO     +56.4     0         +5.9       --    all pass
-vrf-power-trial-1      f176802  vrf          detailed route      --        --        --         0     1,070, stopped
-vrf-power-trial-2      21d85c4  vrf          detailed route      --        --        --         0     8,404, stopped
-vrf-power-trial-3      8022a37  vrf          detailed route      --        --        --         0     4,736, stopped
-vrf-power-trial-4      33e68ac  vrf          GDS                 +13.3     0         +2.3       0     0 / 2,616 um2
-vrf-power-signoff-1    33e68ac  vrf          sign-off (whole)    +6.5      0         +2.3       --    FAIL (c)
-vrf-eco-power-sign-1   33e68ac  vrf_eco      sign-off (whole)    +6.0      0         +2.8       --    FAIL (c)
-=====================  =======  ===========  ==================  ========  ========  =========  ====  =============
+======================  =======  ===========  ==================  ========  ========  =========  ====  =============
+Run                     Commit   Level        Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Ovfl  DRC / area
+======================  =======  ===========  ==================  ========  ========  =========  ====  =============
+trial-synthesis         31da910  both         synthesis           --        --        --         --    see record
+bankrow-place-1         d148780  bankrow      placement           +121      0         --         0     -- / 5,286 um2
+vrf-place-1             673c38d  vrf          placement           +40.9     0         --         --    -- / 1,513 um2
+bankrow-route-1         e7ec9bb  bankrow      global route        +31.8     0         -2.1       0     --
+bankrow-final-1         16f485d  bankrow      GDS, views          +43.4     0         +8.5       0     0 / 5,899 um2
+vrf-cts-1               2c0658e  vrf          clock tree, repair  -7.5      -13.6     +8.0       --    --
+vrf-route-1             2c0658e  vrf          global route        --        --        --         >0    stopped
+bankrow-signoff-1       16f485d  bankrow      sign-off (whole)    +49.0     0         +8.4       --    see record
+bankrow-signoff-2       caee79d  bankrow      sign-off (whole)    +48.1     0         +8.5       --    DRC pass
+bankrow-signoff-3       00685c2  bankrow      sign-off (whole)    +39.0     0         +2.9       --    DRC pass
+vrf-route-2             00685c2  vrf          global route        +46.0     0         +3.6       0     --
+vrf-route-2 (detail)    00685c2  vrf          detailed route      --        --        --         --    3,002, stopped
+bankrow-signoff-4       4dd7082  bankrow      sign-off (whole)    +34.1     0         +6.2       --    DRC pass
+vrf-route-3             a616ab8  vrf          detailed route      -18.7     -56.2     -76.2      0     0, stopped
+vrf-final-1             4b243b1  vrf          GDS                 +73.2     0         -12.5      0     1 / 2,199 um2
+vrf-signoff-1           4b243b1  vrf          sign-off (whole)    +73.2     0         -12.5      --    72 markers
+vrf-place-2             f4b4885  vrf          placement           +81.6     0         --         --    -- / 2,439 um2
+vrf-route-4             2db0418  vrf          detailed route      +31.8     0         +2.2       0     0, stopped
+bankrow-signoff-5       (a)      bankrow      sign-off (whole)    +19.9     0         +3.5       0     DRC pass
+bankrow-signoff-6       990bb98  bankrow      sign-off (whole)    +20.4     0         +4.4       0     DRC pass
+vrf-final-2             0d1483b  vrf          GDS                 -2.9      -2.9      +10.6      0     0 / 3,296 um2
+vrf-signoff-2           0d1483b  vrf          sign-off (whole)    -2.9      -2.9      +10.6      --    DRC pass
+bankrow-final-7a        1efb9c6  bankrow      detailed route      +28.7     0         +3.4       0     stopped
+bankrow-final-7b        e2f5c07  bankrow      setup repair        +28.7     0         +3.4       0     stopped
+bankrow-signoff-7       41fdfef  bankrow      sign-off (whole)    +26.8     0         +3.4       0     DRC pass
+vrf-final-3a            41fdfef  vrf          GDS                 +49.7     0         +9.3       0     0 / 3,096 um2
+vrf-final-3             41fdfef  vrf          detailed route      +59.0     0         -8.9       0     stopped
+vrf-signoff-3           41fdfef  vrf          sign-off (whole)    +58.0     0         -1.4       --    DRC pass
+eco-1                   41fdfef  bankrow_eco  detailed route      --        --        --         --    stopped
+eco-2                   6f59517  bankrow_eco  detailed route      --        --        --         --    stopped
+eco-3                   8d40511  bankrow_eco  GDS, views          +38.4     0         +3.1       --    0 / 174 added
+bankrow-eco-signoff-1   8d40511  bankrow_eco  sign-off (whole)    --        --        --         --    DRC pass (record)
+vrf-eco-signoff-1       8d40511  vrf_eco      sign-off (whole)    --        --        --         --    see record
+ir-probe-1              61dc1dc  bankrow      IR probe (by hand)  --        --        --         --    VDD 0.84%
+bankrow-signoff-8       8ad8273  bankrow      sign-off (whole)    +41.6     0         +6.1       0     PASS
+bankrow-release-1       f1e6343  bankrow      sign-off --release  +41.6     0         +6.1       --    PASS
+vrf-trial-4             23711ff  vrf          route fix           +47.7     0         +12.0      0     stopped (memory)
+vrf-final-4             0496fd7  vrf          GDS                 +46.1     0         +11.9      0     6 / 19,413 cells
+vrf-signoff-4           0496fd7  vrf          sign-off (whole)    +44.5     0         +11.9      --    DRC pass
+flat-vs-views-2         0496fd7  both         flat timing         +25.8     0         +7.0       --    see record
+eco-4                   c195a74  bankrow_eco  detailed route      --        --        --         --    444, stopped
+eco-5                   c791c7a  bankrow_eco  detailed route      --        --        --         --    444, stopped
+vrf-final-5             1a2a1c0  vrf          detailed route      --        --        --         0     941, stopped
+eco-6                   1a2a1c0  bankrow_eco  detailed route      --        --        --         --    489, stopped
+vrf-final-6             8237bc0  vrf          GDS                 +49.7     0         +11.9      0     0 / 19,487 cells
+vrf-signoff-5           8237bc0  vrf          sign-off (whole)    +52.4     0         +11.9      --    PASS
+vrf-release-1           2d6727a  vrf          sign-off --release  +52.4     0         +11.9      --    PASS
+vrf-checks-6            2d6727a  both         project checks      +43.2     0         +3.4       --    all pass
+eco-7                   ac78694  bankrow_eco  GDS, views          +48.7     0         +5.8       0     0 / 315 changed
+bankrow-eco-signoff-2   ac78694  bankrow_eco  sign-off (whole)    +44.2     0         +5.8       --    PASS
+vrf-eco-signoff-2       ac78694  vrf_eco      sign-off (whole)    +52.4     0         +10.6      --    PASS
+checks-eco-7            71fad1e  both         project checks      +40.9     0         +2.4       --    all pass
+bankrow-eco-release-1   21faa67  bankrow_eco  sign-off --release  +44.2     0         +5.8       --    PASS
+vrf-eco-release-1       9371edc  vrf_eco      sign-off --release  +52.4     0         +10.6      --    PASS
+bankrow-signoff-9       f87a6a2  bankrow      sign-off (whole)    +62.8     0         +8.5       0     FAIL: ir
+ir-probe-2              3227295  bankrow      grid probe          --        --        --         --    VDD 0.743%
+eco-8                   ac78694  bankrow_eco  GDS, views           +71.4     0         +7.6       0     0 / 0.99%
+bankrow-eco-signoff-3   014c7d9  bankrow_eco  sign-off (whole)     +63.6     0         +8.3       --    FAIL: 4 checks
+vrf-final-7             cb9cd38  vrf          GDS                 +44.7     0         +11.5      0     0 markers
+vrf-signoff-6           cb9cd38  vrf          sign-off (whole)    +50.5     0         +11.5      --    FAIL: levels
+vrf-eco-signoff-3       014c7d9  vrf_eco      sign-off (whole)    +48.9     0         +5.5       --    FAIL: lvs, levels
+flat-vs-views-3         cb9cd38  both         view comparison     --        --        --         --    budgets valid
+checks-9                cb9cd38  both         project checks      +66.7     0         -2.9       --    flat hold FAIL
+checks-eco-8            014c7d9  both         project checks      +71.5     0         -6.0       --    flat hold FAIL
+cells-added-2           cb9cd38  both         cell count          --        --        --         --    111,312 cells
+bankrow-signoff-10      90d6aea  bankrow      sign-off (whole)    +64.3     0         +8.8       0     FAIL: clocks
+release-1               209828a  all          make signoff        --        --        --         --    8 of 11 steps
+bankrow-final-11        209828a  bankrow      GDS, views          +53.1     0         +6.8       0     0 / 5,573 um2
+bankrow-signoff-11      209828a  bankrow      sign-off (whole)    +54.6     0         +6.8       0     FAIL: stale row
+bankrow-signoff-11b     3b6c599  bankrow      sign-off (whole)    +54.6     0         +6.8       0     PASS
+vrf-final-8             209828a  vrf          GDS                 +41.5     0         +11.8      0     0 markers
+vrf-signoff-7           3b6c599  vrf          sign-off (whole)    +41.4     0         +11.3      --    PASS
+eco-9                   209828a  bankrow_eco  GDS, views           +48.4     0         +9.6       0     0 / 1.31%
+bankrow-eco-signoff-4   3b6c599  bankrow_eco  sign-off (whole)    +57.0     0         +6.3       0     FAIL: 3 checks
+vrf-eco-signoff-4       3b6c599  vrf_eco      sign-off (whole)    +41.4     0         +9.0       --    FAIL: levels
+checks-10               3b6c599  both         project checks      +41.4     0         +5.3       --    all pass
+checks-eco-9            3b6c599  both         project checks      +41.4     0         +4.0       --    all pass
+flat-vs-views-4         3b6c599  both         view comparison     --        --        --         --    budgets missed
+flat-vs-views-4e        f02b977  both         view comparison     --        --        --         --    budgets missed
+bankrow-release-2       3b6c599  bankrow      sign-off --release  +54.6     0         +6.8       0     PASS
+vrf-release-2           3b6c599  vrf          sign-off --release  +41.4     0         +11.3      --    PASS
+eco-10                  4c48df4  bankrow_eco  GDS, views           +56.0     0         +9.8       0     0 / 0.78%
+bankrow-eco-signoff-5   f02b977  bankrow_eco  sign-off (whole)    +56.4     0         +8.0       0     PASS
+bankrow-eco-release-2   f02b977  bankrow_eco  sign-off --release  +56.4     0         +8.0       0     PASS
+vrf-eco-release-2       f02b977  vrf_eco      sign-off --release  +41.4     0         +9.2       --    FAIL: lvs
+checks-eco-10           f02b977  both         project checks      +41.4     0         +3.3       --    all pass
+vrf-eco-signoff-5       fe1c3b9  vrf_eco      sign-off (whole)    +41.3     0         +9.2       --    PASS
+views-trial-1           abd2eda  bankrow      views (by hand)     --        --        --         --    691 arcs raised
+vrf-cts-trial-1         fe1c3b9  vrf          global route        +19.7     0         +6.8       0     stopped
+vrf-cts-trial-2         abd2eda  vrf          global route        +22.0     0         +8.0       0     stopped
+release-2               abd2eda  all          make signoff        --        --        --         --    5 pass, 1 FAIL, stopped
+bankrow-final-12        abd2eda  bankrow      GDS, views          +53.1     0         +6.8       0     0 / 5,573 um2
+bankrow-signoff-12      abd2eda  bankrow      sign-off (whole)    +54.6     0         +6.8       0     PASS
+vrf-final-9             abd2eda  vrf          GDS                 -2.9      -2.9      +11.5      0     0 markers
+vrf-signoff-8           abd2eda  vrf          sign-off (whole)    -4.1      -4.1      +11.5      --    FAIL: slack, record
+eco-11                  abd2eda  bankrow_eco  GDS, views           +56.0     0         +9.8       0     0 / 0.78%
+bankrow-eco-signoff-6   abd2eda  bankrow_eco  sign-off (whole)    +56.4     0         +8.0       0     PASS
+vrf-final-9b            606fd49  vrf          hold fix, GDS       +14.0     0         +11.5      0     0 markers
+vrf-signoff-9           606fd49  vrf          sign-off (whole)    +12.8     0         +11.5      --    PASS
+vrf-eco-route-2         606fd49  vrf_eco      route against ECO   +16.8     0         +9.3       0     0 markers
+vrf-eco-signoff-6       4f42d4f  vrf_eco      sign-off (whole)    +15.6     0         +9.3       --    FAIL: stale row
+vrf-eco-signoff-7       5880510  vrf_eco      sign-off (whole)    +15.6     0         +9.3       --    PASS
+checks-11               4f42d4f  both         project checks      +43.3     0         +5.5       --    budgets FAIL
+checks-eco-11           4f42d4f  both         project checks      +43.3     0         +4.1       --    budgets FAIL
+views-trial-2           (b)      bankrow      views (by hand)     --        --        --         --    1,958 arcs raised
+vrf-floor-trial-1       (b)      vrf          global route        -6.9      -703.4    +4.0       0     not kept
+vrf-branch-trial-1      7b03621  vrf          global route        +30.2     0         +6.4       0     kept
+vrf-branch-trial-2      7b03621  vrf          detailed route      +14.6     0         +3.5       0     stopped
+release-3               7b03621  all          make signoff        --        --        --         --    11 of 11 pass
+bankrow-final-13        7b03621  bankrow      GDS, views          +53.1     0         +6.8       0     0 / 5,573 um2
+bankrow-signoff-13      7b03621  bankrow      sign-off (whole)    +54.6     0         +6.8       0     PASS
+vrf-final-10            7b03621  vrf          GDS                 +20.5     0         +4.1       0     0 markers
+vrf-signoff-10          7b03621  vrf          sign-off (whole)    +16.9     0         +4.1       --    PASS
+eco-12                  7b03621  bankrow_eco  GDS, views           +56.0     0         +9.8       0     0 / 0.78%
+bankrow-eco-signoff-7   7b03621  bankrow_eco  sign-off (whole)    +56.4     0         +8.0       0     PASS
+vrf-eco-route-3         7b03621  vrf_eco      route against ECO   +23.3     0         +4.0       0     0 markers
+vrf-eco-signoff-8       7b03621  vrf_eco      sign-off (whole)    +19.7     0         +4.0       --    PASS
+checks-12               7b03621  both         project checks      +43.3     0         +5.8       --    all pass
+checks-eco-12           7b03621  both         project checks      +43.3     0         +3.6       --    all pass
+vrf-signoff-11          7b03621  vrf          sign-off --record   +16.9     0         +4.1       --    PASS
+vrf-eco-signoff-9       7b03621  vrf_eco      sign-off --record   +19.7     0         +4.0       --    PASS
+power-breakdown-1       7b03621  both         power by kind       --        --        --         --    see record
+cts-power-trial-1       7b03621  both         clock tree          --        --        --         --    see record
+vrf-place-power-1       bf39bc3  vrf          placement           +90.8     0         --         --    -- / 2,117 um2
+bankrow-power-trial-1   029c02e  bankrow      GDS, views          +44.0     0         +6.8       0     0 / (c)
+power-signoff-1         029c02e  bankrow      sign-off (whole)    +41.8     0         +6.8       --    FAIL (c)
+eco-power-trial-1       029c02e  bankrow_eco  ECO, views          --        --        --         --    1.01% (c)
+eco-power-signoff-1     029c02e  bankrow_eco  sign-off (whole)    +41.2     0         +9.8       --    FAIL (c)
+cts-power-trial-2       0438c8e  bankrow      clock tree, GR      --        --        --         --    see record
+bankrow-power-trial-2   0438c8e  bankrow      detailed route      +13.8     0         -71.4      0     27, killed (d)
+cts-power-trial-3       a4777b3  bankrow      clock tree, GR      +16.2     0         -25.6      0     see record
+release-4               a4777b3  all          make signoff        --        --        --         --    3 pass, 3 FAIL (e)
+bankrow-final-r4        a4777b3  bankrow      GDS, views          +26.6     0         +10.5      0     0 / --
+signoff-bankrow-r4      a4777b3  bankrow      sign-off (whole)    +26.9     0         +10.5      --    FAIL (e)
+bankrow-signoff-14      a4777b3  bankrow      sign-off (whole)    +26.9     0         +10.5      --    PASS
+vrf-final-r4            a4777b3  vrf          GDS                 +7.0      0         +11.9      0     0 / --
+signoff-vrf-r4          a4777b3  vrf          sign-off (whole)    -0.9      -0.9      +11.9      --    FAIL (e)
+checks-13               a4777b3  both         project checks      +34.1     0         +5.8       --    all pass
+eco-r4                  a4777b3  bankrow_eco  ECO, detail route   --        --        --         0     6,208, stopped
+drprobe-1               a4777b3  bankrow_eco  detailed route      --        --        --         0     marker report
+eco-ndr-1               951e19f  bankrow_eco  ECO, views          +31.8     0         +8.8       0     0.91% (e)
+bankrow-eco-signoff-8   951e19f  bankrow_eco  sign-off (whole)    +36.6     0         +8.8       --    FAIL (e)
+vrf-flavour-1           d4da1f7  vrf          hold fix, GDS       +17.3     0         +11.9      0     0 / --
+vrf-signoff-12          d4da1f7  vrf          sign-off (whole)    +9.4      0         +11.9      --    PASS
+checks-14               d4da1f7  both         project checks      +44.4     0         +5.8       --    all pass
+cells-added-3           c86d5af  both         cell count          --        --        --         --    109,269 cells
+power-breakdown-2       d4da1f7  both         power by kind       --        --        --         --    see record
+bankrow-eco-frozen-1    c4e3d83  bankrow_eco  sign-off --only     --        --        --         --    FAIL (f)
+bankrow-eco-signoff-9   c4e3d83  bankrow_eco  sign-off (whole)    +36.6     0         +8.8       --    PASS
+vrf-eco-r4              27969f9  vrf_eco      GDS                 +17.3     0         +11.9      --    -- / --
+vrf-eco-signoff-10      c4e3d83  vrf_eco      sign-off --record   +21.9     0         +11.6      --    PASS
+checks-eco-14           c4e3d83  both         checks with ECO     +56.4     0         +5.9       --    all pass
+release-5               1223271  all          make signoff        --        --        --         --    11 of 11 (g)
+bankrow-final-r5        1223271  bankrow      GDS, views          +26.6     0         +10.5      0     0 / --
+bankrow-signoff-15      1223271  bankrow      sign-off (whole)    +26.9     0         +10.5      --    PASS
+vrf-final-r5            1223271  vrf          GDS                 +17.3     0         +11.9      0     0 / --
+vrf-signoff-13          1223271  vrf          sign-off (whole)    +9.4      0         +11.9      --    PASS
+eco-r5                  1223271  bankrow_eco  GDS, views          +31.9     0         +8.8       0     0 / 0.91%
+bankrow-eco-signoff-10  1223271  bankrow_eco  sign-off (whole)    +36.7     0         +8.8       --    PASS
+vrf-eco-gds-r5          1223271  vrf_eco      GDS                 +17.3     0         +11.9      --    -- / --
+vrf-eco-signoff-11      1223271  vrf_eco      sign-off (whole)    +22.0     0         +11.6      --    PASS
+checks-15               1223271  both         project checks      +44.4     0         +5.8       --    all pass
+checks-eco-15           1223271  both         checks with ECO     +56.5     0         +5.9       --    all pass
+bankrow-release-3       1223271  bankrow      sign-off --release  +26.9     0         +10.5      --    PASS
+bankrow-eco-release-3   1223271  bankrow_eco  sign-off --release  +36.7     0         +8.8       --    PASS
+vrf-release-3           1223271  vrf          sign-off --release  +9.4      0         +11.9      --    @VRF@
+vrf-eco-release-3       1223271  vrf_eco      sign-off --release  +22.0     0         +11.6      --    @VRFECO@
+vrf-power-trial-1       f176802  vrf          detailed route      --        --        --         0     1,070, stopped
+vrf-power-trial-2       21d85c4  vrf          detailed route      --        --        --         0     8,404, stopped
+vrf-power-trial-3       8022a37  vrf          detailed route      --        --        --         0     4,736, stopped
+vrf-power-trial-4       33e68ac  vrf          GDS                 +13.3     0         +2.3       0     0 / 2,616 um2
+vrf-power-signoff-1     33e68ac  vrf          sign-off (whole)    +6.5      0         +2.3       --    FAIL (c)
+vrf-eco-power-sign-1    33e68ac  vrf_eco      sign-off (whole)    +6.0      0         +2.8       --    FAIL (c)
+======================  =======  ===========  ==================  ========  ========  =========  ====  =============
 
 Stage figures of bankrow-final-1 come from the flow's detailed-route
 report; DRC is the router's own count. vrf-cts-1 and vrf-route-1 ran with
@@ -225,6 +240,10 @@ release-4's partition with the ECO of commit 951e19f and on the top of
 vrf-flavour-1. bankrow-eco-frozen-1 ran the frozen check alone with the
 renewed exceptions: every item passed, and it failed only on the three
 pending rows of that check, which were then removed.
+(g) Run release-5 (``release_run_5.rst``): a clean ``make signoff`` of
+commit 1223271, which built release 1.4. Its stage figures are the
+flow's own; the ``--release`` runs ran on its databases in folders of
+their own, with 2 to 4 threads beside the run's last steps.
 
 vrf-place-1 used a partition abstract made from the partition's clock-tree
 database for the top's own trial, since the hand-off views did not exist
@@ -305,3 +324,10 @@ yet; its figures are estimates.
 * ``power_trial_1.rst``: the partition rebuilt with the first power
   changes, its clock check misses, the clock tree trials that followed,
   the top trials on the closed M6 abstract and the ECO on the trial.
+* ``release_run_4.rst``: the first clean ``make signoff`` of the power
+  changes (release-4), the flavour step and the ECO's clock rule that
+  followed it, and the ECO partition's frozen exceptions renewed.
+* ``power_breakdown_2.rst``: the power of release-4's levels (which
+  release 1.4 repeats) by kind of cell and net against release 1.3.
+* ``release_run_5.rst``: the fifth ``make signoff`` from a clean checkout
+  (release-5), which built release 1.4 with every step passed.

@@ -305,3 +305,7 @@ with the first routed round's 330 slew and capacitance misses of release-4
 standard cells without taps and fill (22,511 in each partition copy and
 19,225 in the top) and 32 macros, against 111,312 in cells-added-2 and the
 requirements' estimate of about 95,000.
+
+Release 1.4 (run release-5, ``release_run_5.rst``) repeats the final
+DEFs of both databases counted here byte for byte, so the count holds for
+release 1.4; it was not run again on release-5's folder.

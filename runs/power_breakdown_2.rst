@@ -10,9 +10,11 @@ power-breakdown-1) was run on the folders of bankrow-signoff-14
 (release-4's partition, commit a4777b3) and vrf-signoff-12 (release-4's
 top after the flavour step, commit d4da1f7), each 1 thread. Release-4 is
 the fourth ``make signoff`` from a clean checkout and not a release
-(``release_run_4.rst``); release 1.4 has not been built, so the table is
-given on the run from which the recorded figures now come. Both totals equal their sign-off
-runs' (71.647 and 315.38 mW).
+(``release_run_4.rst``). Both totals equal their sign-off runs' (71.647
+and 315.38 mW). Release 1.4 (run release-5, ``release_run_5.rst``)
+repeats both final DEFs byte for byte and its sign-off steps read the
+same totals, so the table holds for release 1.4; the breakdown was not
+run again on release-5's folders.
 
 2. Table
 ========
