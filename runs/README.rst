@@ -179,8 +179,8 @@ checks-15               1223271  both         project checks      +44.4     0   
 checks-eco-15           1223271  both         checks with ECO     +56.5     0         +5.9       --    all pass
 bankrow-release-3       1223271  bankrow      sign-off --release  +26.9     0         +10.5      --    PASS
 bankrow-eco-release-3   1223271  bankrow_eco  sign-off --release  +36.7     0         +8.8       --    PASS
-vrf-release-3           1223271  vrf          sign-off --release  +9.4      0         +11.9      --    @VRF@
-vrf-eco-release-3       1223271  vrf_eco      sign-off --release  +22.0     0         +11.6      --    @VRFECO@
+vrf-release-3           1223271  vrf          sign-off --release  +9.4      0         +11.9      --    PASS
+vrf-eco-release-3       1223271  vrf_eco      sign-off --release  +22.0     0         +11.6      --    PASS
 vrf-power-trial-1       f176802  vrf          detailed route      --        --        --         0     1,070, stopped
 vrf-power-trial-2       21d85c4  vrf          detailed route      --        --        --         0     8,404, stopped
 vrf-power-trial-3       8022a37  vrf          detailed route      --        --        --         0     4,736, stopped
