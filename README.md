@@ -2,7 +2,7 @@
 
 Portulaca-VRF is the polymorphic 2D vector register file of a matrix-vector core. It holds 16 KB of 64-bit elements in a 4x4 array of banks, each bank two copies of the ASAP7 1R1W macro `fakeregfile_128x64`. Eight 2D registers of 16x16 elements are read and written as rows, columns, the main diagonal, 4x4 blocks and transposed blocks, with 32 elements read and 16 written every cycle and a read latency of 9 cycles. The design is implemented in ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as four hardened bank-row partitions (`bankrow`, u_bankrow0 to u_bankrow3) around a top level (`vrf`) that holds the view decoder, the AXI4-Lite configuration registers and the exchange stations in a vertical spine.
 
-**Status: release 1.4 (tag `release-1.4`, see section 3 for its commit) is the signed-off release. It was built by the fifth `make signoff` from a clean checkout (run release-5, commit 1223271, `runs/release_run_5.rst`), in which all eleven steps passed, and its partition, top, ECO partition and top with the ECO partition give `SIGNOFF PASS`, in that run and again with `signoff run --release`. It meets the power goals: the partition draws 71.647 mW (goal 72.0) and the top with its four partitions 315.38 mW (goal 320.0), 71.636 and 315.33 mW with the ECO.** Release 1.3 (tag `release-1.3`, commit 58fb861) met every limit of its time but draws 75.57 and 336.85 mW. Release 1.2 (tag `release-1.2`) missed a budget maximum; release 1.1 (tag `release-1.1`) missed the minima and LVS with the ECO; release 1.0 (commit 295a38a) was built stage by stage.
+**Status: release 1.4 (tag `release-1.4`, commit 7770ddf) is the signed-off release. It was built by the fifth `make signoff` from a clean checkout (run release-5, commit 1223271, `runs/release_run_5.rst`), in which all eleven steps passed, and its partition, top, ECO partition and top with the ECO partition give `SIGNOFF PASS`, in that run and again with `signoff run --release`. It meets the power goals: the partition draws 71.647 mW (goal 72.0) and the top with its four partitions 315.38 mW (goal 320.0), 71.636 and 315.33 mW with the ECO.** Release 1.3 (tag `release-1.3`, commit 58fb861) met every limit of its time but draws 75.57 and 336.85 mW. Release 1.2 (tag `release-1.2`) missed a budget maximum; release 1.1 (tag `release-1.1`) missed the minima and LVS with the ECO; release 1.0 (commit 295a38a) was built stage by stage.
 
 The sign-off runs of release 1.4 are given in the following table.
 
@@ -76,7 +76,7 @@ Each step writes its log to `build/signoff_steps/STEP.log`. The target ends with
 
 ## 3. Open items
 
-`signoff/pending` has no rows: every limit and goal is met in release 1.4, with and without the ECO. The tag `release-1.4` marks the commit that landed the run's records; the build's commit is 1223271. What stays weak, or was not run, is listed here.
+`signoff/pending` has no rows: every limit and goal is met in release 1.4, with and without the ECO. The tag `release-1.4` (commit 7770ddf) marks the commit that landed the run's records; the build's commit is 1223271. What stays weak, or was not run, is listed here.
 
 * ECO: the merged gated trees' leaf nets inherit the tree's non-default rule; the ECO takes the rule off the kept clock nets that drive registers before its route (commit 951e19f), but the partition's own route still holds those leaf wires to double spacing, and the partition was not built again without it.
 * ECO: the patch matches registers by name. Synthesis merges the four banks' `write_enable_s6` registers into one and names it after bank 2 in the frozen netlist and after bank 0 in the ECO's, so the patch removes one register, places another and builds the cones that read it again (29 logic cells and 29 buffers removed). The frozen exceptions of `signoff/bankrow_eco.toml` name those cells of this build (`runs/release_run_4.rst`, section 7); another build of the partition can give them other names.
