@@ -44,6 +44,7 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
+      "+test=reset_touch",
       "+test=workload",
       "+test=random +seed=2"
     ]

@@ -80,7 +80,7 @@ module vrf (
   logic                   busy;
   logic                   drain_hold;
 
-  logic                   axi_in_reset;
+  logic                   both_reset;
   logic                   change_request;
   logic                   change_acknowledge;
   logic [3:0]             axi_map;
@@ -197,13 +197,13 @@ module vrf (
     .axi_rready         (axi_rready),
     .axi_rdata          (axi_rdata),
     .axi_rresp          (axi_rresp),
-    .core_reset_n       (core_reset_n),
+    .rst_n              (rst_n),
     .key_row            (key_row),
     .key_col            (key_col),
     .geom               (geom),
     .status             (status),
     .change_acknowledge (change_acknowledge),
-    .axi_in_reset       (axi_in_reset),
+    .both_reset         (both_reset),
     .change_request     (change_request),
     .axi_map            (axi_map),
     .axi_geom           (axi_geom),
@@ -213,7 +213,7 @@ module vrf (
   vrf_config_apply u_config_apply (
     .clk                (clk),
     .core_reset_n       (core_reset_n),
-    .axi_in_reset       (axi_in_reset),
+    .both_reset         (both_reset),
     .change_request     (change_request),
     .axi_map            (axi_map),
     .axi_geom           (axi_geom),

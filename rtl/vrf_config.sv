@@ -27,14 +27,14 @@ module vrf_config (
   output logic [31:0] axi_rdata,
   output logic [1:0]  axi_rresp,
 
-  input  logic        core_reset_n,
+  input  logic        rst_n,
   input  logic [1:0]  key_row,
   input  logic [1:0]  key_col,
   input  logic [3:0]  geom,
   input  logic [2:0]  status,
   input  logic        change_acknowledge,
 
-  output logic        axi_in_reset,
+  output logic        both_reset,
   output logic        change_request,
   output logic [3:0]  axi_map,
   output logic [3:0]  axi_geom,
@@ -67,6 +67,7 @@ module vrf_config (
   logic        write_known;
   logic        write_change;
   logic        change_open;
+  logic        both_low;
 
   logic        next_address_held;
   logic        next_data_held;
@@ -151,12 +152,16 @@ module vrf_config (
 
   // An AXI reset alone reloads the AXI copy from the applied copy and keeps
   // the request toggle, so an open change is finished by the core side with
-  // the reloaded values. With the core in reset as well both copies take
-  // their reset values.
+  // the reloaded values. Both resets are taken together only where this edge
+  // samples both ports low. The core side then follows one edge later from
+  // both_reset, so the two copies and the two toggles take their reset
+  // values from one decision.
+  assign both_low = ~axi_rst_n & ~rst_n;
+
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       axi_status_clear <= 3'd0;
-      if (!core_reset_n) begin
+      if (both_low) begin
         axi_map        <= MAP_RESET;
         axi_geom       <= GEOM_RESET;
         change_request <= 1'b0;
@@ -177,7 +182,7 @@ module vrf_config (
   end
 
   always_ff @(posedge axi_clk) begin
-    axi_in_reset <= ~axi_rst_n;
+    both_reset <= both_low;
   end
 
   // ==========================================================================

@@ -6,7 +6,7 @@ module vrf_config_apply (
   input  logic       clk,
   input  logic       core_reset_n,
 
-  input  logic       axi_in_reset,
+  input  logic       both_reset,
   input  logic       change_request,
   input  logic [3:0] axi_map,
   input  logic [3:0] axi_geom,
@@ -49,11 +49,12 @@ module vrf_config_apply (
   // ==========================================================================
 
   // A core reset alone reloads the applied copy from the AXI copy and
-  // completes a pending change, so the mapping survives it. With the AXI
-  // domain in reset as well both copies take their reset values.
+  // completes a pending change, so the mapping survives it. both_reset is
+  // the AXI side's decision that one axi_clk edge sampled both resets low,
+  // where the AXI copy and the request toggle took their reset values.
   (* keep *)
   always_ff @(posedge clk) begin
-    if (!core_reset_n && axi_in_reset) begin
+    if (both_reset) begin
       key_row            <= MAP_RESET[1:0];
       key_col            <= MAP_RESET[3:2];
       geom               <= GEOM_RESET;
@@ -76,7 +77,7 @@ module vrf_config_apply (
   for (genvar p = 0; p < 4; p++) begin : g_partition
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!core_reset_n && axi_in_reset) begin
+      if (both_reset) begin
         partition_key_row[p] <= MAP_RESET[1:0];
         partition_key_col[p] <= MAP_RESET[3:2];
       end else if (!core_reset_n || apply) begin

@@ -2180,6 +2180,7 @@ module vrf_tb;
       "reset_axi":  test_reset_axi();
       "reset_both": test_reset_both();
       "workload":   test_workload();
+      "reset_touch": test_reset_touch();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2195,5 +2196,64 @@ module vrf_tb;
     if (reads_checked == 0) fail("no read was checked");
     finish_run();
   end
+
+  // ==========================================================================
+  // test=reset_touch
+  // ==========================================================================
+
+  // A core reset and an AXI reset that no axi_clk edge samples low together
+  // each act alone, so MAP, GEOM and the mapping are kept. The AXI reset
+  // starts 0 to 3 edges after rst_n is first sampled high, or ends 1 to 4
+  // edges before rst_n is first sampled low, with and without traffic.
+  task automatic test_reset_touch();
+    int overlaps;
+    overlaps = both_reset_count;
+    for (int i = 0; i < 16; i++) begin
+      int  first;
+      int  lag;
+      bit  axi_first;
+      bit  busy;
+      lag       = (i % 8) % 4;
+      axi_first = (i % 8) >= 4;
+      busy      = i >= 8;
+
+      // Three changes, so the request toggle is odd unless a reset cleared it
+      set_map(1 + $urandom_range(14));
+      set_geom(5 + $urandom_range(2));
+      clear_status(0);
+      fill_register(0);
+      fill_register(3);
+      wait_quiet();
+      if (busy) start_traffic(100, 8'h1f, 0, 10, 5);
+      cycles(4);
+
+      first = edge_number + 6;
+      if (!axi_first) begin
+        if ((first + 4 + lag) % 2) first++;
+        core_reset_from  = first;
+        core_reset_until = first + 3;
+        axi_reset_from   = core_reset_until + 1 + lag;
+        axi_reset_until  = axi_reset_from + 2;
+      end else begin
+        if (first % 2) first++;
+        axi_reset_from   = first;
+        axi_reset_until  = first + 2;
+        core_reset_from  = axi_reset_until + 1 + lag;
+        core_reset_until = core_reset_from + 3;
+      end
+      note($sformatf("reset_touch: rst_n low at edges %0d..%0d, axi_rst_n low at edges %0d..%0d",
+                     core_reset_from, core_reset_until, axi_reset_from, axi_reset_until));
+      while (edge_number <= core_reset_until + 4 || edge_number <= axi_reset_until + 4) @(posedge clk);
+      if (busy) stop_traffic();
+
+      read_register(0);
+      read_register(3);
+      wait_quiet();
+      axi_read_check(ADDRESS_MAP);
+      axi_read_check(ADDRESS_GEOM);
+      axi_read_check(ADDRESS_STATUS);
+    end
+    if (both_reset_count != overlaps) fail($sformatf("coverage: %0d overlapping resets, expected none", both_reset_count - overlaps));
+  endtask
 
 endmodule
