@@ -118,7 +118,7 @@ hilomap -singleton -hicell $tie_high_cell H -locell $tie_low_cell L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
 
-tee -o $build_dir/synth_check.txt check -mapped
+tee -o $build_dir/synth_check.txt check -mapped -assert
 tee -o $build_dir/synth_stat.txt stat {*}$liberty_args
 
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v.tmp
