@@ -29,9 +29,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # Mode
 # ============================================================================
 
-# Shift holds the scan enable high: flops take SI, and every clock gate is
-# open through its SE pin.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en has no case analysis here. It switches between shift and capture
+# on this 10 ns clock, so its paths to the SE pins of the scan flops and
+# clock gates are timed in this mode, beside the SI and D paths of the flops.
 
 # ============================================================================
 # Drivers and loads

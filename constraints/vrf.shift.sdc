@@ -21,9 +21,9 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ============================================================================
 
-# Shift holds scan_en high for the whole mode: every scan flop takes its
-# scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en has no case analysis here. It switches between shift and capture
+# on this 10 ns clock, so its paths to the SE pins of the scan flops and
+# clock gates are timed in this mode, beside the SI and D paths of the flops.
 
 # ============================================================================
 # Derates
