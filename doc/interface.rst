@@ -227,7 +227,7 @@ The outcome of every other case in which two requests meet on one element, regis
    * - Case
      - Outcome
    * - rd0 and rd1 read one element in the same cycle
-     - Both return the same value, by section 4.1.
+     - Both return the same value, by section 4.1, once the element has been written.
    * - Two writes of one element
      - They are applied in acceptance order, byte by byte. Two writes are never accepted at the same edge.
    * - A write with strobe 0x00 on an element, and a read at offset 3
@@ -321,7 +321,7 @@ A write of MAP or GEOM with ``axi_wstrb[0]`` = 1, and a write of STATUS with ``a
 2. The request reaches the ``clk`` domain, and all ``cmd_*_ready`` outputs are lowered.
 3. The change waits until no accepted command is in flight, which is up to 9 cycles after the last acceptance.
 4. The applied copy is loaded from the AXI copy, or the STATUS bits are cleared.
-5. The acknowledge returns to the ``axi_clk`` domain, ready rises again, and B is sent.
+5. The acknowledge returns to the ``axi_clk`` domain, ready rises again, and B is sent. Outside a core reset, ready is high again before ``axi_bvalid`` rises.
 
 The rules seen at the ports are given in the following table.
 
@@ -390,19 +390,20 @@ The outcome at each edge is given in the following table.
    * - up to t0 - 10
      - Commands accepted complete normally.
    * - t0 - 9 to t0
-     - Commands accepted may or may not complete. A read may lose its valid, and if it returns, each element is a value that section 4.1 allows with each write of this window taken as made or not made. Each element of a write holds the old or the new value.
+     - Commands accepted may or may not complete. A read may lose its valid, on all four bits together, and if it returns, each element is a value that section 4.1 allows with each write of this window taken as made or not made. Each element of a write holds the old or the new value.
    * - after t0
      - All ``cmd_*_ready`` outputs are low, and no command is accepted.
-   * - after t0 + 9
-     - ``lane_rd*_valid`` is low until a read accepted after the reset returns.
+   * - t0 + 9 and later
+     - ``lane_rd*_valid`` is low until a read accepted after the reset returns. A read accepted at t0 does not return.
    * - t1 + 1
      - All ``cmd_*_ready`` outputs rise after this edge, together with the partitions' reset release.
    * - t1 + 2 and later
      - Commands are accepted and complete normally, from the first ready cycle on.
 
 A core reset flushes all pipelines, clears STATUS (including bits of commands from the window) and leaves the stored elements unchanged, except the writes of the window above.
+A STATUS read whose AR is accepted after edge t0 + 2 returns the cleared bits as 0.
 A configuration change pending at the reset is completed. The applied copy is loaded from the AXI copy, and B is sent.
-A configuration write made during the core reset is applied in the same way.
+A configuration write accepted at or before edge t1 is applied in the same way, by edge t1 + 1.
 The AXI ports are not affected.
 
 8.3 AXI reset
@@ -412,7 +413,7 @@ Let a0 be the first ``axi_clk`` edge at which ``axi_rst_n`` is sampled low, and 
 After a0, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low, and any transfer in progress is dropped without a response.
 No transfer is accepted before edge a1 + 1, and the first transfer after the reset completes normally.
 The AXI copy of MAP and GEOM is reloaded from the applied copy, so the mapping does not change.
-A configuration change whose B was not sent is abandoned, unless the ``clk`` domain had already applied it, and in both cases MAP and GEOM read back the applied values.
+A configuration change whose B was not sent is abandoned, unless the ``clk`` domain applied it at or before edge a0, and in both cases MAP and GEOM read back the applied values.
 STATUS, the view command ports and the stored elements are not affected, apart from ready rising again when an abandoned change stops draining.
 
 8.4 Both resets
@@ -420,7 +421,8 @@ STATUS, the view command ports and the stored elements are not affected, apart f
 
 When ``rst_n`` and ``axi_rst_n`` are both sampled low at 4 consecutive ``axi_clk`` edges, both copies of MAP and GEOM load their reset values (MAP 0, GEOM 8), STATUS is cleared, and each reset otherwise acts as in sections 8.2 and 8.3.
 At power-up both resets must overlap in this way.
-With a shorter overlap, the values of MAP and GEOM are not specified and must be written by software.
+With a shorter overlap, the values of MAP and GEOM are not specified and must be written by software, and they read back the values that the commands use.
+A core reset and an AXI reset that no ``axi_clk`` edge samples low together each act alone, as in sections 8.2 and 8.3, in either order and at any spacing.
 
 9 Verification plan
 ===================
@@ -452,5 +454,7 @@ Each run also checks the latency of section 2.3 and the values of section 4.1 fo
      - ``test=reset_axi``
    * - Both resets, power-up defaults, minimum overlap (section 8.4)
      - ``test=reset_both``
+   * - A core reset and an AXI reset without overlap, the AXI reset starting 0 to 3 edges after ``rst_n`` is first sampled high or ending 1 to 4 edges before it is first sampled low, with and without traffic (section 8.4)
+     - ``test=reset_touch``
    * - Throughput and latency figures, activity for power (sections 2.3, 2.5)
      - ``test=workload``
