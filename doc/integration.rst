@@ -153,7 +153,8 @@ With the ECO partition, each partition chain holds 4,668 flops (32 more strobe f
 Every flop inverts, because SDFH has only a QN output. A bit therefore leaves ``scan_out[4]`` inverted and the other chains unchanged.
 From commit b4cb098 on, each chain enters its partition at its own port and the top's flops follow the partition's scan_out.
 
-Shift runs at 100 MHz on both clock ports, with ``scan_en`` held high for the whole of shift mode.
+Shift runs at 100 MHz on both clock ports, with ``scan_en`` high.
+``scan_en`` switches between shift and capture with the port budget of shift mode (4.0 ns of the 10 ns period), and the shift constraints time it to every SE pin.
 In func, ``scan_en`` must be held low.
 
 7 Power

@@ -574,6 +574,7 @@ A write to MAP, GEOM or STATUS is carried to the ``clk`` domain by a toggle requ
 Both resets are active low and synchronous to their own clock, because no ASAP7 scan flop has an asynchronous reset.
 ``rst_n`` is registered at the top (reset register 1), and that register drives each partition's ``rst_n``, where it is registered again (reset register 2).
 ``cmd_*_ready`` is a register that falls right after the first edge at which ``rst_n`` is sampled low and rises only with the top's copy of reset register 2, so no command is accepted before the partitions leave reset.
+The configuration registers take both resets together only where one ``axi_clk`` edge samples ``rst_n`` and ``axi_rst_n`` low. The ``axi_clk`` side makes that decision from the two ports at its own edge and registers it, and the ``clk`` side loads the applied copy, the partition key copies and the acknowledge toggle from that register, so both copies and both toggles take their reset values from one decision.
 Data registers have no reset, and control registers (valid bits, states) have a synchronous reset.
 The outcome of each reset is specified in Portulaca-VRF Interface, section 8.
 
@@ -660,7 +661,9 @@ Ports          Dir.  Max    Min    Top uses        Partition uses   Top       Pa
 For an output the partition's earliest change is given, against a minimum of 0 ps.
 The top needs the exchange outputs up to 48.6 ps after the mean in release-3 (54.6 ps in release 1.2, 36.7 ps in flat-vs-views-2), because its stations are clocked later than the partitions at FF, and adds that hold delay itself, on the view's clock-to-output arcs.
 The top's use of an input runs from the copy's mean register clock arrival to the pin, and of an output from the pin to the top's capture, including its setup and uncertainty.
-``scan_en`` is held low in func mode, so it has no func path.
+``scan_en`` is held low in func mode, so it has no func path at sign-off.
+Its func maximum serves the layout flows alone, which lift the case analysis to buffer the enable and repair its hold, and time it over ten cycles.
+Sign-off times it in shift mode, where it switches.
 
 The lane maximum is the top's 377 ps port budget plus about 90 ps of port buffer and wire to the partition pin, and the lane output maximum is 377 ps plus about 50 ps.
 ``scan_in`` carries the top's 470 ps port budget for ``scan_in[p]`` and about 256 ps of wire from the north end of the spine to the south-east partition, which together leave the partition 183 ps.
@@ -677,7 +680,8 @@ The top's repair therefore puts the delay for these inputs on the branch of the 
 On release-3 the budget check finds every maximum and every minimum met in all four placements, with and without the ECO. The least margins are 8.3 ps on a minimum (``cmd``, ``u_bankrow1``; 8.2 ps with the ECO) and 15.8 ps on a maximum (``lane``, ``u_bankrow2``), and the south copies' ``cmd`` inputs use 421.6 ps of their 480 ps.
 
 In shift mode every port has 4.0 ns of the 10 ns period on either side, and the func minimum delays.
-Hold does not depend on the period, the top drives every pin over the same wires in both modes, and the scan flop's hold check on its D pin stays in force with the scan enable high.
+``scan_en`` has no case analysis in shift mode, so its paths to the SE pins of the scan flops and clock gates are timed there, beside the SI and D paths of every scan flop.
+Hold does not depend on the period, and the top drives every pin over the same wires in both modes.
 
 The partition's timing views, which the top is placed, routed and signed off with, model every data input at the kit's slew limit of 320 ps for setup and at an ideal slew for hold, and give every data input a maximum transition of 320 ps, which the top's repair and sign-off then hold.
 Setup by the views is then at least as pessimistic as flat timing.
