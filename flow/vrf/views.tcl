@@ -42,6 +42,62 @@ if {$view eq "timing"} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   write_timing_model -library_name vrf_$tag -cell_name vrf $views_dir/vrf_$tag.lib
+
+  # write_timing_model leaves out the timing derates, so every setup and
+  # hold arc lacks the top's own 5% on its inner clock and data paths. As
+  # in the partition's views, with the inner clock path taken as the mean
+  # register latency L of the arc's clock, an arc v becomes 1.05 v + 0.1 L
+  # for setup and 0.95 v + 0.1 L for hold. An arc that ends in a partition
+  # is raised by the same L, which holds the partition's tree as well and
+  # errs on the safe side.
+  set ocv_derate 0.05
+  foreach clock {clk axi_clk} {
+    set latency($clock) [mean_clock_arrival $clock]
+    if {$latency($clock) <= 0} {
+      utl::error FLW 153 "mean register latency of $latency($clock) on $clock: the clock is not propagated"
+    }
+  }
+  utl::info FLW 154 [format "mean register latency %.1f ps on clk, %.1f ps on axi_clk" $latency(clk) $latency(axi_clk)]
+
+  set channel [open $views_dir/vrf_$tag.lib r]
+  set model [read $channel]
+  close $channel
+
+  set check ""
+  set related ""
+  set derated 0
+  set lines {}
+  foreach line [split $model "\n"] {
+    if {[regexp {^\s*timing\(\)} $line]} {
+      set check ""
+      set related ""
+    }
+    regexp {related_pin : "([^"]+)";} $line -> related
+    regexp {timing_type : (setup|hold)_rising;} $line -> check
+    if {$check ne "" && [regexp {values\(} $line]} {
+      if {![info exists latency($related)]} {
+        utl::error FLW 155 "$check arc related to '$related', which is no clock of the top"
+      }
+      if {![regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
+        utl::error FLW 156 "$check table of $related not on one line: $line"
+      }
+      set sign [expr {$check eq "setup" ? 1 : -1}]
+      set values {}
+      foreach value [split $numbers ","] {
+        lappend values [format "%.4f" [expr {(1 + $sign * $ocv_derate) * $value + 2 * $ocv_derate * $latency($related)}]]
+      }
+      set line "$head[join $values {, }]$tail"
+      incr derated
+    }
+    lappend lines $line
+  }
+  if {$derated == 0} {
+    utl::error FLW 157 "no setup or hold arc found in the model to derate"
+  }
+  set channel [open $views_dir/vrf_$tag.lib w]
+  puts -nonewline $channel [join $lines "\n"]
+  close $channel
+  utl::info FLW 158 "$derated setup and hold tables derated"
 }
 
 # ============================================================================
