@@ -40,7 +40,7 @@ endif
 .PHONY: checks check-scan-shift check-scan-shift-bankrow check-scan-shift-vrf check-fourstate \
         check-targets check-flat-timing check-budgets check-m6-cover check-added-cells check-added-cells-bad
 
-checks: check-scan-shift check-fourstate check-targets check-flat-timing check-budgets check-m6-cover
+checks: check-scan-shift check-fourstate check-config-reset check-targets check-flat-timing check-budgets check-m6-cover
 
 # ============================================================================
 # Cell models
@@ -127,6 +127,23 @@ check-fourstate-bad: $(CHECKS_DIR)/bad/vrf_config.sv
 	bash scripts/check_fourstate.sh $(CHECKS_DIR)/bad/fourstate rtl/vrf_config.sv=$< $(FOURSTATE_ARGS)
 
 .PHONY: check-fourstate-bad
+
+# ============================================================================
+# Configuration under random resets
+# ============================================================================
+
+check-config-reset:
+	bash scripts/check_config_reset.sh $(CHECKS_DIR)/config_reset
+
+# The RTL before the reset decision of commit a7226e6: the check must fail
+$(CHECKS_DIR)/bad/config_reset/rtl/%.sv:
+	@mkdir -p $(@D)
+	git show dda8a08:rtl/$*.sv > $@
+
+check-config-reset-bad: $(addprefix $(CHECKS_DIR)/bad/config_reset/rtl/,vrf_reset.sv vrf_config.sv vrf_config_apply.sv)
+	! RTL_DIR=$(CHECKS_DIR)/bad/config_reset/rtl bash scripts/check_config_reset.sh $(CHECKS_DIR)/bad/config_reset
+
+.PHONY: check-config-reset check-config-reset-bad
 
 # ============================================================================
 # Targets beside sign-off

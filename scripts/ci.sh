@@ -41,6 +41,7 @@ verdict() {
 # ----------------------------------------------------------------------------
 step lock signoff lock
 step fourstate make check-fourstate
+step config-reset make check-config-reset
 step vrf-function verdict "$out/vrf-function.verdict" \
     signoff run signoff/vrf.toml --only lock,design,bench,coverage,mutants --out "$out/vrf-function"
 step bankrow-function verdict "$out/bankrow-function.verdict" \
