@@ -89,9 +89,10 @@ proc read_constraints {{written ""}} {
   }
 
   # The flow leaves the scan enable free, so its net is buffered and shift
-  # paths get hold repair; sign-off holds it in each mode. It only switches
-  # around a shift at 100 MHz, so its setup counts ten functional cycles and
-  # its hold stays at the launch edge.
+  # paths get hold repair; sign-off holds it low in func and times it in
+  # shift mode on the 10 ns clock. It only switches around a shift at
+  # 100 MHz, so its setup here counts ten functional cycles and its hold
+  # stays at the launch edge.
   if {[llength [get_ports -quiet scan_en]]} {
     unset_case_analysis [get_ports scan_en]
     set_multicycle_path -setup 10 -from [get_ports scan_en]

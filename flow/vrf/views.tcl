@@ -48,8 +48,9 @@ if {$view eq "timing"} {
   # in the partition's views, with the inner clock path taken as the mean
   # register latency L of the arc's clock, an arc v becomes 1.05 v + 0.1 L
   # for setup and 0.95 v + 0.1 L for hold. An arc that ends in a partition
-  # is raised by the same L, which holds the partition's tree as well and
-  # errs on the safe side.
+  # gets the same L, although the partition's views derate its own tree
+  # already, so such arcs (lane_wr_*, scan_in) are pessimistic by about a
+  # tenth of the partition's insertion delay.
   set ocv_derate 0.05
   foreach clock {clk axi_clk} {
     set latency($clock) [mean_clock_arrival $clock]
