@@ -272,6 +272,9 @@ The kit has one set of extraction rules, so the three SPEF files of a level hold
 The timing models of both levels are written one corner in a session of its own, because with several corners loaded every model gets the slow corner's clock to output.
 They are written without port drivers, because a driver on the clock port would be counted into every arc, and without clock source latency.
 Each model carries its own clock tree's insertion delay, and the chip adds its own source latency, the ``axi_clk`` window included.
+The setup and hold arcs of both levels' models carry the level's own 5% derate on its inner clock and data paths, which ``write_timing_model`` leaves out: an arc v is written as 1.05 v + 0.1 L for setup and 0.95 v + 0.1 L for hold, where L is the mean register latency of the arc's clock at the model's corner.
+The chip derates the models' delay arcs (clock to output, input to output) with its own cell-delay derate, and must not derate their check arcs again.
+On the top's arcs that end in a partition (``lane_wr_*``, ``scan_in``), L is the top's register latency, which holds the partition's tree a second time, so those arcs are pessimistic by about a tenth of the partition's insertion delay (the partition's mean register latency is 238.2 ps at SS and 144.6 ps at FF in release 1.4).
 The top's models time the partitions by the partitions' own timing views. Like every timing model, they hold only the paths that start or end at a top port, and they cover func mode alone, with ``scan_en`` held low.
 
 The SDC files are the constraints of each mode as a session reads them on the routed database and its parasitics, written out by ``write_sdc``.
