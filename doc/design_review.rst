@@ -22,6 +22,7 @@ Findings J to M came from the run records flat-vs-views-2 and cells-added-1, and
 Finding O is the review of the top's clock tree rule and the views' hold floors that hold those budgets (Portulaca-VRF Specification, sections 8.1 and 9.3), worked from the trials on release-1's databases.
 Finding P came from the budget check of release 1.2 (checks-11) and the paths that it named.
 Finding Q came from the abstract of release 1.3 and the LVS short of release 1.1's top with the ECO partition.
+Finding S came from the bench run ``test=reset_touch``, and its review covers the repair of the reset decision and the three checks of the same change (``scan_en`` in shift mode, the top models' derates, the top's synthesis check), worked in simulation through every spacing and order of the two resets with a configuration write at every step of Portulaca-VRF Interface, section 6.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +232,9 @@ Finding Q came from the abstract of release 1.3 and the LVS short of release 1.1
      - The abstract closes M6 outside the bands, except the supply straps, which the top's grid reaches from M7, and a notch at each M6 signal pin, with 0.096 um of clearance from each (commits f176802 and 33e68ac). The top reads the same cover as routing blockages, and the top with the ECO partition takes the top's database and wires unchanged once the two abstracts compare equal. ``make check-m6-cover`` finds any top M6 in the cover of the streamed layout, with and without the ECO; release 1.3's top fails it with 73 pieces.
      - release-5: check-m6-cover with and without the ECO, LVS and DRC of the top with the ECO partition
      - passed in release 1.4 (run release-5): the top routed clean on the closed abstract, the ECO partition's abstract compared equal to the frozen partition's, the top with the ECO master on the top's own wires passed LVS and DRC (vrf-eco-signoff-11, ``SIGNOFF PASS``), and ``check-m6-cover`` found none of 71,710 top M6 shapes over a partition outside its bands with and without the ECO (checks-15, checks-eco-15). Before it, on release-4's databases: without the ECO the top routed clean on the closed abstract and ``check-m6-cover`` found none of 71,710 top M6 shapes over a partition outside its bands (checks-13, and checks-14 after the flavour step); with the ECO of commit 951e19f the ECO partition's abstract equalled the frozen partition's, the top with the ECO partition took the top's wires unchanged (vrf-eco-r4), passed LVS and DRC in its sign-off (vrf-eco-signoff-10, ``SIGNOFF PASS``), and ``check-m6-cover`` found none of the same 71,710 shapes over a partition outside its bands (checks-eco-14). Three earlier top trials with one or two M6 spacings of clearance had stalled on spacing to the blockages, which the router takes as wide metal (0.072 um)
+   * - S
+     - A core reset and an AXI reset that no ``axi_clk`` edge samples low together (the AXI reset 0 to 3 edges after ``rst_n`` is first sampled high, or 1 to 4 edges before it is first sampled low) loaded the reset values into one copy of MAP and GEOM or both, or cleared the request toggle while the acknowledge stayed set, so that a change was pending with no write behind it. Every element of a register then read another element's word, and ready fell for about 10 cycles. The two domains compared samples of different edges: the AXI side used ``rst_n`` two ``clk`` edges late, and the core side the AXI reset of the last ``axi_clk`` edge. The review of the repair found no functional fault in 820,800 simulated scenarios and three low faults: the top models' arcs into a partition count the partition's tree twice (pessimistic), a flow comment still said that sign-off holds ``scan_en`` in each mode, and the integration notes did not say what the models' check arcs include.
+     - high
+     - Both resets are taken together only where one ``axi_clk`` edge samples both low. The AXI side makes that decision and registers it, and the core side loads the applied copy, the partition key copies and the acknowledge from that register (commit a7226e6). The models' pessimism is stated in the integration notes, and the comment corrected (commits 16db7e2 and a9e342d).
+     - ``test=reset_touch`` in both bench configurations, ``make check-config-reset``, the top's sign-off with and without the ECO
+     - passed for the RTL (vrf bench 15 of 15 and vrf_eco bench 16 of 16 runs; ``check-config-reset`` 0 errors in 3,000 scenarios, and 479 on release 1.4's RTL); the top's layout and sign-off with the repair are run release-6
