@@ -181,6 +181,11 @@ bankrow-release-3       1223271  bankrow      sign-off --release  +26.9     0   
 bankrow-eco-release-3   1223271  bankrow_eco  sign-off --release  +36.7     0         +8.8       --    PASS
 vrf-release-3           1223271  vrf          sign-off --release  +9.4      0         +11.9      --    PASS
 vrf-eco-release-3       1223271  vrf_eco      sign-off --release  +22.0     0         +11.6      --    PASS
+bench-before-1          dda8a08  vrf          bench (--only)      --        --        --         --    14 of 15 (h)
+bench-reset-1           a7226e6  vrf_eco      bench (--only)      --        --        --         --    PASS (h)
+vrf-function-1          a7226e6  vrf          function (--only)   --        --        --         --    PASS (h)
+config-reset-1          8c9afee  vrf          reset check         --        --        --         --    0 errors (h)
+release-6               0d18eaf  all          detailed route      --        --        --         --    running (i)
 vrf-power-trial-1       f176802  vrf          detailed route      --        --        --         0     1,070, stopped
 vrf-power-trial-2       21d85c4  vrf          detailed route      --        --        --         0     8,404, stopped
 vrf-power-trial-3       8022a37  vrf          detailed route      --        --        --         0     4,736, stopped
@@ -244,6 +249,16 @@ pending rows of that check, which were then removed.
 commit 1223271, which built release 1.4. Its stage figures are the
 flow's own; the ``--release`` runs ran on its databases in folders of
 their own, with 2 to 4 threads beside the run's last steps.
+
+(h) bench-before-1 ran the locked testbench with ``test=reset_touch`` on
+the RTL of release 1.4 (``test=reset_touch`` failed); bench-reset-1 ran
+both bench configurations on the repaired RTL, and vrf-function-1 the
+lock, design, bench, coverage and mutant checks of the vrf configuration
+(coverage 100%, mutants 29 of 30 and 18 of 20 control). config-reset-1 is
+``make check-config-reset`` (3,000 scenarios; 479 errors on release 1.4's
+RTL). (i) Run release-6 (``release_run_6.rst``): a clean ``make signoff``
+of commit 0d18eaf, still in the partition's detailed route at this
+revision.
 
 vrf-place-1 used a partition abstract made from the partition's clock-tree
 database for the top's own trial, since the hand-off views did not exist
@@ -331,3 +346,6 @@ yet; its figures are estimates.
   release 1.4 repeats) by kind of cell and net against release 1.3.
 * ``release_run_5.rst``: the fifth ``make signoff`` from a clean checkout
   (release-5), which built release 1.4 with every step passed.
+* ``release_run_6.rst``: the reset decision of the configuration
+  registers and three checks that were weaker than stated, and the
+  ``make signoff`` that builds them (release-6).

@@ -2,7 +2,7 @@
 
 Portulaca-VRF is the polymorphic 2D vector register file of a matrix-vector core. It holds 16 KB of 64-bit elements in a 4x4 array of banks, each bank two copies of the ASAP7 1R1W macro `fakeregfile_128x64`. Eight 2D registers of 16x16 elements are read and written as rows, columns, the main diagonal, 4x4 blocks and transposed blocks, with 32 elements read and 16 written every cycle and a read latency of 9 cycles. The design is implemented in ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as four hardened bank-row partitions (`bankrow`, u_bankrow0 to u_bankrow3) around a top level (`vrf`) that holds the view decoder, the AXI4-Lite configuration registers and the exchange stations in a vertical spine.
 
-**Status: release 1.4 (tag `release-1.4`, commit 7770ddf) is the signed-off release. It was built by the fifth `make signoff` from a clean checkout (run release-5, commit 1223271, `runs/release_run_5.rst`), in which all eleven steps passed, and its partition, top, ECO partition and top with the ECO partition give `SIGNOFF PASS`, in that run and again with `signoff run --release`. It meets the power goals: the partition draws 71.647 mW (goal 72.0) and the top with its four partitions 315.38 mW (goal 320.0), 71.636 and 315.33 mW with the ECO.** Release 1.3 (tag `release-1.3`, commit 58fb861) met every limit of its time but draws 75.57 and 336.85 mW. Release 1.2 (tag `release-1.2`) missed a budget maximum; release 1.1 (tag `release-1.1`) missed the minima and LVS with the ECO; release 1.0 (commit 295a38a) was built stage by stage.
+**Status: release 1.4 (tag `release-1.4`, commit 7770ddf) is the signed-off release. It was built by the fifth `make signoff` from a clean checkout (run release-5, commit 1223271, `runs/release_run_5.rst`), in which all eleven steps passed, and its partition, top, ECO partition and top with the ECO partition give `SIGNOFF PASS`, in that run and again with `signoff run --release`. It meets the power goals: the partition draws 71.647 mW (goal 72.0) and the top with its four partitions 315.38 mW (goal 320.0), 71.636 and 315.33 mW with the ECO.** Since release 1.4 the top's RTL has changed after sign-off: both resets are now taken together only where one `axi_clk` edge samples `rst_n` and `axi_rst_n` low (commit a7226e6), because the bench run `test=reset_touch` found that a core reset and an AXI reset that touch without overlapping corrupted MAP and GEOM. Shift mode now times `scan_en` (commit 5b17484), the top's hand-off models carry the top's own derates (commit 0d18eaf) and the top's synthesis stops at `check -mapped` (commit fecbff4). The RTL passes both bench configurations, coverage and mutants; the layout and sign-off of these changes at every level have not been completed (section 3), so the head of main is not signed off. Release 1.3 (tag `release-1.3`, commit 58fb861) met every limit of its time but draws 75.57 and 336.85 mW. Release 1.2 (tag `release-1.2`) missed a budget maximum; release 1.1 (tag `release-1.1`) missed the minima and LVS with the ECO; release 1.0 (commit 295a38a) was built stage by stage.
 
 The sign-off runs of release 1.4 are given in the following table.
 
@@ -47,13 +47,13 @@ The requirements' targets are set against the measured figures of release 1.4 (r
 | ECO change | at most 3% of the partition's instances added or resized | 205 of 22,519 (0.91%) | release-5's ECO step (`make check-eco-size`) |
 | Partition port budgets, one set for all four placements | every class within its maximum and minimum | every maximum and minimum met in all four placements, with and without the ECO; least margins 5.7 ps on a maximum (`lane` input, `u_bankrow2`, 494.3 of 500 ps; 7.7 ps with the ECO) and 16.4 ps on a minimum (`cfg`, `u_bankrow0`, with the ECO; 17.2 ps without) | checks-15 (budget check), checks-eco-15 |
 
-RTL freeze is declared at commit 3f08f1b, after both levels had run the sign-off command whole; the partition outline above is the outline at freeze. An RTL change after it needs a reason from a report, a review or a failing test, named in its commit. The one such change, commit 544df2f, gives each partition its own copy of the applied keys, with the setup miss of vrf-signoff-2 on a key path as its reason.
+RTL freeze is declared at commit 3f08f1b, after both levels had run the sign-off command whole; the partition outline above is the outline at freeze. An RTL change after it needs a reason from a report, a review or a failing test, named in its commit. Two changes were made after it: commit 544df2f gives each partition its own copy of the applied keys, with the setup miss of vrf-signoff-2 on a key path as its reason, and commit a7226e6 takes the two resets' decision at one `axi_clk` edge, with the failing bench run `test=reset_touch` as its reason.
 
 ## 2. Using the repository
 
 The tools that the project needs are Yosys (with its built-in `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, Python 3, GNU make and the machine's `signoff` command, which is the project's sign-off. The ASAP7 kit is read from `$FLOW_HOME/platforms/asap7`, and no kit file is copied here.
 
-The test command is `make ci`. It runs the lock comparison, a four-state reset simulation, the bench, coverage and mutants of both levels through `signoff run --only`, the partition from synthesis through placement, the early sign-off of both levels and the floorplan check. It ends with a line `N passed, N failed`.
+The test command is `make ci`. It runs the lock comparison, a four-state reset simulation, the configuration registers under random resets (`make check-config-reset`), the bench, coverage and mutants of both levels through `signoff run --only`, the partition from synthesis through placement, the early sign-off of both levels and the floorplan check. It ends with a line `N passed, N failed`.
 
 The main targets are given in the following table.
 
@@ -62,7 +62,7 @@ The main targets are given in the following table.
 | `make bankrow-place`, `make vrf-place` | a level from synthesis to a placed database under `build/LEVEL/` |
 | `make bankrow-final bankrow-views` | the partition to GDS, with its abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
 | `make vrf-final` | the top to GDS, through its route fix and hold fix stages |
-| `make checks` | the project's own checks: scan shift through every chain, four-state reset simulation, SLVT share, utilization and outline, channels, M6 reservation, IR split, clock slew, flat timing across both levels, the partition budgets of every port class in the four placements (`check-budgets`), and no top M6 over a partition outside its bands in the streamed layout (`check-m6-cover`) |
+| `make checks` | the project's own checks: scan shift through every chain, four-state reset simulation, the configuration registers under 3,000 random reset pairs, SLVT share, utilization and outline, channels, M6 reservation, IR split, clock slew, flat timing across both levels, the partition budgets of every port class in the four placements (`check-budgets`), and no top M6 over a partition outside its bands in the streamed layout (`check-m6-cover`) |
 | `make handoff` | the hand-off views of both levels and of the ECO partition under `build/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode |
 | `make eco-sources bankrow-eco` | the bypass ECO: patched copies of the sources, and the ECO on the partition's routed database under `build/bankrow_eco/` |
 | `make signoff` | every level rebuilt from a clean checkout to GDS, the sign-off command on each, `make checks`, the ECO partition, the top with it (`signoff/vrf_eco.toml`), `make checks-eco` and the hand-off views, as steps that run side by side, with a summary of the steps at the end |
@@ -77,6 +77,11 @@ Each step writes its log to `build/signoff_steps/STEP.log`. The target ends with
 ## 3. Open items
 
 `signoff/pending` has no rows: every limit and goal is met in release 1.4, with and without the ECO. The tag `release-1.4` (commit 7770ddf) marks the commit that landed the run's records; the build's commit is 1223271. What stays weak, or was not run, is listed here.
+
+* The top's RTL change of commit a7226e6, the shift-mode timing of `scan_en` at both levels, the derated top models and the top's synthesis check have not been laid out and signed off. Run release-6, a `make signoff` from a clean checkout of commit 0d18eaf on a new machine, reached the partition's detailed route, which took 2 h 39 min for its first routed round (release-5 took 116 min for the whole stage), and was still running when this revision landed (`runs/release_run_6.rst`). Until a run passes, the sign-off table and targets above are release 1.4's, whose top has the old reset decision.
+* The top models' comparison with flat timing, which the integration notes call for, has not been run: no top database of these commits exists yet.
+* The top models' arcs that end in a partition count the partition's clock tree twice, so they are pessimistic by about a tenth of its insertion delay (design review finding S).
+* The budget check runs in func mode alone, so the top's delivery of `scan_en` to the partitions against their shift budget is checked only by the top's sign-off in shift mode.
 
 * ECO: the merged gated trees' leaf nets inherit the tree's non-default rule; the ECO takes the rule off the kept clock nets that drive registers before its route (commit 951e19f), but the partition's own route still holds those leaf wires to double spacing, and the partition was not built again without it.
 * ECO: the patch matches registers by name. Synthesis merges the four banks' `write_enable_s6` registers into one and names it after bank 2 in the frozen netlist and after bank 0 in the ECO's, so the patch removes one register, places another and builds the cones that read it again (29 logic cells and 29 buffers removed). The frozen exceptions of `signoff/bankrow_eco.toml` name those cells of this build (`runs/release_run_4.rst`, section 7); another build of the partition can give them other names.
