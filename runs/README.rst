@@ -185,7 +185,8 @@ bench-before-1          dda8a08  vrf          bench (--only)      --        --  
 bench-reset-1           a7226e6  vrf_eco      bench (--only)      --        --        --         --    PASS (h)
 vrf-function-1          a7226e6  vrf          function (--only)   --        --        --         --    PASS (h)
 config-reset-1          8c9afee  vrf          reset check         --        --        --         --    0 errors (h)
-release-6               0d18eaf  all          detailed route      --        --        --         --    running (i)
+release-6               0d18eaf  all          make signoff        --        --        --         --    running (i)
+bankrow-signoff-16      0d18eaf  bankrow      sign-off (whole)    +26.6     0         +10.5      --    FAIL record
 vrf-power-trial-1       f176802  vrf          detailed route      --        --        --         0     1,070, stopped
 vrf-power-trial-2       21d85c4  vrf          detailed route      --        --        --         0     8,404, stopped
 vrf-power-trial-3       8022a37  vrf          detailed route      --        --        --         0     4,736, stopped
@@ -257,8 +258,8 @@ lock, design, bench, coverage and mutant checks of the vrf configuration
 (coverage 100%, mutants 29 of 30 and 18 of 20 control). config-reset-1 is
 ``make check-config-reset`` (3,000 scenarios; 479 errors on release 1.4's
 RTL). (i) Run release-6 (``release_run_6.rst``): a clean ``make signoff``
-of commit 0d18eaf, still in the partition's detailed route at this
-revision.
+of commit 0d18eaf, in the top's flow at this revision; bankrow-signoff-16
+is its partition step (stage slacks shown).
 
 vrf-place-1 used a partition abstract made from the partition's clock-tree
 database for the top's own trial, since the hand-off views did not exist

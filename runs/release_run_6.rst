@@ -78,12 +78,29 @@ rest was not traced. At 20:10 the first repair round's route was in its
 second iteration with 704 violations, and the partition's sign-off, the
 top's flow and every later step had not started.
 
+The detailed route stage ended after 5 h 45 min (20,693 s) with the same
+slacks as release-5's (setup +26.6 ps at SS, hold +10.5 ps at FF), and
+``bankrow-final`` passed after 6 h 07 min. Its sign-off step, the first
+with ``scan_en`` timed in shift mode, passed every check but the record::
+
+   PASS  slack        36 of 36 items passed
+   FAIL  record       15 of 17 items passed
+         fail exceptions: 1, recorded as 2 (within 0.02)
+         fail timed_endpoints: 27894, recorded as 23198 (within 464)
+   SIGNOFF FAIL bankrow (not signed off): 28 passed; failed: record
+
+Both figures follow from commit 5b17484: the shift case analysis is gone,
+and the SE pins are now timed endpoints. The recorded figures were not
+renewed (a run with ``--record`` was stopped after 15 min beside the
+top's flow), so ``runs/signoff.csv`` still holds release 1.4's, and the
+next release run must renew them first. The top's flow started at 22:55
+and the ECO's at 22:40.
+
 3. Not run
 ==========
 
-At this revision no step of release-6 has given a result. Not run on
-these commits: the layout of the top with the new reset logic, the
-sign-off of any level (with ``scan_en`` timed in shift mode), the
+Not run on these commits: the layout of the top with the new reset
+logic, the sign-off of the top and of the ECO partition, the
 project's layout checks, the top's derated models and their comparison
 with flat timing. The figures of release 1.4 (``release_run_5.rst``)
 stand for release 1.4 alone.

@@ -78,7 +78,7 @@ Each step writes its log to `build/signoff_steps/STEP.log`. The target ends with
 
 `signoff/pending` has no rows: every limit and goal is met in release 1.4, with and without the ECO. The tag `release-1.4` (commit 7770ddf) marks the commit that landed the run's records; the build's commit is 1223271. What stays weak, or was not run, is listed here.
 
-* The top's RTL change of commit a7226e6, the shift-mode timing of `scan_en` at both levels, the derated top models and the top's synthesis check have not been laid out and signed off. Run release-6, a `make signoff` from a clean checkout of commit 0d18eaf on a new machine, reached the partition's detailed route, which took 2 h 39 min for its first routed round (release-5 took 116 min for the whole stage), and was still running when this revision landed (`runs/release_run_6.rst`). Until a run passes, the sign-off table and targets above are release 1.4's, whose top has the old reset decision.
+* The top's RTL change of commit a7226e6, the shift-mode timing of `scan_en` at both levels, the derated top models and the top's synthesis check have not been laid out and signed off. Run release-6, a `make signoff` from a clean checkout of commit 0d18eaf on a new machine, built the partition in 6 h 07 min (its detailed route took 5 h 45 min against 116 min in release-5), whose sign-off with `scan_en` timed in shift mode passed every check but the record (the exception count and timed endpoints moved with the shift constraints; `runs/signoff.csv` is not yet renewed), and was in the top's flow when this revision landed (`runs/release_run_6.rst`). Until a run passes, the sign-off table and targets above are release 1.4's, whose top has the old reset decision.
 * The top models' comparison with flat timing, which the integration notes call for, has not been run: no top database of these commits exists yet.
 * The top models' arcs that end in a partition count the partition's clock tree twice, so they are pessimistic by about a tenth of its insertion delay (design review finding S).
 * The budget check runs in func mode alone, so the top's delivery of `scan_en` to the partitions against their shift budget is checked only by the top's sign-off in shift mode.
