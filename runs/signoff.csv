@@ -6,13 +6,13 @@ bankrow,cell_area_um2,3178.31
 bankrow,core_area_um2,10962.1
 bankrow,die_area_um2,11446.3
 bankrow,excepted_endpoints,0
-bankrow,exceptions,2
+bankrow,exceptions,1
 bankrow,hold_slack_ns,0.010513
 bankrow,period_ns,0.943
 bankrow,power_mw,71.6471
 bankrow,setup_slack_ns,0.026891
 bankrow,synth_cells,18020
-bankrow,timed_endpoints,23198
+bankrow,timed_endpoints,27894
 bankrow,wire_length_um,243630
 bankrow_eco,bench_read_elements_per_cycle,32
 bankrow_eco,bench_read_latency_cycles,9
