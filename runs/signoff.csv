@@ -33,18 +33,18 @@ bankrow_eco,wire_length_um,240730
 vrf,bench_read_elements_per_cycle,32
 vrf,bench_read_latency_cycles,9
 vrf,bench_write_elements_per_cycle,16
-vrf,cell_area_um2,2645.12
+vrf,cell_area_um2,2665.82
 vrf,core_area_um2,66721.3
 vrf,die_area_um2,66940
 vrf,excepted_endpoints,0
-vrf,exceptions,2
-vrf,hold_slack_ns,0.011883
+vrf,exceptions,1
+vrf,hold_slack_ns,0.010922
 vrf,period_ns,0.943
-vrf,power_mw,315.376
-vrf,setup_slack_ns,0.009367
-vrf,synth_cells,7390
-vrf,timed_endpoints,23066
-vrf,wire_length_um,546992
+vrf,power_mw,315.489
+vrf,setup_slack_ns,0.005871
+vrf,synth_cells,7288
+vrf,timed_endpoints,25861
+vrf,wire_length_um,547290
 vrf_eco,bench_read_elements_per_cycle,32
 vrf_eco,bench_read_latency_cycles,9
 vrf_eco,bench_write_elements_per_cycle,16
