@@ -161,7 +161,8 @@ handoff-vrf: $(4)
 endef
 
 $(foreach corner,slow typical fast,$(eval $(call handoff_vrf_view,timing,$(corner),func, \
-  $(HANDOFF_DIR)/vrf/vrf_$(handoff_tag_$(corner)).lib $(HANDOFF_DIR)/vrf/vrf_$(handoff_tag_$(corner)).spef, \
+  $(HANDOFF_DIR)/vrf/vrf_$(handoff_tag_$(corner)).lib $(HANDOFF_DIR)/vrf/vrf_$(handoff_tag_$(corner))_min.lib \
+  $(HANDOFF_DIR)/vrf/vrf_$(handoff_tag_$(corner)).spef, \
   $(handoff_bankrow_lib_$(corner)) constraints/vrf.func.sdc)))
 
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_vrf_view,constraints,slow,$(mode), \
@@ -169,3 +170,55 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_vrf_view,constraints,slow,
   $(handoff_bankrow_lib_slow) $(VRF_BUILD)/vrf_SS.spef constraints/vrf.$(mode).sdc)))
 
 $(eval $(call handoff_vrf_view,abstract,slow,none,$(HANDOFF_DIR)/vrf/vrf.lef,$(handoff_bankrow_lib_slow)))
+
+# ============================================================================
+# Top models against flat timing
+# ============================================================================
+
+# Every port of the top's models against flat timing of the hand-off
+# netlists and parasitics: setup at SS with the slow model, hold at FF with
+# the fast minimum model. A model slack more than 3 ps above the flat one
+# fails.
+HANDOFF_COMPARE_DIR    := $(BUILD_DIR)/checks/handoff_vrf
+HANDOFF_COMPARE_INPUTS := $(HANDOFF_DIR)/vrf/vrf.v $(HANDOFF_DIR)/bankrow/bankrow.v \
+                          $(HANDOFF_DIR)/vrf/vrf_SS.lib $(HANDOFF_DIR)/vrf/vrf_FF_min.lib \
+                          $(foreach tag,SS FF,$(HANDOFF_DIR)/vrf/vrf_$(tag).spef $(HANDOFF_DIR)/bankrow/bankrow_$(tag).spef)
+HANDOFF_COMPARE_ENV    := TOP_NETLIST=$(HANDOFF_DIR)/vrf/vrf.v \
+                          BLOCK_NETLIST=$(HANDOFF_DIR)/bankrow/bankrow.v \
+                          TOP_SPEF_PATTERN=$(HANDOFF_DIR)/vrf/vrf_CORNER.spef \
+                          BLOCK_SPEF_PATTERN=$(HANDOFF_DIR)/bankrow/bankrow_CORNER.spef \
+                          THREADS=$(VRF_THREADS)
+
+.PHONY: handoff-vrf-compare handoff-vrf-compare-bad
+
+handoff: handoff-vrf-compare
+
+handoff-vrf-compare: $(HANDOFF_COMPARE_INPUTS)
+	$(HANDOFF_COMPARE_ENV) MODEL_SS=$(HANDOFF_DIR)/vrf/vrf_SS.lib MODEL_FF=$(HANDOFF_DIR)/vrf/vrf_FF_min.lib \
+	  WORK=$(HANDOFF_COMPARE_DIR) \
+	  bash scripts/compare_top_views.sh
+
+# The models as write_timing_model wrote them, before views.tcl derated
+# their setup and hold tables, must fail as optimistic. They are taken back
+# from the hand-off models with the latencies in the views logs.
+HANDOFF_COMPARE_BAD := $(HANDOFF_COMPARE_DIR)/bad
+handoff_views_log_SS := $(HANDOFF_LOGS)/vrf_timing_slow_func.log
+handoff_views_log_FF_min := $(HANDOFF_LOGS)/vrf_timing_fast_func.log
+
+$(HANDOFF_COMPARE_BAD)/vrf_%.lib: $(HANDOFF_DIR)/vrf/vrf_%.lib FORCE
+	@mkdir -p $(@D)
+	@VIEW=raw MODEL=$< VIEWS_LOG=$(handoff_views_log_$*) OUTPUT=$@ \
+	  sta -no_init -no_splash -exit scripts/compare_top_views.tcl > $@.log 2>&1; \
+	  grep -q '^COMPARE done' $@.log || { cat $@.log; rm -f $@; exit 1; }
+	@grep '^COMPARE raw' $@.log
+
+handoff-vrf-compare-bad: $(HANDOFF_COMPARE_INPUTS) $(HANDOFF_COMPARE_BAD)/vrf_SS.lib $(HANDOFF_COMPARE_BAD)/vrf_FF_min.lib
+	@status=0; \
+	$(HANDOFF_COMPARE_ENV) MODEL_SS=$(HANDOFF_COMPARE_BAD)/vrf_SS.lib MODEL_FF=$(HANDOFF_COMPARE_BAD)/vrf_FF_min.lib \
+	  WORK=$(HANDOFF_COMPARE_BAD) \
+	  bash scripts/compare_top_views.sh || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q 'optimistic by' $(HANDOFF_COMPARE_BAD)/table.txt; then \
+	  echo "FAIL  handoff-vrf-compare-bad  the models without derates gave exit $$status, not a fail as optimistic"; \
+	  exit 1; \
+	fi; \
+	echo "PASS  handoff-vrf-compare-bad  the models without derates fail as optimistic"

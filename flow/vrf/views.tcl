@@ -98,7 +98,79 @@ if {$view eq "timing"} {
   set channel [open $views_dir/vrf_$tag.lib w]
   puts -nonewline $channel [join $lines "\n"]
   close $channel
+  set lines_derated $lines
   utl::info FLW 158 "$derated setup and hold tables derated"
+
+  # Minimum library
+  # A Liberty arc holds one table, and write_timing_model fills each clock
+  # to output arc from the latest path to the output, so a hold check at
+  # that output would read the longest path. A second library, read for
+  # min analysis, lowers each arc by the spread between the latest and the
+  # earliest path from the arc's clock, measured here without derates.
+  unset_timing_derate
+  set spreads [dict create]
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach clock {clk axi_clk} {
+      foreach edge {rise fall} {
+        set arrival {}
+        foreach side {max min} {
+          set path_ends [find_timing_paths -from [get_clocks $clock] -${edge}_to $port -path_delay $side]
+          if {[llength $path_ends]} {
+            lappend arrival [sta::time_sta_ui [[lindex $path_ends 0] data_arrival_time]]
+          }
+        }
+        if {[llength $arrival] == 2} {
+          dict set spreads $name $clock $edge [expr {max(0.0, [lindex $arrival 0] - [lindex $arrival 1])}]
+        }
+      }
+    }
+  }
+
+  set pin ""
+  set check ""
+  set related ""
+  set table ""
+  set lowered 0
+  set largest 0.0
+  set lines {}
+  foreach line $lines_derated {
+    if {[regexp {^library \((\S+)\)(.*)$} $line -> library rest]} {
+      set line "library (${library}_min)$rest"
+    }
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {[regexp {^\s*timing\(\)} $line]} {
+      set check ""
+      set related ""
+      set table ""
+    }
+    regexp {related_pin : "([^"]+)";} $line -> related
+    regexp {timing_type : (rising_edge);} $line -> check
+    regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table
+    if {$check eq "rising_edge" && $table in {cell_rise cell_fall} \
+          && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
+      set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+      if {![dict exists $spreads $pin $related $edge]} {
+        utl::error FLW 159 "no $edge path from $related to $pin for its minimum arc"
+      }
+      set spread [dict get $spreads $pin $related $edge]
+      set values {}
+      foreach value [split $numbers ","] {
+        lappend values [format "%.4f" [expr {$value - $spread}]]
+      }
+      set line "$head[join $values {, }]$tail"
+      set largest [expr {max($largest, $spread)}]
+      incr lowered
+    }
+    lappend lines $line
+  }
+  if {$lowered == 0} {
+    utl::error FLW 160 "no clock to output arc found for the minimum library"
+  }
+  set channel [open $views_dir/vrf_${tag}_min.lib w]
+  puts -nonewline $channel [join $lines "\n"]
+  close $channel
+  utl::info FLW 161 [format "%d delay tables lowered for min analysis, by up to %.1f ps" $lowered $largest]
 }
 
 # ============================================================================
