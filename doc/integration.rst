@@ -253,7 +253,7 @@ The views are given in the following table.
      - the partition's abstract target, and a session on the top's database
    * - Liberty
      - ``bankrow_SS.lib``, ``bankrow_TT.lib``, ``bankrow_FF.lib``
-     - ``vrf_SS.lib``, ``vrf_TT.lib``, ``vrf_FF.lib``
+     - ``vrf_SS.lib``, ``vrf_TT.lib``, ``vrf_FF.lib``, and for min analysis ``vrf_SS_min.lib``, ``vrf_TT_min.lib``, ``vrf_FF_min.lib``
      - one session per corner
    * - Netlist
      - ``bankrow.v``
@@ -275,6 +275,13 @@ Each model carries its own clock tree's insertion delay, and the chip adds its o
 The setup and hold arcs of both levels' models carry the level's own 5% derate on its inner clock and data paths, which ``write_timing_model`` leaves out: an arc v is written as 1.05 v + 0.1 L for setup and 0.95 v + 0.1 L for hold, where L is the mean register latency of the arc's clock at the model's corner.
 The chip derates the models' delay arcs (clock to output, input to output) with its own cell-delay derate, and must not derate their check arcs again.
 On the top's arcs that end in a partition (``lane_wr_*``, ``scan_in``), L is the top's register latency, which holds the partition's tree a second time, so those arcs are pessimistic by about a tenth of the partition's insertion delay (the partition's mean register latency is 238.2 ps at SS and 144.6 ps at FF in release 1.4).
+A Liberty arc holds one table, and ``write_timing_model`` fills each clock to output arc from the latest path to that output.
+The top's ``vrf_*_min.lib`` libraries therefore lower each clock to output arc by the spread between the latest and the earliest path from the arc's clock, measured at the model's corner without derates (up to 23.0 ps at SS and 12.1 ps at FF in run handoff-compare-2).
+The chip must read them for min analysis only (``read_liberty -min`` in OpenSTA) and the plain libraries for max analysis; with the plain libraries alone, hold at the top's outputs is read on the longest path.
+The partition's views have one library per corner, since the top's own flow and sign-off read them, so they share that limitation; flat timing across both levels (``make checks``) times the partition's outputs on their real paths.
+``make handoff`` compares every port of the top's models with flat timing of the hand-off netlists and parasitics, setup at SS with ``vrf_SS.lib`` and hold at FF with ``vrf_FF_min.lib``, and fails where a model reads more than 3 ps more slack than flat timing.
+On the top of release-6 (run handoff-compare-2) every input is within that tolerance or more pessimistic, at setup and hold, and so is every output at setup.
+Hold at the outputs is optimistic, by up to 13.8 ps on ``lane_rd*`` and up to 4.4 ps on ``cmd_*_ready``, ``scan_out`` and ``axi_*``, so the chip must keep 14 ps of hold margin at the top's outputs where it times them with the models.
 The top's models time the partitions by the partitions' own timing views. Like every timing model, they hold only the paths that start or end at a top port, and they cover func mode alone, with ``scan_en`` held low.
 
 The SDC files are the constraints of each mode as a session reads them on the routed database and its parasitics, written out by ``write_sdc``.

@@ -185,8 +185,17 @@ bench-before-1          dda8a08  vrf          bench (--only)      --        --  
 bench-reset-1           a7226e6  vrf_eco      bench (--only)      --        --        --         --    PASS (h)
 vrf-function-1          a7226e6  vrf          function (--only)   --        --        --         --    PASS (h)
 config-reset-1          8c9afee  vrf          reset check         --        --        --         --    0 errors (h)
-release-6               0d18eaf  all          make signoff        --        --        --         --    running (i)
+release-6               0d18eaf  all          make signoff        --        --        --         --    ended (i)
 bankrow-signoff-16      0d18eaf  bankrow      sign-off (whole)    +26.6     0         +10.5      --    FAIL record
+bankrow-record-1        6555e27  bankrow      sign-off --only     --        --        --         --    record (j)
+bankrow-signoff-17      729c4aa  bankrow      sign-off (whole)    +26.9     0         +10.5      --    PASS
+vrf-final-r6            6555e27  vrf          GDS                 +15.5     0         +10.9      0     0 / --
+vrf-signoff-14          729c4aa  vrf          sign-off --record   +5.9      0         +10.9      --    PASS
+eco-r6                  6555e27  bankrow_eco  GDS, views          +31.8     0         +8.8       0     0 / 0.91%
+checks-16               495f1a8  both         project checks      +5.9      0         +2.3       --    FAIL budgets
+handoff-compare-1       495f1a8  vrf          models vs flat      --        --        +16.0      --    FAIL (k)
+handoff-compare-2       4c1df41  vrf          models vs flat      --        --        +13.8      --    FAIL (k)
+handoff-compare-bad-1   4c1df41  vrf          models vs flat      --        --        --         --    fails (k)
 vrf-power-trial-1       f176802  vrf          detailed route      --        --        --         0     1,070, stopped
 vrf-power-trial-2       21d85c4  vrf          detailed route      --        --        --         0     8,404, stopped
 vrf-power-trial-3       8022a37  vrf          detailed route      --        --        --         0     4,736, stopped
@@ -259,7 +268,20 @@ lock, design, bench, coverage and mutant checks of the vrf configuration
 ``make check-config-reset`` (3,000 scenarios; 479 errors on release 1.4's
 RTL). (i) Run release-6 (``release_run_6.rst``): a clean ``make signoff``
 of commit 0d18eaf, in the top's flow at this revision; bankrow-signoff-16
-is its partition step (stage slacks shown).
+is its partition step (stage slacks shown). The run was ended with the
+session; the top and the ECO were completed in its build folder (section 3
+of ``release_run_6.rst``).
+(j) bankrow-record-1 ran the exceptions and constrained checks with
+``--record`` on release-6's partition. vrf-final-r6 and eco-r6 are the top
+and the ECO completed in release-6's folder from a clone of 6555e27; their
+stages before detailed routing ran in release-6 on 0d18eaf. checks-16 is
+``make checks`` on those databases; its Hold column is flat hold at FF.
+(k) The comparison of the top's models with flat timing, ``make
+handoff-vrf-compare``. The Hold column is the largest amount by which a
+model's hold slack exceeds flat timing's, at an output. handoff-compare-1
+ran the comparison before commit 4c1df41 on the plain models of 495f1a8;
+handoff-compare-bad-1 is ``make handoff-vrf-compare-bad``, on models with
+the derate taken back out, which must fail.
 
 vrf-place-1 used a partition abstract made from the partition's clock-tree
 database for the top's own trial, since the hand-off views did not exist

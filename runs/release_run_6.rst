@@ -96,11 +96,122 @@ top's flow), so ``runs/signoff.csv`` still holds release 1.4's, and the
 next release run must renew them first. The top's flow started at 22:55
 and the ECO's at 22:40.
 
-3. Not run
+3. Completion stage by stage
+============================
+
+The run was ended with the session, with the top in its detailed route and
+the ECO in its own. The next session completed both in release-6's build
+folder from a clean clone of commit 6555e27, on the same machine. Between
+commit 0d18eaf and that clone, the partition's inputs changed only in a
+comment of ``flow/common/session.tcl`` (commit 16db7e2), so the md5 line
+of that file was rewritten by hand in the 22 stamps of the partition and
+the ECO that list it, and no partition stage ran again. Every other
+stamp was left as the build wrote it, and every file sum in them was
+compared with the checkout (none differed). The top's stamps do not list
+``session.tcl``.
+
+The machine is slower than release-5's (a 2.0 GHz Xeon with 15 cores):
+the top's detailed route took 9,431 s on 8 threads and the ECO's 11,579 s
+on 7, against a whole top flow of 65 min and an ECO flow of 69 min in
+release-5. The stages' own figures are given in the following table.
+
+=====================  ==========  ==========  ===========================================
+Stage                  Setup (ps)  Hold (ps)   Note
+=====================  ==========  ==========  ===========================================
+vrf global route       +20.1       +3.9        no overflow, release-6's stage
+vrf detailed route     -3.3        +10.9       0 router violations, 2 repair rounds
+vrf hold fix           +15.5       +10.9       4 cells to SLVT on 2 ``scan_in`` paths
+vrf final              +15.5       +10.9       19,399 cells, 11 SLVT (0.1%)
+ECO final              +31.8       +8.8        205 of 22,519 instances (0.91%)
+=====================  ==========  ==========  ===========================================
+
+The ECO's figures equal release-5's (eco-r5: +31.9 ps, +8.8 ps, 205
+instances).
+
+4. Sign-off
+===========
+
+The recorded figures moved with the shift constraints and the new top, so
+the first sign-off of each level after the partition's ran with
+``--record``; that run's record check is not applicable, and it judges
+every other check. The partition's record was renewed by a run of the
+exceptions and constrained checks alone, and its whole sign-off then ran
+against it. The results are given in the following table.
+
+======================  ===========  ==========  ==========  ===========  =====================
+Run                     Level        Setup (ps)  Hold (ps)   Power (mW)   Verdict
+======================  ===========  ==========  ==========  ===========  =====================
+bankrow-record-1        bankrow      --          --          --           partial, record written
+bankrow-signoff-17      bankrow      +26.9       +10.5       71.647       SIGNOFF PASS, 29 passed
+vrf-signoff-14          vrf          +5.9        +10.9       315.489      SIGNOFF PASS, --record
+======================  ===========  ==========  ==========  ===========  =====================
+
+The top's worst setup path is new: ``rst_n`` to ``u_config.both_reset``,
+the register of the repair that samples the core reset at an ``axi_clk``
+edge, at +5.9 ps. The top's flow read +15.5 ps at its final stage, since
+sign-off counts the port's input delay from its own reference register.
+Shift mode times ``scan_en`` at both levels, with setup +3,446 ps at SS
+at the top and +5,050 ps in the partition.
+
+The project's checks (checks-16) passed on these databases but one::
+
+   PASS  flat_timing  func/SS: setup 5.9 ps, hold 19.5 ps over 49599 endpoints
+   PASS  flat_timing  func/FF: setup 181.4 ps, hold 2.3 ps over 49599 endpoints
+   PASS  flat_timing  shift/FF: setup 4337.6 ps, hold 2.3 ps over 71174 endpoints
+   PASS  config_reset  0 errors in 3000 scenarios
+   FAIL  budgets  3 misses: lane input u_bankrow1: top 502.5 of 500 ps;
+         lane input u_bankrow2: top 504.8 of 500 ps; lane input u_bankrow3:
+         top 509.4 of 500 ps
+
+The lane input maximum had the least margin in release 1.4 (494.3 of 500
+ps in ``u_bankrow2``), and the new top delivers the lane inputs of three
+placements after it. Flat timing meets setup on those paths, so the miss
+is one of the budget that the partition was closed against, not of the
+design. Its cause was not traced, and it stands in ``signoff/pending``.
+The worst crossing between the clocks in flat timing is the new
+``both_reset`` register at +5.9 ps of setup (``clk`` to ``axi_clk``, SS);
+the worst crossing hold is +13.8 ps at FF (``axi_clk`` to ``clk``).
+
+5. Top models against flat timing
+=================================
+
+``make handoff`` now compares every port of the top's models with flat
+timing of the hand-off netlists and parasitics (setup at SS, hold at FF,
+tolerance 3 ps). Its first run (handoff-compare-1) found every input
+within the tolerance or pessimistic, but hold at every output class
+optimistic by 13 to 16 ps::
+
+   hold   lane_rd      2056     357.7     344.1     13.6        16.0  lane_rd1_data[846]
+   hold   cmd_ready       3     411.0     395.5     15.5        15.8  cmd_rd1_ready
+   hold   axi_out        41     351.2     338.1     13.1        13.3  axi_rdata[20]
+
+A Liberty arc holds one table, and ``write_timing_model`` filled each
+clock to output arc from the latest path to the output (``axi_rdata[9]``
+reads 354.7 ps on the model without derates, and its earliest path 338.1
+ps in flat timing with the 0.95 early derate, about 348 ps without). Commit 4c1df41 writes a minimum library for each corner, with
+each such arc lowered by the spread between the latest and the earliest
+path from its clock (up to 23.0 ps at SS and 12.1 ps at FF). With it,
+the second run (handoff-compare-2) still fails::
+
+   hold   lane_rd      2056     355.4     344.1     11.3        13.8  lane_rd1_data[846]
+   hold   cmd_ready       3     399.9     395.5      4.4         4.4  cmd_rd1_ready
+   hold   axi_out        41     342.0     338.1      3.9         3.9  axi_rdata[20]
+   hold   scan_out        5     367.0     364.7      2.2         4.3  scan_out[3]
+
+Of the 4.4 ps, 2.0 ps come from the model's clock pin, which loads the
+port with 12.0 fF where the netlist presents 7.9 fF. Each ``lane_rd``
+output is fed by one partition register, so its 13.8 ps do not come from
+the path spread, and their cause was not traced. The miss stands in
+``signoff/pending`` and the integration notes give the chip a hold margin
+of 14 ps at the top's outputs. The check fails as it must on models whose
+setup and hold arcs have the derate taken back out (handoff-compare-bad-1:
+15 classes optimistic, up to 48.2 ps at setup on ``axi_in``).
+
+6. Not run
 ==========
 
-Not run on these commits: the layout of the top with the new reset
-logic, the sign-off of the top and of the ECO partition, the
-project's layout checks, the top's derated models and their comparison
-with flat timing. The figures of release 1.4 (``release_run_5.rst``)
-stand for release 1.4 alone.
+No ``make signoff`` from a clean checkout of the head has run: the levels
+above were built and signed off from release-6's build folder, and the
+head is listed as such in ``signoff/pending``. The comparison of the
+top's models covers setup at SS and hold at FF, not hold at SS or setup
+at FF.
