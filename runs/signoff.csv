@@ -22,14 +22,14 @@ bankrow_eco,core_area_um2,10962.1
 bankrow_eco,die_area_um2,11446.3
 bankrow_eco,eco_changed_share,0.00904798
 bankrow_eco,excepted_endpoints,0
-bankrow_eco,exceptions,2
-bankrow_eco,hold_slack_ns,0.008787
+bankrow_eco,exceptions,1
+bankrow_eco,hold_slack_ns,0.008785
 bankrow_eco,period_ns,0.943
-bankrow_eco,power_mw,71.6355
-bankrow_eco,setup_slack_ns,0.036637
+bankrow_eco,power_mw,71.6357
+bankrow_eco,setup_slack_ns,0.036688
 bankrow_eco,synth_cells,18112
-bankrow_eco,timed_endpoints,23326
-bankrow_eco,wire_length_um,240730
+bankrow_eco,timed_endpoints,28054
+bankrow_eco,wire_length_um,240734
 vrf,bench_read_elements_per_cycle,32
 vrf,bench_read_latency_cycles,9
 vrf,bench_write_elements_per_cycle,16
