@@ -48,15 +48,15 @@ vrf,wire_length_um,547290
 vrf_eco,bench_read_elements_per_cycle,32
 vrf_eco,bench_read_latency_cycles,9
 vrf_eco,bench_write_elements_per_cycle,16
-vrf_eco,cell_area_um2,2645.12
+vrf_eco,cell_area_um2,2665.82
 vrf_eco,core_area_um2,66721.3
 vrf_eco,die_area_um2,66940
 vrf_eco,excepted_endpoints,0
-vrf_eco,exceptions,2
-vrf_eco,hold_slack_ns,0.01158
+vrf_eco,exceptions,1
+vrf_eco,hold_slack_ns,0.006305
 vrf_eco,period_ns,0.943
-vrf_eco,power_mw,315.326
-vrf_eco,setup_slack_ns,0.021877
-vrf_eco,synth_cells,7390
-vrf_eco,timed_endpoints,23066
-vrf_eco,wire_length_um,546992
+vrf_eco,power_mw,315.44
+vrf_eco,setup_slack_ns,0.005871
+vrf_eco,synth_cells,7288
+vrf_eco,timed_endpoints,25861
+vrf_eco,wire_length_um,547290
