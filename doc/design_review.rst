@@ -237,4 +237,4 @@ Finding S came from the bench run ``test=reset_touch``, and its review covers th
      - high
      - Both resets are taken together only where one ``axi_clk`` edge samples both low. The AXI side makes that decision and registers it, and the core side loads the applied copy, the partition key copies and the acknowledge from that register (commit a7226e6). The models' pessimism is stated in the integration notes, and the comment corrected (commits 16db7e2 and a9e342d).
      - ``test=reset_touch`` in both bench configurations, ``make check-config-reset``, the top's sign-off with and without the ECO
-     - passed for the RTL (vrf bench 15 of 15 and vrf_eco bench 16 of 16 runs; ``check-config-reset`` 0 errors in 3,000 scenarios, and 479 on release 1.4's RTL); the top's layout and sign-off with the repair are run release-6
+     - passed for the RTL (vrf bench 15 of 15 and vrf_eco bench 16 of 16 runs; ``check-config-reset`` 0 errors in 3,000 scenarios, and 479 on release 1.4's RTL); the top laid out with the repair signs off (vrf-signoff-14, with the ECO partition vrf-eco-signoff-12), and flat timing meets the new ``both_reset`` crossing with +5.9 ps of setup (checks-16)

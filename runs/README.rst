@@ -193,6 +193,10 @@ vrf-final-r6            6555e27  vrf          GDS                 +15.5     0   
 vrf-signoff-14          729c4aa  vrf          sign-off --record   +5.9      0         +10.9      --    PASS
 eco-r6                  6555e27  bankrow_eco  GDS, views          +31.8     0         +8.8       0     0 / 0.91%
 checks-16               495f1a8  both         project checks      +5.9      0         +2.3       --    FAIL budgets
+bankrow-eco-signoff-11  495f1a8  bankrow_eco  sign-off --record   +36.7     0         +8.8       --    PASS
+vrf-eco-gds-r6          495f1a8  vrf_eco      GDS                 --        --        --         --    -- / --
+vrf-eco-signoff-12      495f1a8  vrf_eco      sign-off --record   +5.9      0         +6.3       --    PASS
+checks-eco-16           1424dca  both         checks with ECO     +5.9      0         -1.4       --    FAIL (j)
 handoff-compare-1       495f1a8  vrf          models vs flat      --        --        +16.0      --    FAIL (k)
 handoff-compare-2       4c1df41  vrf          models vs flat      --        --        +13.8      --    FAIL (k)
 handoff-compare-bad-1   4c1df41  vrf          models vs flat      --        --        --         --    fails (k)

@@ -144,7 +144,14 @@ Run                     Level        Setup (ps)  Hold (ps)   Power (mW)   Verdic
 bankrow-record-1        bankrow      --          --          --           partial, record written
 bankrow-signoff-17      bankrow      +26.9       +10.5       71.647       SIGNOFF PASS, 29 passed
 vrf-signoff-14          vrf          +5.9        +10.9       315.489      SIGNOFF PASS, --record
+bankrow-eco-signoff-11  bankrow_eco  +36.7       +8.8        71.636       SIGNOFF PASS, --record
+vrf-eco-signoff-12      vrf_eco      +5.9        +6.3        315.440      SIGNOFF PASS, --record
 ======================  ===========  ==========  ==========  ===========  =====================
+
+The top with the ECO partition (``make vrf-eco vrf-eco-gds``, 24 s) takes
+the top's wires, since the two partition abstracts are equal. Its hold
+at sign-off is +6.3 ps, against +10.9 ps with the frozen partition and
++11.6 ps in release 1.4.
 
 The top's worst setup path is new: ``rst_n`` to ``u_config.both_reset``,
 the register of the repair that samples the core reset at an ``axi_clk``
@@ -171,6 +178,22 @@ design. Its cause was not traced, and it stands in ``signoff/pending``.
 The worst crossing between the clocks in flat timing is the new
 ``both_reset`` register at +5.9 ps of setup (``clk`` to ``axi_clk``, SS);
 the worst crossing hold is +13.8 ps at FF (``axi_clk`` to ``clk``).
+
+The project's checks with the ECO partition (checks-eco-16) failed on flat
+hold at FF and on the same lane budget (500.4, 502.4 and 507.2 ps)::
+
+   FAIL  flat_timing  func/FF: setup 181.4 ps, hold -1.4 ps over 49855 endpoints
+   FAIL  flat_timing  shift/FF: setup 4337.6 ps, hold -1.4 ps over 71558 endpoints
+
+The path runs from ``u_bankrow3/u_rd0.u_xout_s6.data_out[139]`` through
+the ECO partition's output buffer to the station register
+``g_source[3].g_slot[2].u_station.u_rd0.data_out[3]``; it arrives at 369.4
+ps against a required 370.8 ps. With the frozen partition the same top
+keeps 2.3 ps of flat hold at its worst path (checks-16); whether that is
+the same path was not read. The top's sign-off with the ECO partition reads +6.3 ps on the
+partition's views, so only flat timing sees the miss. A hold cell at that
+station's input, by a scripted stage on the routed top, was not made in
+this session; the miss stands in ``signoff/pending``.
 
 5. Top models against flat timing
 =================================

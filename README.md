@@ -2,50 +2,52 @@
 
 Portulaca-VRF is the polymorphic 2D vector register file of a matrix-vector core. It holds 16 KB of 64-bit elements in a 4x4 array of banks, each bank two copies of the ASAP7 1R1W macro `fakeregfile_128x64`. Eight 2D registers of 16x16 elements are read and written as rows, columns, the main diagonal, 4x4 blocks and transposed blocks, with 32 elements read and 16 written every cycle and a read latency of 9 cycles. The design is implemented in ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as four hardened bank-row partitions (`bankrow`, u_bankrow0 to u_bankrow3) around a top level (`vrf`) that holds the view decoder, the AXI4-Lite configuration registers and the exchange stations in a vertical spine.
 
-**Status: release 1.4 (tag `release-1.4`, commit 7770ddf) is the signed-off release. It was built by the fifth `make signoff` from a clean checkout (run release-5, commit 1223271, `runs/release_run_5.rst`), in which all eleven steps passed, and its partition, top, ECO partition and top with the ECO partition give `SIGNOFF PASS`, in that run and again with `signoff run --release`. It meets the power goals: the partition draws 71.647 mW (goal 72.0) and the top with its four partitions 315.38 mW (goal 320.0), 71.636 and 315.33 mW with the ECO.** Since release 1.4 the top's RTL has changed after sign-off: both resets are now taken together only where one `axi_clk` edge samples `rst_n` and `axi_rst_n` low (commit a7226e6), because the bench run `test=reset_touch` found that a core reset and an AXI reset that touch without overlapping corrupted MAP and GEOM. Shift mode now times `scan_en` (commit 5b17484), the top's hand-off models carry the top's own derates (commit 0d18eaf) and the top's synthesis stops at `check -mapped` (commit fecbff4). The RTL passes both bench configurations, coverage and mutants; the layout and sign-off of these changes at every level have not been completed (section 3), so the head of main is not signed off. Release 1.3 (tag `release-1.3`, commit 58fb861) met every limit of its time but draws 75.57 and 336.85 mW. Release 1.2 (tag `release-1.2`) missed a budget maximum; release 1.1 (tag `release-1.1`) missed the minima and LVS with the ECO; release 1.0 (commit 295a38a) was built stage by stage.
+**Status: every level of the head of main gives `SIGNOFF PASS` (the partition, the top, the ECO partition and the top with the ECO partition), but the head is not signed off: it was not built by one `make signoff` from a clean checkout, and three of the project's own checks miss: flat hold with the ECO partition (-1.4 ps at FF), the `lane` input budget in three placements, and the top models' comparison with flat timing (section 3). Release 1.4 (tag `release-1.4`, commit 7770ddf) stays the last release that one clean `make signoff` built and signed off (run release-5, `runs/release_run_5.rst`).**
 
-The sign-off runs of release 1.4 are given in the following table.
+Since release 1.4, both resets are taken together only where one `axi_clk` edge samples `rst_n` and `axi_rst_n` low (commit a7226e6), because the bench run `test=reset_touch` found that a core reset and an AXI reset that touch without overlapping corrupted MAP and GEOM. Shift mode now times `scan_en` (commit 5b17484), the top's hand-off models carry the top's own derates (commit 0d18eaf) and a minimum library per corner (commit 4c1df41), and the top's synthesis stops at `check -mapped` (commit fecbff4). The top was laid out again with these changes. Its partition is run release-6's clean build of commit 0d18eaf, whose partition inputs differ from the head's only by a comment, and the top and the ECO partition were completed stage by stage in that run's build folder (`runs/release_run_6.rst`). The partition draws 71.647 mW (goal 72.0) and the top with its four partitions 315.49 mW (goal 320.0), 315.44 mW with the ECO.
+
+The sign-off runs of the head are given in the following table. Each ran on the head's files of its time, which differ from the head's only in records and documents.
 
 | Configuration | Database | Sign-off run | Verdict |
 |---|---|---|---|
-| `signoff/bankrow.toml` | release-5 (byte-identical to release-4's) | bankrow-signoff-15 (release-5's step), 29 passed; bankrow-release-3 | `SIGNOFF PASS` |
-| `signoff/vrf.toml` | release-5 (byte-identical to vrf-flavour-1's) | vrf-signoff-13 (release-5's step), 30 passed; vrf-release-3 | `SIGNOFF PASS` |
-| `signoff/bankrow_eco.toml` | release-5's ECO step | bankrow-eco-signoff-10 (release-5's step), 30 passed; bankrow-eco-release-3 | `SIGNOFF PASS` |
-| `signoff/vrf_eco.toml` | release-5's top with its ECO partition | vrf-eco-signoff-11 (release-5's step), 30 passed; vrf-eco-release-3 | `SIGNOFF PASS` |
+| `signoff/bankrow.toml` | release-6's partition | bankrow-signoff-17, 29 passed | `SIGNOFF PASS` |
+| `signoff/vrf.toml` | vrf-final-r6 | vrf-signoff-14, 29 passed, record renewed (`--record`) | `SIGNOFF PASS` |
+| `signoff/bankrow_eco.toml` | eco-r6 | bankrow-eco-signoff-11, 29 passed, record renewed (`--record`) | `SIGNOFF PASS` |
+| `signoff/vrf_eco.toml` | vrf-final-r6 with eco-r6 | vrf-eco-signoff-12, 29 passed, record renewed (`--record`) | `SIGNOFF PASS` |
 
-Between commit 1223271 and the tag `release-1.4`, only records and documents change. The record of the run is `runs/release_run_5.rst`; that of release-4, the first clean build of the power changes, with the runs that renewed the recorded figures, the frozen exceptions and the pending list on its databases, is `runs/release_run_4.rst`. Release 1.3's power by kind of cell and the plan of the recovery are `runs/power_breakdown_1.rst`, release 1.4's `runs/power_breakdown_2.rst`, and the trials `runs/power_trial_1.rst`.
+The runs with `--record` wrote their figures to `runs/signoff.csv` and so judged every check but the record. Release 1.4's power by kind of cell and the plan of the recovery are `runs/power_breakdown_1.rst` and `runs/power_breakdown_2.rst`, and the power trials `runs/power_trial_1.rst`.
 
-![vrf, routed](runs/images/vrf_release4_small.png)
+![vrf, routed](runs/images/vrf_release6_small.png)
 
-The picture shows the routed top of release 1.4 with its four partition placements and the spine: `flow/vrf/picture.tcl` on the final database of vrf-flavour-1 (release-4's top after the flavour step), whose final DEF release-5's top repeats byte for byte, reduced to half size with 256 colours. The routed top of release-3 is `runs/images/vrf_final_small.png` (full size `runs/images/vrf_final.png`), and the routed partition master of release-1, which release-3 repeated, is `runs/images/bankrow_final.png` (`flow/common/image.tcl` on its final database, reduced to half size with 256 colours); no picture of release 1.4's partition was made.
+The picture shows the routed top of the head with its four partition placements and the spine: `flow/vrf/picture.tcl` on the final database of vrf-final-r6, reduced to half size with 256 colours. The routed top of release 1.4 is `runs/images/vrf_release4_small.png`, that of release-3 `runs/images/vrf_final_small.png`, and the routed partition master of release-1, which release-3 repeated, is `runs/images/bankrow_final.png` (`flow/common/image.tcl` on its final database, reduced to half size with 256 colours); no picture of a later partition was made.
 
 ## 1. Targets and results
 
-The requirements' targets are set against the measured figures of release 1.4 (run release-5) in the following table. Each figure names the run in `runs/README.rst` that gave it; checks-15 and checks-eco-15 are release-5's project checks without and with the ECO partition.
+The requirements' targets are set against the measured figures of the head in the following table. Each figure names the run in `runs/README.rst` that gave it; checks-16 and checks-eco-16 are the project's checks on the head's databases without and with the ECO partition.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Read throughput | 32 elements per cycle | 32 | bench `test=workload` |
 | Write throughput | 16 elements per cycle | 16 | bench `test=workload` |
 | Read latency | at most 9 cycles | 9 | bench `test=workload` |
-| Setup at 943 ps, SS, 5% OCV, 28 ps uncertainty | 0 ps or more | bankrow +26.9 ps, vrf +9.4 ps, bankrow_eco +36.7 ps, vrf_eco +22.0 ps (sign-off, extracted); flat +44.4 ps, with the ECO +56.5 ps | bankrow-signoff-15, vrf-signoff-13, bankrow-eco-signoff-10, vrf-eco-signoff-11, checks-15, checks-eco-15 |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | bankrow +10.5 ps, vrf +11.9 ps, bankrow_eco +8.8 ps, vrf_eco +11.6 ps (sign-off); flat at FF +5.8 ps in func, +11.8 ps in shift; with the ECO +5.9 ps and +12.4 ps | as above |
-| Partition starting utilization | 46% | 46.3% | checks-15 |
-| Partition outline | about 1:2, at most 11,447 um2 at freeze | 76.25 um x 150.12 um (1:1.97), 11,446 um2, the same after the ECO | bankrow-signoff-15, bankrow-eco-signoff-10 |
-| SLVT share | at most 28% of cells | 0.0% of 109,269 cells (8 SLVT cells, all in the top) | checks-15 |
-| Channel between partitions | at most 10 um | 9.624 um | checks-15 |
-| M6 tracks left to the top | one third | 33.5% on the routed partition | checks-15 |
-| Global-route overflow | 0 | bankrow 0, vrf 0 | release-5 |
-| Static IR drop | 1.0% partition, 2.0% top | bankrow 0.635% (VSS), vrf 0.979% (VSS); with the ECO 0.621% and 0.979%; both levels 1.61% of the 3% (1.60% with the ECO) | bankrow-signoff-15, vrf-signoff-13, bankrow-eco-signoff-10, vrf-eco-signoff-11, checks-15, checks-eco-15 |
-| Clock slew at TT | at most 60 ps | bankrow 27.0 ps, vrf 43.7 ps, bankrow_eco 29.1 ps | the sign-off runs above |
-| Scan shift through every chain | no wrong bit | the partition chain and all 5 top chains pass on the final netlists, with and without the ECO | checks-15, checks-eco-15 |
-| Crossings clk and axi_clk, 0 to 60 ps | 0 ps or more | hold +12.4 ps at FF, setup +121.4 ps at SS (flat, `axi_clk` to `clk`), the same with the ECO | checks-15, checks-eco-15 |
-| Power at TT on the workload | bankrow at most 72.0 mW, vrf at most 320.0 mW (goals) | bankrow 71.647 mW, vrf 315.38 mW; with the ECO 71.636 and 315.33 mW (release 1.3: 75.57 and 336.85 mW) | bankrow-signoff-15, vrf-signoff-13, bankrow-eco-signoff-10, vrf-eco-signoff-11 |
-| Line and branch coverage | 90% | 100% | bankrow-signoff-15, vrf-signoff-13 |
-| Mutants caught | 26 of 30 and 14 of 20 | bankrow 29 of 30 and 17 of 20, vrf 28 of 30 and 18 of 20; ECO configuration 27 of 30 and 14 of 20 | bankrow-signoff-15, vrf-signoff-13, bankrow-eco-signoff-10 |
-| Cells | about 95,000 and 32 macros (estimate) | 109,269 placed (top 19,225 and four partition copies of 22,511) and 32 macros | checks-15 |
-| ECO change | at most 3% of the partition's instances added or resized | 205 of 22,519 (0.91%) | release-5's ECO step (`make check-eco-size`) |
-| Partition port budgets, one set for all four placements | every class within its maximum and minimum | every maximum and minimum met in all four placements, with and without the ECO; least margins 5.7 ps on a maximum (`lane` input, `u_bankrow2`, 494.3 of 500 ps; 7.7 ps with the ECO) and 16.4 ps on a minimum (`cfg`, `u_bankrow0`, with the ECO; 17.2 ps without) | checks-15 (budget check), checks-eco-15 |
+| Setup at 943 ps, SS, 5% OCV, 28 ps uncertainty | 0 ps or more | bankrow +26.9 ps, vrf +5.9 ps, bankrow_eco +36.7 ps, vrf_eco +5.9 ps (sign-off, extracted); flat +5.9 ps, with the ECO +5.9 ps | bankrow-signoff-17, vrf-signoff-14, bankrow-eco-signoff-11, vrf-eco-signoff-12, checks-16, checks-eco-16 |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | bankrow +10.5 ps, vrf +10.9 ps, bankrow_eco +8.8 ps, vrf_eco +6.3 ps (sign-off); flat at FF +2.3 ps in func and in shift; with the ECO **-1.4 ps in func and shift, missed** (an `xout` path from `u_bankrow3` into a top station register) | as above |
+| Partition starting utilization | 46% | 46.3% | checks-16 |
+| Partition outline | about 1:2, at most 11,447 um2 at freeze | 76.25 um x 150.12 um (1:1.97), 11,446 um2, the same after the ECO | bankrow-signoff-17, bankrow-eco-signoff-11 |
+| SLVT share | at most 28% of cells | 0.0% of 109,443 cells (11 SLVT cells, all in the top) | checks-16 |
+| Channel between partitions | at most 10 um | 9.624 um | checks-16 |
+| M6 tracks left to the top | one third | 33.5% on the routed partition | checks-16 |
+| Global-route overflow | 0 | bankrow 0, vrf 0 | release-6, vrf-final-r6 |
+| Static IR drop | 1.0% partition, 2.0% top | bankrow 0.635% (VSS), vrf 0.979% (VSS); with the ECO 0.621% and 0.979%; both levels 1.61% of the 3% (1.60% with the ECO) | bankrow-signoff-17, vrf-signoff-14, bankrow-eco-signoff-11, vrf-eco-signoff-12, checks-16, checks-eco-16 |
+| Clock slew at TT | at most 60 ps | bankrow 27.0 ps, vrf 33.3 ps, bankrow_eco 29.1 ps | the sign-off runs above |
+| Scan shift through every chain | no wrong bit | the partition chain and all 5 top chains pass on the final netlists, with and without the ECO | checks-16, checks-eco-16 |
+| Crossings clk and axi_clk, 0 to 60 ps | 0 ps or more | hold +13.8 ps at FF (`axi_clk` to `clk`), setup +5.9 ps at SS (`clk` to `axi_clk`, at the new `both_reset` register), flat; the same with the ECO | checks-16, checks-eco-16 |
+| Power at TT on the workload | bankrow at most 72.0 mW, vrf at most 320.0 mW (goals) | bankrow 71.647 mW, vrf 315.49 mW; with the ECO 71.636 and 315.44 mW (release 1.3: 75.57 and 336.85 mW) | bankrow-signoff-17, vrf-signoff-14, bankrow-eco-signoff-11, vrf-eco-signoff-12 |
+| Line and branch coverage | 90% | 100% | bankrow-signoff-17, vrf-signoff-14 |
+| Mutants caught | 26 of 30 and 14 of 20 | bankrow 29 of 30 and 17 of 20, vrf 29 of 30 and 18 of 20; ECO configuration 27 of 30 and 14 of 20 | bankrow-signoff-17, vrf-signoff-14, bankrow-eco-signoff-11 |
+| Cells | about 95,000 and 32 macros (estimate) | 109,443 placed (top 19,399 and four partition copies of 22,511) and 32 macros | checks-16 |
+| ECO change | at most 3% of the partition's instances added or resized | 205 of 22,519 (0.91%) | eco-r6 (`make check-eco-size`) |
+| Partition port budgets, one set for all four placements | every class within its maximum and minimum | **missed**: the `lane` input maximum of 500 ps in `u_bankrow1`, `u_bankrow2` and `u_bankrow3` (502.5, 504.8 and 509.4 ps; 500.4, 502.4 and 507.2 ps with the ECO); every other class met in all four placements (release 1.4: all met, least margin 5.7 ps) | checks-16 (budget check), checks-eco-16 |
 
 RTL freeze is declared at commit 3f08f1b, after both levels had run the sign-off command whole; the partition outline above is the outline at freeze. An RTL change after it needs a reason from a report, a review or a failing test, named in its commit. Two changes were made after it: commit 544df2f gives each partition its own copy of the applied keys, with the setup miss of vrf-signoff-2 on a key path as its reason, and commit a7226e6 takes the two resets' decision at one `axi_clk` edge, with the failing bench run `test=reset_touch` as its reason.
 
@@ -63,38 +65,41 @@ The main targets are given in the following table.
 | `make bankrow-final bankrow-views` | the partition to GDS, with its abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
 | `make vrf-final` | the top to GDS, through its route fix and hold fix stages |
 | `make checks` | the project's own checks: scan shift through every chain, four-state reset simulation, the configuration registers under 3,000 random reset pairs, SLVT share, utilization and outline, channels, M6 reservation, IR split, clock slew, flat timing across both levels, the partition budgets of every port class in the four placements (`check-budgets`), and no top M6 over a partition outside its bands in the streamed layout (`check-m6-cover`) |
-| `make handoff` | the hand-off views of both levels and of the ECO partition under `build/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode |
+| `make handoff` | the hand-off views of both levels and of the ECO partition under `build/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF (for the top also a minimum library per corner), netlist, SPEF, SDC by mode, and the comparison of the top's models with flat timing (`make handoff-vrf-compare-bad` shows it failing on underated models) |
 | `make eco-sources bankrow-eco` | the bypass ECO: patched copies of the sources, and the ECO on the partition's routed database under `build/bankrow_eco/` |
 | `make signoff` | every level rebuilt from a clean checkout to GDS, the sign-off command on each, `make checks`, the ECO partition, the top with it (`signoff/vrf_eco.toml`), `make checks-eco` and the hand-off views, as steps that run side by side, with a summary of the steps at the end |
 | `make power-breakdown` | each level's sign-off power split by kind of cell and net, from the folder of its sign-off run, under `build/checks/power/` |
 
 Each flow stage writes a checkpoint and is redone only when the content of its inputs changes. `NUM_CORES` (default 4) pins the thread count, and a stage's thread count is one of its inputs: in a build folder that `make signoff` made, the partition's stages ran on 14 threads, so a target run there later needs `bankrow_ROUTE_THREADS=14`, since the router's thread count is part of its stages' stamps, or it routes the partition again. `build/` may be a link to a folder elsewhere.
 
-`make signoff` runs eleven steps (`scripts/signoff.mk`), each one make target or one `signoff run`. A step starts when the steps that it needs have passed, or have given a verdict where it reads a sign-off report, and otherwise records `not run` with the reason. The partition's flow runs alone on 14 threads. After it, the ECO's flow runs on 7 threads while the partition's sign-off, the top's flow and the top's sign-off follow one another on the other 8. Each step's thread count is fixed, and the steps that can run at the same time use at most the machine's 15 cores. From a clean checkout it took 2 h 48 min on this machine (release-1, `runs/release_run_1.rst`): 47 min for the partition, then the top's flow (88 min) with the ECO's (81 min) beside it, then the sign-off runs. The partition's detailed route peaked at 30.7 GiB, the ECO's and the top's at 22.0 and 18.5 GiB side by side. Release-2 (`runs/release_run_2.rst`) ran the same steps and the top's route against the ECO partition (17 min on 8 threads), which waits for the top's sign-off; its top took 1 h 46 min. Release-3 (`runs/release_run_3.rst`) passed every step in 3 h 46 min: 67 min for the partition, the top's flow (89 min) with the ECO's (83 min) beside it, and the sign-off runs and checks after them. Release-5 (`runs/release_run_5.rst`), which built release 1.4, passed every step in 3 h 50 min: 2 h 08 min for the partition (peak 29.4 GiB), the top's flow (65 min, 23.2 GiB) with the ECO's (69 min, 17.0 GiB) beside it, and the sign-off runs and checks after them; the top with the ECO partition takes the top's wires and streams in 11 s.
+`make signoff` runs eleven steps (`scripts/signoff.mk`), each one make target or one `signoff run`. A step starts when the steps that it needs have passed, or have given a verdict where it reads a sign-off report, and otherwise records `not run` with the reason. The partition's flow runs alone on 14 threads. After it, the ECO's flow runs on 7 threads while the partition's sign-off, the top's flow and the top's sign-off follow one another on the other 8. Each step's thread count is fixed, and the steps that can run at the same time use at most the machine's 15 cores. From a clean checkout it took 2 h 48 min on this machine (release-1, `runs/release_run_1.rst`): 47 min for the partition, then the top's flow (88 min) with the ECO's (81 min) beside it, then the sign-off runs. The partition's detailed route peaked at 30.7 GiB, the ECO's and the top's at 22.0 and 18.5 GiB side by side. Release-2 (`runs/release_run_2.rst`) ran the same steps and the top's route against the ECO partition (17 min on 8 threads), which waits for the top's sign-off; its top took 1 h 46 min. Release-3 (`runs/release_run_3.rst`) passed every step in 3 h 46 min: 67 min for the partition, the top's flow (89 min) with the ECO's (83 min) beside it, and the sign-off runs and checks after them. Release-5 (`runs/release_run_5.rst`), which built release 1.4, passed every step in 3 h 50 min: 2 h 08 min for the partition (peak 29.4 GiB), the top's flow (65 min, 23.2 GiB) with the ECO's (69 min, 17.0 GiB) beside it, and the sign-off runs and checks after them; the top with the ECO partition takes the top's wires and streams in 11 s. Release-6 (`runs/release_run_6.rst`), on a machine about three times slower at detailed routing, built the partition in 6 h 07 min and was ended with its session in the top's and the ECO's flows, which were then completed in its folder (top 2 h 43 min from its detailed route, ECO 3 h 20 min).
 
 Each step writes its log to `build/signoff_steps/STEP.log`. The target ends with a summary, also kept there as `summary.txt`, with one line a step: the result (`pass`, `open`, `FAIL` or `not run`), the elapsed wall time, the peak memory and a last column. The peak is GNU time's maximum resident set, which is that of the largest single process of the step, not the sum of its processes. The last column holds the verdict line of a sign-off run, the last line of a failed step's log, or why a step did not run. A sign-off step passes only with `SIGNOFF PASS`, and is `open` with `SIGNOFF OPEN`. A step that reads a sign-off report (the top's sign-off, the checks) runs whatever that run's verdict was, and a step that needs a database runs only when the step that built it passed. The target fails when a step did not pass or left no result.
 
 ## 3. Open items
 
-`signoff/pending` has no rows: every limit and goal is met in release 1.4, with and without the ECO. The tag `release-1.4` (commit 7770ddf) marks the commit that landed the run's records; the build's commit is 1223271. What stays weak, or was not run, is listed here.
+`signoff/pending` lists four misses of the head. Release 1.4 met every limit and goal, with and without the ECO; the tag `release-1.4` (commit 7770ddf) marks the commit that landed its run's records, and its build's commit is 1223271. What stays weak, or was not run, is listed after them.
 
-* The top's RTL change of commit a7226e6, the shift-mode timing of `scan_en` at both levels, the derated top models and the top's synthesis check have not been laid out and signed off. Run release-6, a `make signoff` from a clean checkout of commit 0d18eaf on a new machine, built the partition in 6 h 07 min (its detailed route took 5 h 45 min against 116 min in release-5), whose sign-off with `scan_en` timed in shift mode passed every check but the record (the exception count and timed endpoints moved with the shift constraints; `runs/signoff.csv` is not yet renewed), and was in the top's flow when this revision landed (`runs/release_run_6.rst`). Until a run passes, the sign-off table and targets above are release 1.4's, whose top has the old reset decision.
-* The top models' comparison with flat timing, which the integration notes call for, has not been run: no top database of these commits exists yet.
+* `make_signoff`: no `make signoff` from a clean checkout of the head has run. The partition is release-6's clean build of commit 0d18eaf, whose stamps were rewritten by hand for a comment in `flow/common/session.tcl` (commit 16db7e2), and the top and the ECO were completed in release-6's folder (`runs/release_run_6.rst`, section 3). On this machine release-6's partition alone took 6 h 07 min, against 2 h 08 min for release-5's.
+* `flat_timing_eco`: flat timing with the ECO partition misses hold by 1.4 ps at FF in func and shift, on an `xout` path from `u_bankrow3` into a top station register (checks-eco-16), which the top's sign-off on the partition's views reads at +6.3 ps. With the frozen partition flat hold is +2.3 ps (checks-16). A scripted hold stage on the routed top was not made.
+* `budgets`: the top delivers the `lane` inputs of `u_bankrow1`, `u_bankrow2` and `u_bankrow3` at 502.5, 504.8 and 509.4 ps against their 500 ps maximum (checks-16). Flat timing meets setup on those paths; the cause was not traced. Release 1.4 met the maximum by 5.7 ps.
+* `handoff-vrf-compare`: the top's minimum models read up to 13.8 ps more hold slack than flat timing at the `lane_rd` outputs and up to 4.4 ps at the other outputs (handoff-compare-2, tolerance 3 ps), so the integration notes give the chip a hold margin of 14 ps at the top's outputs. 2.0 ps come from the model's clock pin load; the rest of the `lane_rd` figure was not traced. Every input, and every output at setup, is within the tolerance. The comparison covers setup at SS and hold at FF, not hold at SS.
+* The partition's timing views hold one library per corner, whose clock to output arcs take the latest path; the top's flow and sign-off time the partitions' outputs by them, and flat timing (`make checks`) covers their real paths.
 * The top models' arcs that end in a partition count the partition's clock tree twice, so they are pessimistic by about a tenth of its insertion delay (design review finding S).
 * The budget check runs in func mode alone, so the top's delivery of `scan_en` to the partitions against their shift budget is checked only by the top's sign-off in shift mode.
 
 * ECO: the merged gated trees' leaf nets inherit the tree's non-default rule; the ECO takes the rule off the kept clock nets that drive registers before its route (commit 951e19f), but the partition's own route still holds those leaf wires to double spacing, and the partition was not built again without it.
 * ECO: the patch matches registers by name. Synthesis merges the four banks' `write_enable_s6` registers into one and names it after bank 2 in the frozen netlist and after bank 0 in the ECO's, so the patch removes one register, places another and builds the cones that read it again (29 logic cells and 29 buffers removed). The frozen exceptions of `signoff/bankrow_eco.toml` name those cells of this build (`runs/release_run_4.rst`, section 7); another build of the partition can give them other names.
 * ECO: the ECO does not repeat byte for byte. `eco_cones.py` sweeps cells left without loads from a Python set of net names, whose order follows Python's per-process string hash, so the order of the removals differs between runs, and the router takes other paths on a few nets; release-5's ECO partition moved by at most 0.1 ps and 0.01 mW from eco-ndr-1's (`runs/release_run_5.rst`, section 4). The flow was not changed before the release.
-* The partition's first routed round read 330 slew and capacitance misses (52 in release-3); four routed rounds took them to 2, and detailed routing took 116 min against 58. The cause was not traced.
+* The partition's first routed round read 330 slew and capacitance misses (52 in release-3); four routed rounds took them to 2, and detailed routing took 116 min against 58. The cause was not traced. In release-6 its detailed route took 5 h 45 min on this machine, and the top's and the ECO's 2 h 37 min and 3 h 13 min, about three times release-5's.
 * The partition's power goal is met by 0.35 mW (71.647 against 72.0), 0.36 mW with the ECO (71.636).
-* The top's setup at sign-off is +9.4 ps with the flavour step of its hold fix stage (two input buffers to SLVT); without it (release-4) `scan_in[2]` into `u_bankrow2` missed by 0.9 ps, where the flow read +7.0 ps, since sign-off counts the port's input delay from the register that the SDC picks near the mean on its own parasitics, and the views write the partition's `scan_in` setup arc at the slew limit.
+* The top's setup at sign-off is +5.9 ps (vrf-signoff-14), on the path from `rst_n` to the new `u_config.both_reset` register, where its flow read +15.5 ps, since sign-off counts the port's input delay from its own reference register. Its flavour step took four buffers of the `scan_in` paths into `u_bankrow2` and `u_bankrow3` to SLVT; in release-4, without that step, `scan_in[2]` missed by 0.9 ps.
 * The top's station trees take the halved leaf groups of commit 0438c8e without the kept latency (111 leaves).
 * The top's hold margins that fell in release 1.3 were traced (`runs/power_breakdown_1.rst`, section 6): the +4.1 ps path met the repair's margin on placement estimates and got no branch cell, and the 7.3 ps crossing from `axi_clk` ends on a far register group 41.5 ps behind its tree buffer. Neither was changed; in release 1.4 the top's sign-off hold is +11.9 ps, the crossing +12.4 ps and flat shift hold +11.8 ps.
 * The branch pass's steps up (HB1 to HB4), its taking back of a step for setup and its second cell after an HB4 did not act in any run; every net took one HB1.
 * The top's own timing does not hold the partition's input maxima; the budget check does. Raising the views' setup arcs to the maxima was tried (views-trial-2, vrf-floor-trial-1): the views read the lanes about 15 ps more pessimistic than flat timing, and the top's global route ended at -6.9 ps with 6% SLVT.
 * The top's register trees end a whole delay stage after the partitions' (16.3 ps at SS, 10.8 ps at FF in release 1.3), which costs the inputs fed straight from top ports that much setup: release 1.3's worst top setup path is `scan_in[3]` into `u_bankrow3` at +16.9 ps, with 741.9 of the 760 ps `scan_in` maximum used (design review finding O).
-* The exchange repeaters of the smaller sizes move the latest exchange-in arrival 12 ps later at placement, against a maximum that release-3 used to 414.3 of 450 ps. The least budget margin on a maximum fell from 15.8 ps in release 1.3 to 5.7 ps (`lane` input of `u_bankrow2`, 494.3 of 500 ps).
+* The exchange repeaters of the smaller sizes move the latest exchange-in arrival 12 ps later at placement, against a maximum that release-3 used to 414.3 of 450 ps. The least budget margin on a maximum fell from 15.8 ps in release 1.3 to 5.7 ps in release 1.4, and the head misses it (see `budgets` above).
 * In release-2's build folder the top's global route from the new repair stage gave +14.6 ps where a clean folder gave +30.2 ps (vrf-branch-trial-2); the cause was not traced.
 * The hold of the top's input ports depends on which register near the mean clock arrival is the port reference (`runs/release_run_1.rst`, section 4).
 * Mutants: on the ECO configuration the control class is at its bar (14 of 20), with survivors in the strobe OR of the write enable that the merge no longer lets reach an output.
