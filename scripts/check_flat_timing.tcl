@@ -100,3 +100,23 @@ if {[llength [get_clocks -quiet axi_clk]]} {
     }
   }
 }
+
+# ============================================================================
+# Hold endpoints for the top's hold ECO
+# ============================================================================
+
+# With HOLD_ENDPOINTS set, every endpoint under HOLD_TARGET (ps) is written
+# with its slack and its path's startpoint, for the ECO stage to read.
+if {[info exists ::env(HOLD_ENDPOINTS)]} {
+  set channel [open $::env(HOLD_ENDPOINTS) w]
+  set count 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(HOLD_TARGET) \
+                      -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    puts $channel [join [list [get_full_name [$path_end pin]] \
+      [format %.2f [sta::time_sta_ui [$path_end slack]]] $start] "\t"]
+    incr count
+  }
+  close $channel
+  puts "FLAT hold endpoints $count under $::env(HOLD_TARGET) ps"
+}

@@ -36,9 +36,11 @@ HANDOFF_THREADS             ?= 4
 #   signoff-bankrow_eco with vrf-final, signoff-vrf or vrf-eco-gds 6 + 8          = 14
 #   checks and handoff with signoff-vrf_eco                       4 + 4 + 7      = 15
 #
-# The top with the ECO partition (vrf-eco-gds) takes the top's views as
-# they are and streams the merged layout on one thread. It waits for the
-# top's sign-off, and the checks and the hand-off wait for it.
+# The top with the ECO partition (vrf-eco-gds) lists the endpoints under
+# the hold target in four flat sessions side by side, mends them on the
+# top's routed database on 8 threads and streams the merged layout on one.
+# It waits for the top's sign-off, and the checks and the hand-off wait
+# for it.
 # In release-1 the partition's step peaked at 30.7 GiB on 14 threads, and
 # the ECO's and the top's flows at 22.0 and 18.5 GiB side by side. The
 # summary's memory column gives each step's figure.

@@ -29,8 +29,8 @@ name  = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
 
 # The ECO partition keeps the frozen one's outline and pins, so the top's
-# netlist and placement stand; its wires are mended against the ECO
-# partition's M6 shapes, and layout, timing views and run are the ECO's.
+# placement and wires stand apart from the delay cells of its hold ECO;
+# layout, timing views and run are the ECO's.
 [[macro]]
 name   = "bankrow"
 lef    = "build/vrf/bankrow_routing.lef"

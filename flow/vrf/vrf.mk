@@ -193,20 +193,72 @@ $(VRF_BUILD)/final.gds: $(VRF_BUILD)/gds.stamp
 # The same top with the ECO partition in all four places. The ECO keeps the
 # outline and the pins, and the partition's abstract closes M6 outside the
 # bands that the top routes in, so the two abstracts are equal and the top's
-# database, netlist, parasitics and wires serve unchanged. Only the merged
-# layout and the partition's views differ.
+# database and wires serve. The ECO moves the partition's exchange outputs,
+# so flat timing with the ECO partition lists the top endpoints under the
+# hold target, and a hold ECO on the top's routed database mends them.
 VRF_ECO_BUILD        ?= build/vrf_eco
-VRF_ECO_BANKROW_GDS  ?= build/bankrow_eco/final.gds
-VRF_ECO_BANKROW_LEF  ?= build/bankrow_eco/bankrow.lef
-VRF_ECO_VIEWS        := final.def final_short_wires.txt vrf.v vrf_SS.spef vrf_FF.spef
+VRF_ECO_BANKROW_DIR  ?= build/bankrow_eco
+VRF_ECO_BANKROW_GDS  ?= $(VRF_ECO_BANKROW_DIR)/final.gds
+VRF_ECO_BANKROW_LEF  ?= $(VRF_ECO_BANKROW_DIR)/bankrow.lef
+VRF_ECO_HOLD_TARGET  := 5
+VRF_ECO_FLAT         := $(foreach mode,func shift,$(foreach corner,SS FF,$(VRF_ECO_BUILD)/flat_hold/$(mode).$(corner).tsv))
 
-$(VRF_ECO_BUILD)/final.odb: $(VRF_BUILD)/final.odb $(VRF_ECO_BANKROW_LEF)
-	@mkdir -p $(VRF_ECO_BUILD)/logs
-	@echo "== vrf with the ECO partition"
+vrf_eco_flat_inputs := $(VRF_BUILD)/vrf.v $(VRF_BUILD)/vrf_SS.spef $(VRF_BUILD)/vrf_FF.spef \
+                       $(VRF_ECO_BANKROW_DIR)/bankrow.v $(VRF_ECO_BANKROW_DIR)/bankrow_SS.spef \
+                       $(VRF_ECO_BANKROW_DIR)/bankrow_FF.spef scripts/check_flat_timing.tcl \
+                       flow/common/kit.tcl constraints/vrf.func.sdc constraints/vrf.shift.sdc
+vrf_eco_hold_inputs := $(VRF_BUILD)/final.odb $(VRF_BUILD)/vrf_SS.spef $(VRF_ECO_FLAT) \
+                       $(VRF_ECO_BANKROW_LEF) $(VRF_ECO_BANKROW_DIR)/bankrow_SS.lib \
+                       $(VRF_ECO_BANKROW_DIR)/bankrow_FF.lib $(VRF_FLOW)/settings.tcl $(VRF_FLOW)/eco_hold.tcl \
+                       flow/common/route_repair.tcl flow/common/short_wires.tcl constraints/vrf.func.sdc
+
+# The stamps checksum the inputs as the other stages' do. The netlists,
+# parasitics and views come from the two levels' own flows and are no
+# prerequisites here.
+$(VRF_ECO_BUILD)/flat_hold.stamp: vrf-always
+	@mkdir -p $(VRF_ECO_BUILD)/logs $(VRF_ECO_BUILD)/flat_hold
+	@md5sum $(vrf_eco_flat_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VRF_ECO_BUILD)/eco_hold.stamp: $(VRF_ECO_FLAT) vrf-always
+	@md5sum $(vrf_eco_hold_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# One flat session a mode and corner, four side by side
+$(VRF_ECO_FLAT) &: $(VRF_ECO_BUILD)/flat_hold.stamp
+	@echo "== vrf with the ECO partition: flat hold under $(VRF_ECO_HOLD_TARGET) ps"
+	@pids=""; \
+	  for mode in func shift; do for corner in SS FF; do \
+	    env MODE=$$mode CORNER=$$corner SDC=constraints/vrf.$$mode.sdc \
+	      TOP_NETLIST=$(VRF_BUILD)/vrf.v BLOCK_NETLIST=$(VRF_ECO_BANKROW_DIR)/bankrow.v \
+	      TOP_SPEF=$(VRF_BUILD)/vrf_$$corner.spef BLOCK_SPEF=$(VRF_ECO_BANKROW_DIR)/bankrow_$$corner.spef \
+	      HOLD_ENDPOINTS=$(VRF_ECO_BUILD)/flat_hold/$$mode.$$corner.tsv.tmp HOLD_TARGET=$(VRF_ECO_HOLD_TARGET) \
+	      sta -no_init -no_splash -exit scripts/check_flat_timing.tcl \
+	      > $(VRF_ECO_BUILD)/logs/flat_hold_$$mode.$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; done; \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	  for mode in func shift; do for corner in SS FF; do \
+	    log=$(VRF_ECO_BUILD)/logs/flat_hold_$$mode.$$corner.log; \
+	    grep -q '^FLAT hold endpoints' $$log || { echo "flat session $$mode $$corner gave no list"; tail -n 5 $$log; status=1; }; \
+	    grep -h '^FLAT setup\|^FLAT hold' $$log | sed "s/^/$$mode $$corner: /"; \
+	  done; done; \
+	  [ $$status = 0 ] || exit 1; \
+	  for file in $(VRF_ECO_FLAT); do mv -f $$file.tmp $$file; done
+
+$(VRF_ECO_BUILD)/final.odb: $(VRF_ECO_BUILD)/eco_hold.stamp
+	@echo "== vrf with the ECO partition: hold ECO"
 	@cmp $(VRF_BANKROW_LEF) $(VRF_ECO_BANKROW_LEF) \
 	  || { echo "the ECO partition's abstract differs from the frozen partition's"; exit 1; }
-	@for view in $(VRF_ECO_VIEWS); do cp -p $(VRF_BUILD)/$$view $(VRF_ECO_BUILD)/$$view; done
-	@cp -p $(VRF_BUILD)/final.odb $@
+	@start=$$(date +%s); \
+	  VRF_BUILD=$(VRF_ECO_BUILD) BANKROW_LEF=$(VRF_ECO_BANKROW_LEF) \
+	  BANKROW_LIB_SLOW=$(VRF_ECO_BANKROW_DIR)/bankrow_SS.lib BANKROW_LIB_FAST=$(VRF_ECO_BANKROW_DIR)/bankrow_FF.lib \
+	  FLOW_HOME=$(FLOW_HOME) CORNERS="$(VRF_CORNERS)" VRF_FINAL_ODB=$(VRF_BUILD)/final.odb \
+	  VRF_SPEF=$(VRF_BUILD)/vrf_SS.spef HOLD_ENDPOINTS="$(VRF_ECO_FLAT)" HOLD_TARGET=$(VRF_ECO_HOLD_TARGET) \
+	  openroad -no_init -no_splash -exit -threads 8 $(VRF_FLOW)/eco_hold.tcl \
+	  > $(VRF_ECO_BUILD)/logs/eco_hold.log 2>&1 \
+	  || { tail -n 30 $(VRF_ECO_BUILD)/logs/eco_hold.log; exit 1; }; \
+	  echo "eco_hold $$(( $$(date +%s) - start )) s" >> $(VRF_ECO_BUILD)/logs/runtimes.txt
+	@grep -E '^\[(INFO|WARNING) FLW' $(VRF_ECO_BUILD)/logs/eco_hold.log || true
 
 $(VRF_ECO_BUILD)/gds.stamp: $(VRF_ECO_BUILD)/final.odb flow/common/stream_gds.py vrf-always
 	@mkdir -p $(VRF_ECO_BUILD)/logs
