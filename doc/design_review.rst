@@ -229,7 +229,7 @@ Finding S came from the bench run ``test=reset_touch``, and its review covers th
    * - Q
      - The partition's abstract and the view that the top's flow reads showed M6 free between the partition's own 330 M6 rectangles outside the reserved bands, and the top routed there. A change of the partition's M6 wiring can then short against the top (release 1.1's ``vrf_eco:lvs``), so the top with the ECO partition was routed again, and chip integration could route over the partition anywhere on M6, where the requirements give the top a third of the M6 tracks in the bands.
      - medium
-     - The abstract closes M6 outside the bands, except the supply straps, which the top's grid reaches from M7, and a notch at each M6 signal pin, with 0.096 um of clearance from each (commits f176802 and 33e68ac). The top reads the same cover as routing blockages, and the top with the ECO partition takes the top's database and wires unchanged once the two abstracts compare equal. ``make check-m6-cover`` finds any top M6 in the cover of the streamed layout, with and without the ECO; release 1.3's top fails it with 73 pieces.
+     - The abstract closes M6 outside the bands, except the supply straps, which the top's grid reaches from M7, and a notch at each M6 signal pin, with 0.096 um of clearance from each (commits f176802 and 33e68ac). The top reads the same cover as routing blockages, and the top with the ECO partition takes the top's database and wires once the two abstracts compare equal, with only the delay cells of its hold ECO and their nets added. ``make check-m6-cover`` finds any top M6 in the cover of the streamed layout, with and without the ECO; release 1.3's top fails it with 73 pieces.
      - release-5: check-m6-cover with and without the ECO, LVS and DRC of the top with the ECO partition
      - passed in release 1.4 (run release-5): the top routed clean on the closed abstract, the ECO partition's abstract compared equal to the frozen partition's, the top with the ECO master on the top's own wires passed LVS and DRC (vrf-eco-signoff-11, ``SIGNOFF PASS``), and ``check-m6-cover`` found none of 71,710 top M6 shapes over a partition outside its bands with and without the ECO (checks-15, checks-eco-15). Before it, on release-4's databases: without the ECO the top routed clean on the closed abstract and ``check-m6-cover`` found none of 71,710 top M6 shapes over a partition outside its bands (checks-13, and checks-14 after the flavour step); with the ECO of commit 951e19f the ECO partition's abstract equalled the frozen partition's, the top with the ECO partition took the top's wires unchanged (vrf-eco-r4), passed LVS and DRC in its sign-off (vrf-eco-signoff-10, ``SIGNOFF PASS``), and ``check-m6-cover`` found none of the same 71,710 shapes over a partition outside its bands (checks-eco-14). Three earlier top trials with one or two M6 spacings of clearance had stalled on spacing to the blockages, which the router takes as wide metal (0.072 um)
    * - S

@@ -14,9 +14,9 @@ Its behaviour at the ports is specified in Portulaca-VRF Interface, and the part
 The views described here are those of the top of release-6, with the reset repair of Portulaca-VRF Interface, section 8.4 (runs/release_run_6.rst).
 Its partition is run release-6's clean build and gives ``SIGNOFF PASS``, and so does its top, placed, routed and signed off on that partition's views in release-6's build folder; no single ``make signoff`` from a clean checkout built them.
 After sign-off the bypass was changed by an ECO on the routed partition (Portulaca-VRF Interface, section 4.1 Read after write).
-The ECO partition gives ``SIGNOFF PASS``, and the top with it in all four placements, which keeps the top's wires since the two abstracts are equal, gives ``SIGNOFF PASS``.
+The ECO partition gives ``SIGNOFF PASS``, and so does the top with it in all four placements. That top keeps the top's wires, since the two abstracts are equal, and adds a hold ECO of 14 delay cells that flat timing with the ECO partition called for (section 3.2).
 The partition's port budgets of section 3.2 are met in every class but one: the ``lane`` input maximum is missed in three placements by up to 9.4 ps (section 3.2).
-``signoff/pending`` lists that miss, flat hold with the ECO partition (section 3.2), the models' comparison with flat timing (section 10) and the missing clean build, and every figure below names the run that produced it.
+``signoff/pending`` lists that miss, the models' comparison with flat timing (section 10) and the missing clean build, and every figure below names the run that produced it.
 
 2 Pin plan
 ==========
@@ -90,7 +90,8 @@ That delay is the mean clock latency of the partition's registers, which the par
 The timing views model every data input at the kit's slew limit of 320 ps for setup and at an ideal slew for hold, so a parent must keep the partition's input pins within 320 ps.
 The hold arcs of the inputs with a positive minimum are raised to that minimum, so a parent that meets hold with the views also meets those minima. The lane inputs and ``scan_en`` keep the partition's own hold arcs, and a parent must keep their minimum of 0 ps by launching them no earlier than the partition's registers, as the top's clock tree does.
 
-Flat timing across both levels with extracted parasitics meets setup and hold in func and shift at SS and FF (checks-16 on the top of release-6: func setup +5.9 ps at SS, func and shift hold +2.3 ps at FF; with the ECO partition setup +5.9 ps at SS, but hold -1.4 ps at FF in func and shift on an ``xout`` path from ``u_bankrow3`` into a top station register, a miss listed in ``signoff/pending``, checks-eco-16).
+Flat timing across both levels with extracted parasitics meets setup and hold in func and shift at SS and FF (checks-16 on the top of release-6: func setup +5.9 ps at SS, func and shift hold +2.3 ps at FF; with the ECO partition and the top's hold ECO setup +5.5 ps at SS and hold +5.0 ps at FF in func and shift, checks-eco-17).
+The partition's FF views read the hold of its exchange outputs 6.4 to 8.6 ps and of its lane outputs up to 9.2 ps better than flat timing, so a parent that closes hold on the views alone must keep that margin at the loads of those outputs or close it in flat timing, as the top's hold ECO does.
 The top of release-6 delivers the ``lane`` inputs of ``u_bankrow1`` to ``u_bankrow3`` up to 9.4 ps after their maximum of 500 ps, a miss of the budget check that flat timing absorbs.
 The flat sessions read the top's constraints as the top's sign-off run resolved them, so that every port delay counts from the same register as in the top's own timing.
 
@@ -109,7 +110,7 @@ Port         func        shift       Requirement
 
 ``axi_clk`` must reach its port 0 to 60 ps after the coincident ``clk`` edge, in both modes.
 The paths between the two clocks are timed paths without synchronizers, and a divider that leaves this window breaks the configuration path.
-In flat timing of the top of release-6 (checks-16, with the window as source latency) the worst crossing keeps 13.8 ps of hold at FF (``axi_clk`` to ``clk``) and 5.9 ps of setup at SS (``clk`` to ``axi_clk``, into ``u_config.both_reset``), the same with the ECO partition (checks-eco-16).
+In flat timing of the top of release-6 (checks-16, with the window as source latency) the worst crossing keeps 13.8 ps of hold at FF (``axi_clk`` to ``clk``) and 5.9 ps of setup at SS (``clk`` to ``axi_clk``, into ``u_config.both_reset``), with the ECO partition 13.8 ps and 5.5 ps (checks-eco-17).
 Only the top has ``axi_clk``, and the partitions run on ``clk`` alone.
 
 5 Resets
@@ -150,7 +151,7 @@ Chain    Clock     Partition       Top flops   Length       Inversions
 =======  ========  ==============  ==========  ===========  ================
 
 The counts are those of the top of release-6, whose netlists passed the scan shift check with 128 bits through every chain (checks-16).
-With the ECO partition, each partition chain holds 4,668 flops (32 more strobe flops), and chains 0 to 3 hold 5,457, 5,381, 5,272 and 5,272 flops; they passed the same check (checks-eco-16).
+With the ECO partition, each partition chain holds 4,668 flops (32 more strobe flops), and chains 0 to 3 hold 5,457, 5,381, 5,272 and 5,272 flops; they passed the same check (checks-eco-17).
 Every flop inverts, because SDFH has only a QN output. A bit therefore leaves ``scan_out[4]`` inverted and the other chains unchanged.
 From commit b4cb098 on, each chain enters its partition at its own port and the top's flops follow the partition's scan_out.
 
@@ -181,18 +182,18 @@ The figures of each level are given in the following table.
 =============  ==========  ===========  ==========  =================  ==================
 Level          Power       Current      IR share    IR measured        Run
 =============  ==========  ===========  ==========  =================  ==================
-``bankrow``    71.6 mW     102 mA       1.0%        VDD 0.579%,        bankrow-signoff-15
+``bankrow``    71.6 mW     102 mA       1.0%        VDD 0.579%,        bankrow-signoff-17
                                                     VSS 0.635%
-``vrf``        315.4 mW    451 mA       2.0%        VDD 0.737%,        vrf-signoff-13
+``vrf``        315.5 mW    451 mA       2.0%        VDD 0.805%,        vrf-signoff-14
                                                     VSS 0.979%
-``bankrow``    71.6 mW     102 mA       1.0%        VDD 0.572%,        bankrow-eco-signoff-10
+``bankrow``    71.6 mW     102 mA       1.0%        VDD 0.572%,        bankrow-eco-signoff-11
 after the ECO                                       VSS 0.621%
-``vrf`` with   315.3 mW    450 mA       2.0%        VDD 0.737%,        vrf-eco-signoff-11
+``vrf`` with   315.4 mW    451 mA       2.0%        VDD 0.805%,        vrf-eco-signoff-13
 the ECO                                             VSS 0.979%
 =============  ==========  ===========  ==========  =================  ==================
 
-Of the block's 315.4 mW, the four partitions draw 286.6 mW at the figure of their own run, and the top's own cells 28.8 mW.
-Both levels meet their shares, and the drops of both levels add to 1.61% (IR split check of checks-15; 1.60% with the ECO, checks-eco-15), within the rail's 3%.
+Of the block's 315.5 mW, the four partitions draw 286.6 mW at the figure of their own run, and the top's own cells 28.9 mW.
+Both levels meet their shares, and the drops of both levels add to 1.61% (IR split check of checks-16; 1.60% with the ECO, checks-eco-17), within the rail's 3%.
 Release 1.3 drew 336.8 mW (75.6 mW in each partition).
 
 8 Layers and the M6 reservation
@@ -296,13 +297,14 @@ Level              Database                  State
 =================  ========================  ==================================================
 ``bankrow``        release-6                 written, signed off (bankrow-signoff-17)
 ``bankrow_eco``    release-6's ECO (eco-r6)  written, signed off (bankrow-eco-signoff-11)
-``vrf``            vrf-final-r6              written, signed off (vrf-signoff-14); with the
-                                             ECO partition on the same wires, signed off
-                                             (vrf-eco-signoff-12); models compared with flat
-                                             timing, failed on output hold (handoff-compare-2)
+``vrf``            vrf-final-r6              written, signed off (vrf-signoff-14); models
+                                             compared with flat timing, failed on output
+                                             hold (handoff-compare-2)
+``vrf_eco``        eco-hold-1                GDS, netlist and SPEF written, signed off
+                                             (vrf-eco-signoff-13); no models of its own
 =================  ========================  ==================================================
 
 The top of release-6 was placed, routed and signed off with the views of release-6's partition.
-The ECO partition keeps the frozen partition's outline, pins, pin order, macro placement and clock tree, but not every M6 shape of the frozen partition's abstract: outside the reserved bands the ECO can route M6 where the top has a wire (one short in vrf-eco-release-2 on release 1.1), so release 1.3's top with the ECO partition was routed again with the ECO partition's M6 shapes as obstructions. With the closed abstract of release 1.4, the ECO partition's abstract equals the frozen partition's (the ``vrf-eco`` target compares them), and the top with the ECO partition takes the top's database and wires as they are (``make vrf-eco``, ``build/vrf_eco``). An integrator must not route M6 over the partition outside the reserved bands.
+The ECO partition keeps the frozen partition's outline, pins, pin order, macro placement and clock tree, but not every M6 shape of the frozen partition's abstract: outside the reserved bands the ECO can route M6 where the top has a wire (one short in vrf-eco-release-2 on release 1.1), so release 1.3's top with the ECO partition was routed again with the ECO partition's M6 shapes as obstructions. With the closed abstract of release 1.4, the ECO partition's abstract equals the frozen partition's (the ``vrf-eco`` target compares them), and the top with the ECO partition takes the top's database and wires (``make vrf-eco``, ``build/vrf_eco``). Its hold ECO (``flow/vrf/eco_hold.tcl``) adds a delay cell beside each top endpoint that flat timing with the ECO partition finds under 5 ps of hold, and routes only their nets. The top's models are written from the top with the frozen partition, and the top with the ECO partition has none of its own. Its delay cells lie on paths between registers, so its port timing differs from the models only by the ECO partition's own arcs. An integrator must not route M6 over the partition outside the reserved bands.
 All four placements must use the ECO partition.
 The views of the top were written by ``make handoff-vrf`` on vrf-final-r6; the partitions' views by their own flows in release-6's folder.

@@ -200,6 +200,10 @@ checks-eco-16           1424dca  both         checks with ECO     +5.9      0   
 handoff-compare-1       495f1a8  vrf          models vs flat      --        --        +16.0      --    FAIL (k)
 handoff-compare-2       4c1df41  vrf          models vs flat      --        --        +13.8      --    FAIL (k)
 handoff-compare-bad-1   4c1df41  vrf          models vs flat      --        --        --         --    fails (k)
+eco-hold-1              a023fa2  vrf_eco      hold ECO, GDS       +15.5     0         +11.5      --    0 / 14 cells (l)
+vrf-eco-signoff-13      a023fa2  vrf_eco      sign-off (whole)    +5.5      0         +11.5      --    PASS
+checks-eco-17           a023fa2  both         checks with ECO     +5.5      0         +5.0       --    FAIL budgets
+release-7               e5a4be2  all          make signoff        --        --        --         --    started (l)
 vrf-power-trial-1       f176802  vrf          detailed route      --        --        --         0     1,070, stopped
 vrf-power-trial-2       21d85c4  vrf          detailed route      --        --        --         0     8,404, stopped
 vrf-power-trial-3       8022a37  vrf          detailed route      --        --        --         0     4,736, stopped
@@ -286,6 +290,14 @@ model's hold slack exceeds flat timing's, at an output. handoff-compare-1
 ran the comparison before commit 4c1df41 on the plain models of 495f1a8;
 handoff-compare-bad-1 is ``make handoff-vrf-compare-bad``, on models with
 the derate taken back out, which must fail.
+(l) eco-hold-1 is ``make vrf-eco vrf-eco-gds`` in release-6's folder on
+vrf-final-r6 and eco-r6 (``vrf_eco_hold.rst``); its figures are the flow's
+on the ECO partition's views, and the DRC column gives the router's
+markers and the cells added. checks-eco-17 is ``make checks-eco`` on it,
+its Hold column flat hold at FF. Run release-7 is a ``make signoff`` of a
+fresh clone of e5a4be2 with an empty build folder, started at 15:17 on the
+day of eco-hold-1; its partition step had not ended when this revision
+was written.
 
 vrf-place-1 used a partition abstract made from the partition's clock-tree
 database for the top's own trial, since the hand-off views did not exist
@@ -376,3 +388,6 @@ yet; its figures are estimates.
 * ``release_run_6.rst``: the reset decision of the configuration
   registers and three checks that were weaker than stated, and the
   ``make signoff`` that builds them (release-6).
+* ``vrf_eco_hold.rst``: the top with the ECO partition missing flat hold,
+  and the hold ECO on the top's routed database that flat timing drives
+  (eco-hold-1, vrf-eco-signoff-13, checks-eco-17).

@@ -13,9 +13,9 @@ HANDOFF_MODES   := func shift
 # ones that the top's flow reads
 HANDOFF_BANKROW_LIB_TYPICAL ?= $(VRF_BANKROW_VIEWS)/bankrow_TT.lib
 
-.PHONY: handoff handoff-bankrow handoff-bankrow_eco handoff-vrf
+.PHONY: handoff handoff-bankrow handoff-bankrow_eco handoff-vrf handoff-vrf_eco
 
-handoff: handoff-bankrow handoff-bankrow_eco handoff-vrf
+handoff: handoff-bankrow handoff-bankrow_eco handoff-vrf handoff-vrf_eco
 
 # ============================================================================
 # Level targets
@@ -38,9 +38,11 @@ $(eval $(call handoff_level,bankrow_eco,$(HANDOFF_ECO_DIR)/final.odb,$(HANDOFF_E
   $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_ECO_DIR)/bankrow_$(tag).lib) \
   $(HANDOFF_ECO_DIR)/bankrow.lef $(HANDOFF_ECO_DIR)/bankrow.v))
 $(eval $(call handoff_level,vrf,$(VRF_BUILD)/final.odb,$(VRF_BUILD)/final.gds))
+$(eval $(call handoff_level,vrf_eco,$(VRF_ECO_BUILD)/final.odb,$(VRF_ECO_BUILD)/final.gds))
 
-# The top's layout holds the partition's.
+# Each top's layout holds its partition's.
 handoff-level-vrf: handoff-level-bankrow
+handoff-level-vrf_eco: handoff-level-bankrow_eco
 
 # ============================================================================
 # Copies
@@ -86,6 +88,12 @@ $(eval $(call handoff_partition_copies,bankrow_eco,$(HANDOFF_ECO_DIR)))
 
 $(eval $(call handoff_copy,vrf,vrf.gds,$(VRF_BUILD)/final.gds))
 $(eval $(call handoff_copy,vrf,vrf.v,$(VRF_BUILD)/vrf.v))
+
+# The top with the ECO partition differs from the top by its hold ECO alone:
+# its layout, netlist and parasitics
+$(eval $(call handoff_copy,vrf_eco,vrf.gds,$(VRF_ECO_BUILD)/final.gds))
+$(eval $(call handoff_copy,vrf_eco,vrf.v,$(VRF_ECO_BUILD)/vrf.v))
+$(foreach tag,SS FF,$(eval $(call handoff_copy,vrf_eco,vrf_$(tag).spef,$(VRF_ECO_BUILD)/vrf_$(tag).spef)))
 
 # ============================================================================
 # Partition constraints

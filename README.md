@@ -2,9 +2,9 @@
 
 Portulaca-VRF is the polymorphic 2D vector register file of a matrix-vector core. It holds 16 KB of 64-bit elements in a 4x4 array of banks, each bank two copies of the ASAP7 1R1W macro `fakeregfile_128x64`. Eight 2D registers of 16x16 elements are read and written as rows, columns, the main diagonal, 4x4 blocks and transposed blocks, with 32 elements read and 16 written every cycle and a read latency of 9 cycles. The design is implemented in ASAP7 at 1.06 GHz (SS, 0.63 V, 100 C) as four hardened bank-row partitions (`bankrow`, u_bankrow0 to u_bankrow3) around a top level (`vrf`) that holds the view decoder, the AXI4-Lite configuration registers and the exchange stations in a vertical spine.
 
-**Status: every level of the head of main gives `SIGNOFF PASS` (the partition, the top, the ECO partition and the top with the ECO partition), but the head is not signed off: it was not built by one `make signoff` from a clean checkout, and three of the project's own checks miss: flat hold with the ECO partition (-1.4 ps at FF), the `lane` input budget in three placements, and the top models' comparison with flat timing (section 3). Release 1.4 (tag `release-1.4`, commit 7770ddf) stays the last release that one clean `make signoff` built and signed off (run release-5, `runs/release_run_5.rst`).**
+**Status: every level of the head of main gives `SIGNOFF PASS` (the partition, the top, the ECO partition and the top with the ECO partition), but the head is not signed off: it was not built by one `make signoff` from a clean checkout, and two of the project's own checks miss: the `lane` input budget in three placements and the top models' comparison with flat timing (section 3). Release 1.4 (tag `release-1.4`, commit 7770ddf) stays the last release that one clean `make signoff` built and signed off (run release-5, `runs/release_run_5.rst`).**
 
-Since release 1.4, both resets are taken together only where one `axi_clk` edge samples `rst_n` and `axi_rst_n` low (commit a7226e6), because the bench run `test=reset_touch` found that a core reset and an AXI reset that touch without overlapping corrupted MAP and GEOM. Shift mode now times `scan_en` (commit 5b17484), the top's hand-off models carry the top's own derates (commit 0d18eaf) and a minimum library per corner (commit 4c1df41), and the top's synthesis stops at `check -mapped` (commit fecbff4). The top was laid out again with these changes. Its partition is run release-6's clean build of commit 0d18eaf, whose partition inputs differ from the head's only by a comment, and the top and the ECO partition were completed stage by stage in that run's build folder (`runs/release_run_6.rst`). The partition draws 71.647 mW (goal 72.0) and the top with its four partitions 315.49 mW (goal 320.0), 315.44 mW with the ECO.
+Since release 1.4, both resets are taken together only where one `axi_clk` edge samples `rst_n` and `axi_rst_n` low (commit a7226e6), because the bench run `test=reset_touch` found that a core reset and an AXI reset that touch without overlapping corrupted MAP and GEOM. Shift mode now times `scan_en` (commit 5b17484), the top's hand-off models carry the top's own derates (commit 0d18eaf) and a minimum library per corner (commit 4c1df41), and the top's synthesis stops at `check -mapped` (commit fecbff4). The top was laid out again with these changes. Its partition is run release-6's clean build of commit 0d18eaf, whose partition inputs differ from the head's only by a comment, and the top and the ECO partition were completed stage by stage in that run's build folder (`runs/release_run_6.rst`). The top with the ECO partition is the top's routed database with a hold ECO of its own (`flow/vrf/eco_hold.tcl`, `runs/vrf_eco_hold.rst`): flat timing with the ECO partition lists the top endpoints under 5 ps of hold, and 14 station inputs got a delay cell each. The partition draws 71.647 mW (goal 72.0) and the top with its four partitions 315.49 mW (goal 320.0), 315.44 mW with the ECO.
 
 The sign-off runs of the head are given in the following table. Each ran on the head's files of its time, which differ from the head's only in records and documents.
 
@@ -13,9 +13,9 @@ The sign-off runs of the head are given in the following table. Each ran on the 
 | `signoff/bankrow.toml` | release-6's partition | bankrow-signoff-17, 29 passed | `SIGNOFF PASS` |
 | `signoff/vrf.toml` | vrf-final-r6 | vrf-signoff-14, 29 passed, record renewed (`--record`) | `SIGNOFF PASS` |
 | `signoff/bankrow_eco.toml` | eco-r6 | bankrow-eco-signoff-11, 29 passed, record renewed (`--record`) | `SIGNOFF PASS` |
-| `signoff/vrf_eco.toml` | vrf-final-r6 with eco-r6 | vrf-eco-signoff-12, 29 passed, record renewed (`--record`) | `SIGNOFF PASS` |
+| `signoff/vrf_eco.toml` | eco-hold-1 (vrf-final-r6 with eco-r6 and the hold ECO) | vrf-eco-signoff-13, 30 passed, record compared | `SIGNOFF PASS` |
 
-The runs with `--record` wrote their figures to `runs/signoff.csv` and so judged every check but the record. Release 1.4's power by kind of cell and the plan of the recovery are `runs/power_breakdown_1.rst` and `runs/power_breakdown_2.rst`, and the power trials `runs/power_trial_1.rst`.
+The runs with `--record` wrote their figures to `runs/signoff.csv` and so judged every check but the record; vrf-eco-signoff-13 compared its figures with vrf-eco-signoff-12's record and passed. Release 1.4's power by kind of cell and the plan of the recovery are `runs/power_breakdown_1.rst` and `runs/power_breakdown_2.rst`, and the power trials `runs/power_trial_1.rst`.
 
 ![vrf, routed](runs/images/vrf_release6_small.png)
 
@@ -23,31 +23,31 @@ The picture shows the routed top of the head with its four partition placements 
 
 ## 1. Targets and results
 
-The requirements' targets are set against the measured figures of the head in the following table. Each figure names the run in `runs/README.rst` that gave it; checks-16 and checks-eco-16 are the project's checks on the head's databases without and with the ECO partition.
+The requirements' targets are set against the measured figures of the head in the following table. Each figure names the run in `runs/README.rst` that gave it; checks-16 and checks-eco-17 are the project's checks on the head's databases without and with the ECO partition.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Read throughput | 32 elements per cycle | 32 | bench `test=workload` |
 | Write throughput | 16 elements per cycle | 16 | bench `test=workload` |
 | Read latency | at most 9 cycles | 9 | bench `test=workload` |
-| Setup at 943 ps, SS, 5% OCV, 28 ps uncertainty | 0 ps or more | bankrow +26.9 ps, vrf +5.9 ps, bankrow_eco +36.7 ps, vrf_eco +5.9 ps (sign-off, extracted); flat +5.9 ps, with the ECO +5.9 ps | bankrow-signoff-17, vrf-signoff-14, bankrow-eco-signoff-11, vrf-eco-signoff-12, checks-16, checks-eco-16 |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | bankrow +10.5 ps, vrf +10.9 ps, bankrow_eco +8.8 ps, vrf_eco +6.3 ps (sign-off); flat at FF +2.3 ps in func and in shift; with the ECO **-1.4 ps in func and shift, missed** (an `xout` path from `u_bankrow3` into a top station register) | as above |
+| Setup at 943 ps, SS, 5% OCV, 28 ps uncertainty | 0 ps or more | bankrow +26.9 ps, vrf +5.9 ps, bankrow_eco +36.7 ps, vrf_eco +5.5 ps (sign-off, extracted); flat +5.9 ps, with the ECO +5.5 ps | bankrow-signoff-17, vrf-signoff-14, bankrow-eco-signoff-11, vrf-eco-signoff-13, checks-16, checks-eco-17 |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps or more | bankrow +10.5 ps, vrf +10.9 ps, bankrow_eco +8.8 ps, vrf_eco +11.5 ps (sign-off); flat at FF +2.3 ps in func and in shift, with the ECO +5.0 ps (-1.4 ps before the top's hold ECO, checks-eco-16) | as above |
 | Partition starting utilization | 46% | 46.3% | checks-16 |
 | Partition outline | about 1:2, at most 11,447 um2 at freeze | 76.25 um x 150.12 um (1:1.97), 11,446 um2, the same after the ECO | bankrow-signoff-17, bankrow-eco-signoff-11 |
 | SLVT share | at most 28% of cells | 0.0% of 109,443 cells (11 SLVT cells, all in the top) | checks-16 |
 | Channel between partitions | at most 10 um | 9.624 um | checks-16 |
 | M6 tracks left to the top | one third | 33.5% on the routed partition | checks-16 |
 | Global-route overflow | 0 | bankrow 0, vrf 0 | release-6, vrf-final-r6 |
-| Static IR drop | 1.0% partition, 2.0% top | bankrow 0.635% (VSS), vrf 0.979% (VSS); with the ECO 0.621% and 0.979%; both levels 1.61% of the 3% (1.60% with the ECO) | bankrow-signoff-17, vrf-signoff-14, bankrow-eco-signoff-11, vrf-eco-signoff-12, checks-16, checks-eco-16 |
+| Static IR drop | 1.0% partition, 2.0% top | bankrow 0.635% (VSS), vrf 0.979% (VSS); with the ECO 0.621% and 0.979%; both levels 1.61% of the 3% (1.60% with the ECO) | bankrow-signoff-17, vrf-signoff-14, bankrow-eco-signoff-11, vrf-eco-signoff-13, checks-16, checks-eco-17 |
 | Clock slew at TT | at most 60 ps | bankrow 27.0 ps, vrf 33.3 ps, bankrow_eco 29.1 ps | the sign-off runs above |
-| Scan shift through every chain | no wrong bit | the partition chain and all 5 top chains pass on the final netlists, with and without the ECO | checks-16, checks-eco-16 |
-| Crossings clk and axi_clk, 0 to 60 ps | 0 ps or more | hold +13.8 ps at FF (`axi_clk` to `clk`), setup +5.9 ps at SS (`clk` to `axi_clk`, at the new `both_reset` register), flat; the same with the ECO | checks-16, checks-eco-16 |
-| Power at TT on the workload | bankrow at most 72.0 mW, vrf at most 320.0 mW (goals) | bankrow 71.647 mW, vrf 315.49 mW; with the ECO 71.636 and 315.44 mW (release 1.3: 75.57 and 336.85 mW) | bankrow-signoff-17, vrf-signoff-14, bankrow-eco-signoff-11, vrf-eco-signoff-12 |
+| Scan shift through every chain | no wrong bit | the partition chain and all 5 top chains pass on the final netlists, with and without the ECO | checks-16, checks-eco-17 |
+| Crossings clk and axi_clk, 0 to 60 ps | 0 ps or more | hold +13.8 ps at FF (`axi_clk` to `clk`), setup +5.9 ps at SS (`clk` to `axi_clk`, at the new `both_reset` register), flat; with the ECO +13.8 and +5.5 ps | checks-16, checks-eco-17 |
+| Power at TT on the workload | bankrow at most 72.0 mW, vrf at most 320.0 mW (goals) | bankrow 71.647 mW, vrf 315.49 mW; with the ECO 71.636 and 315.44 mW (release 1.3: 75.57 and 336.85 mW) | bankrow-signoff-17, vrf-signoff-14, bankrow-eco-signoff-11, vrf-eco-signoff-13 |
 | Line and branch coverage | 90% | 100% | bankrow-signoff-17, vrf-signoff-14 |
 | Mutants caught | 26 of 30 and 14 of 20 | bankrow 29 of 30 and 17 of 20, vrf 29 of 30 and 18 of 20; ECO configuration 27 of 30 and 14 of 20 | bankrow-signoff-17, vrf-signoff-14, bankrow-eco-signoff-11 |
 | Cells | about 95,000 and 32 macros (estimate) | 109,443 placed (top 19,399 and four partition copies of 22,511) and 32 macros | checks-16 |
 | ECO change | at most 3% of the partition's instances added or resized | 205 of 22,519 (0.91%) | eco-r6 (`make check-eco-size`) |
-| Partition port budgets, one set for all four placements | every class within its maximum and minimum | **missed**: the `lane` input maximum of 500 ps in `u_bankrow1`, `u_bankrow2` and `u_bankrow3` (502.5, 504.8 and 509.4 ps; 500.4, 502.4 and 507.2 ps with the ECO); every other class met in all four placements (release 1.4: all met, least margin 5.7 ps) | checks-16 (budget check), checks-eco-16 |
+| Partition port budgets, one set for all four placements | every class within its maximum and minimum | **missed**: the `lane` input maximum of 500 ps in `u_bankrow1`, `u_bankrow2` and `u_bankrow3` (502.5, 504.8 and 509.4 ps; 500.7, 502.8 and 507.6 ps with the ECO); every other class met in all four placements (release 1.4: all met, least margin 5.7 ps) | checks-16 (budget check), checks-eco-17 |
 
 RTL freeze is declared at commit 3f08f1b, after both levels had run the sign-off command whole; the partition outline above is the outline at freeze. An RTL change after it needs a reason from a report, a review or a failing test, named in its commit. Two changes were made after it: commit 544df2f gives each partition its own copy of the applied keys, with the setup miss of vrf-signoff-2 on a key path as its reason, and commit a7226e6 takes the two resets' decision at one `axi_clk` edge, with the failing bench run `test=reset_touch` as its reason.
 
@@ -65,7 +65,8 @@ The main targets are given in the following table.
 | `make bankrow-final bankrow-views` | the partition to GDS, with its abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
 | `make vrf-final` | the top to GDS, through its route fix and hold fix stages |
 | `make checks` | the project's own checks: scan shift through every chain, four-state reset simulation, the configuration registers under 3,000 random reset pairs, SLVT share, utilization and outline, channels, M6 reservation, IR split, clock slew, flat timing across both levels, the partition budgets of every port class in the four placements (`check-budgets`), and no top M6 over a partition outside its bands in the streamed layout (`check-m6-cover`) |
-| `make handoff` | the hand-off views of both levels and of the ECO partition under `build/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF (for the top also a minimum library per corner), netlist, SPEF, SDC by mode, and the comparison of the top's models with flat timing (`make handoff-vrf-compare-bad` shows it failing on underated models) |
+| `make vrf-eco vrf-eco-gds` | the top with the ECO partition: flat hold lists with the ECO partition, the hold ECO on the top's routed database and the merged GDS, under `build/vrf_eco/` |
+| `make handoff` | the hand-off views of both levels, of the ECO partition and of the top with it under `build/handoff/`: GDS, abstract LEF, Liberty at SS, TT and FF (for the top also a minimum library per corner), netlist, SPEF, SDC by mode, and the comparison of the top's models with flat timing (`make handoff-vrf-compare-bad` shows it failing on underated models); for the top with the ECO partition its GDS, netlist and SPEF |
 | `make eco-sources bankrow-eco` | the bypass ECO: patched copies of the sources, and the ECO on the partition's routed database under `build/bankrow_eco/` |
 | `make signoff` | every level rebuilt from a clean checkout to GDS, the sign-off command on each, `make checks`, the ECO partition, the top with it (`signoff/vrf_eco.toml`), `make checks-eco` and the hand-off views, as steps that run side by side, with a summary of the steps at the end |
 | `make power-breakdown` | each level's sign-off power split by kind of cell and net, from the folder of its sign-off run, under `build/checks/power/` |
@@ -78,13 +79,12 @@ Each step writes its log to `build/signoff_steps/STEP.log`. The target ends with
 
 ## 3. Open items
 
-`signoff/pending` lists four misses of the head. Release 1.4 met every limit and goal, with and without the ECO; the tag `release-1.4` (commit 7770ddf) marks the commit that landed its run's records, and its build's commit is 1223271. What stays weak, or was not run, is listed after them.
+`signoff/pending` lists three misses of the head. Release 1.4 met every limit and goal, with and without the ECO; the tag `release-1.4` (commit 7770ddf) marks the commit that landed its run's records, and its build's commit is 1223271. What stays weak, or was not run, is listed after them.
 
-* `make_signoff`: no `make signoff` from a clean checkout of the head has run. The partition is release-6's clean build of commit 0d18eaf, whose stamps were rewritten by hand for a comment in `flow/common/session.tcl` (commit 16db7e2), and the top and the ECO were completed in release-6's folder (`runs/release_run_6.rst`, section 3). On this machine release-6's partition alone took 6 h 07 min, against 2 h 08 min for release-5's.
-* `flat_timing_eco`: flat timing with the ECO partition misses hold by 1.4 ps at FF in func and shift, on an `xout` path from `u_bankrow3` into a top station register (checks-eco-16), which the top's sign-off on the partition's views reads at +6.3 ps. With the frozen partition flat hold is +2.3 ps (checks-16). A scripted hold stage on the routed top was not made.
-* `budgets`: the top delivers the `lane` inputs of `u_bankrow1`, `u_bankrow2` and `u_bankrow3` at 502.5, 504.8 and 509.4 ps against their 500 ps maximum (checks-16). Flat timing meets setup on those paths; the cause was not traced. Release 1.4 met the maximum by 5.7 ps.
-* `handoff-vrf-compare`: the top's minimum models read up to 13.8 ps more hold slack than flat timing at the `lane_rd` outputs and up to 4.4 ps at the other outputs (handoff-compare-2, tolerance 3 ps), so the integration notes give the chip a hold margin of 14 ps at the top's outputs. 2.0 ps come from the model's clock pin load; the rest of the `lane_rd` figure was not traced. Every input, and every output at setup, is within the tolerance. The comparison covers setup at SS and hold at FF, not hold at SS.
-* The partition's timing views hold one library per corner, whose clock to output arcs take the latest path; the top's flow and sign-off time the partitions' outputs by them, and flat timing (`make checks`) covers their real paths.
+* `make_signoff`: no `make signoff` from a clean checkout of the head has run. The partition is release-6's clean build of commit 0d18eaf, whose stamps were rewritten by hand for a comment in `flow/common/session.tcl` (commit 16db7e2), and the top and the ECO were completed in release-6's folder (`runs/release_run_6.rst`, section 3). On this machine release-6's partition alone took 6 h 07 min, against 2 h 08 min for release-5's, so one `make signoff` takes about 10 h here. Run release-7 was started on a clean clone of commit e5a4be2 with an empty build folder; its partition step runs the same partition inputs as the head's.
+* `budgets`: the top delivers the `lane` inputs of `u_bankrow1`, `u_bankrow2` and `u_bankrow3` at 502.5, 504.8 and 509.4 ps against their 500 ps maximum (checks-16; 500.7, 502.8 and 507.6 ps with the ECO, checks-eco-17). Flat timing meets setup on those paths. The lane inputs count from a top register at the mean of the top's register trees, and on the routed top those trees end 38 to 48 ps after the copies' registers at SS (537.8 against 489.7 to 499.6 ps), where the tree stage had put them 24.0 ps after at SS and 11.7 ps at FF on placement estimates. Routing added 35.7 ps to the top's trees and 11.6 to 21.5 ps to the copies'. An SLVT input buffer would save about 6 ps; one delay stage less, which the stage's rule would choose with that drift allowed for, needs a new top layout from the tree stage and was not run. Release 1.4 met the maximum by 5.7 ps.
+* `handoff-vrf-compare`: the top's minimum models read up to 13.8 ps more hold slack than flat timing at the `lane_rd` outputs and up to 4.4 ps at the other outputs (handoff-compare-2, tolerance 3 ps), so the integration notes give the chip a hold margin of 14 ps at the top's outputs. The partition's FF view gives the clock to `lane_rd` arcs 3.4 to 9.2 ps more hold slack than flat timing (mean 7.2 ps over 2,056 pins of checks-16), which the top's models inherit, and 2.0 ps come from the model's clock pin load; about 2.6 ps of the `lane_rd` figure are not traced. Every input, and every output at setup, is within the tolerance. The comparison covers setup at SS and hold at FF, not hold at SS.
+* The partition's timing views hold one library per corner, whose clock to output arcs take the latest path; the top's flow and sign-off time the partitions' outputs by them, and flat timing (`make checks`) covers their real paths. At FF the views read hold on the exchange outputs 6.4 to 8.6 ps and on the lane outputs up to 9.2 ps better than flat timing. The top's hold ECO with the ECO partition is driven by flat timing for this reason; the top with the frozen partition keeps +2.3 ps of flat hold on the same station inputs.
 * The top models' arcs that end in a partition count the partition's clock tree twice, so they are pessimistic by about a tenth of its insertion delay (design review finding S).
 * The budget check runs in func mode alone, so the top's delivery of `scan_en` to the partitions against their shift budget is checked only by the top's sign-off in shift mode.
 
