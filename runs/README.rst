@@ -297,7 +297,8 @@ markers and the cells added. checks-eco-17 is ``make checks-eco`` on it,
 its Hold column flat hold at FF. Run release-7 is a ``make signoff`` of a
 fresh clone of e5a4be2 with an empty build folder, started at 15:17 on the
 day of eco-hold-1; its partition step had not ended when this revision
-was written.
+was written. Its detailed placement already differs from release-6's on
+a byte-equal input (8,326 instances mirrored against 8,325).
 
 vrf-place-1 used a partition abstract made from the partition's clock-tree
 database for the top's own trial, since the hand-off views did not exist
