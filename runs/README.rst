@@ -203,6 +203,7 @@ handoff-compare-bad-1   4c1df41  vrf          models vs flat      --        --  
 eco-hold-1              a023fa2  vrf_eco      hold ECO, GDS       +15.5     0         +11.5      --    0 / 14 cells (l)
 vrf-eco-signoff-13      a023fa2  vrf_eco      sign-off (whole)    +5.5      0         +11.5      --    PASS
 checks-eco-17           a023fa2  both         checks with ECO     +5.5      0         +5.0       --    FAIL budgets
+tree-means-1            776ba0f  vrf          clock means         --        --        --         --    see record
 release-7               e5a4be2  all          make signoff        --        --        --         --    started (l)
 vrf-power-trial-1       f176802  vrf          detailed route      --        --        --         0     1,070, stopped
 vrf-power-trial-2       21d85c4  vrf          detailed route      --        --        --         0     8,404, stopped
@@ -392,3 +393,6 @@ yet; its figures are estimates.
 * ``vrf_eco_hold.rst``: the top with the ECO partition missing flat hold,
   and the hold ECO on the top's routed database that flat timing drives
   (eco-hold-1, vrf-eco-signoff-13, checks-eco-17).
+* ``vrf_tree_means.rst``: the top's register trees against the partitions'
+  at the tree stage, at global route and after extraction (tree-means-1),
+  the cause of the lane budget miss.

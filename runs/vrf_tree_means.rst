@@ -1,0 +1,53 @@
+==============================================================
+Run record: the top's register trees against the partitions'
+==============================================================
+
+1. Miss
+=======
+
+The top of release-6 delivers the ``lane`` inputs of ``u_bankrow1`` to
+``u_bankrow3`` at 502.5 to 509.4 ps against their 500 ps maximum
+(checks-16). A lane input counts from the top register that sign-off picks
+nearest the mean clock arrival of the top's registers, so the top uses the
+offset between that mean and the copy's own registers' mean. The tree
+stage chooses the fewest delay stages that end the top's mean at or after
+the latest copy's registers at both corners, which on its placement
+estimates put the top 24.0 ps after the copies at SS and 11.7 ps at FF,
+about one stage (section 8.1 of the specification).
+
+2. Measurement
+==============
+
+``scripts/clock_tree_means.tcl`` read the top's checkpoints of vrf-final-r6
+at three stages, each with the wires of that stage, and gave the mean of
+the top's ``clk`` registers and each copy's clock pin arrival plus the
+partition's mean register latency from its views (tree-means-1). The
+figures are given in the following table, in ps.
+
+==================  ===========  ============  ===========  ============  =============  =============
+Checkpoint, wires   Top at SS    Copies at SS  Top at FF    Copies at FF  Offset at SS   Offset at FF
+==================  ===========  ============  ===========  ============  =============  =============
+cts, placement      502.1        476.7-478.1   309.0        296.2-297.3   +24.0-+25.4    +11.7-+12.8
+global_route, GRT   516.6        466.0-474.7   319.4        286.5-293.2   +41.9-+50.6    +26.2-+32.9
+final, extracted    537.8        485.2-494.8   337.3        303.0-311.3   +43.0-+52.6    +26.0-+34.3
+==================  ===========  ============  ===========  ============  =============  =============
+
+The offset is set by global routing. With global-route parasitics the
+top's register trees read 14.5 ps later at SS than on placement estimates,
+and the copies' clock pins 3.4 to 10.9 ps earlier, and detailed routing
+and extraction keep that offset within 2 ps. The tree stage models every
+clock wire with the RC of M5 (``set_wire_rc -clock -layer M5``); on which
+layers global routing put the two sides' clock wires was not read.
+
+3. Consequence and fix
+======================
+
+The top's registers end about two stages after the copies at SS instead of
+one, and the lane inputs lose the difference. One delay stage less (about
+24 ps at SS and 14 ps at FF) would leave the top 18 to 27 ps after the
+copies at SS and 11 to 20 ps at FF on this layout, still after them at
+both corners, and the lane inputs near 484 ps. It costs the exchange
+outputs about 14 ps of hold at the stations, which the top's hold repair
+adds. The stage count could be chosen again on global-route parasitics
+before detailed routing. This needs a new top layout from the tree stage
+and was not run; the miss stays in ``signoff/pending``.
