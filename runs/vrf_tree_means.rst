@@ -51,3 +51,37 @@ outputs about 14 ps of hold at the stations, which the top's hold repair
 adds. The stage count could be chosen again on global-route parasitics
 before detailed routing. This needs a new top layout from the tree stage
 and was not run; the miss stays in ``signoff/pending``.
+
+4. Trial
+========
+
+tree-trial-1 ran the top's tree and repair stages again on vrf-final-r6's
+scan database, in a folder of its own, with an uncommitted change of
+``flow/vrf/cts.tcl`` that lowered the register trees' target by 17.0 ps at
+SS and 14.0 ps at FF (the shift of section 2 less about 1 ps). The stage
+chose 4 delay stages for ``clk`` and 15 for ``axi_clk``:
+
+::
+
+  [INFO FLW-0032] clk registers at 477.6 ps against 461.1 ps after 4 delay stages (slow)
+  [INFO FLW-0032] clk registers at 294.7 ps against 283.3 ps after 4 delay stages (fast)
+  [INFO FLW-0033] slow  u_bankrow0 clock pin  233.6 ps, registers inside  478.1 ps,  +0.5 ps from the top's
+
+On placement estimates the top's registers then lie 0.9 ps before to 0.5
+ps after the copies at SS and 1.5 to 2.6 ps before them at FF; section 2
+puts them 18 to 27 ps after at SS on global-route parasitics. The repair
+stage stopped in the branch hold pass:
+
+::
+
+  [ERROR EST-0104] inconsistent parasitics state
+  Error: repair.tcl, 24 EST-0104
+
+``insert_buffer`` stops there when it is given a single load pin after an
+earlier insertion of the same round (its single-load path,
+``insert_buffer_before_load_cmd``); release-6's branches all had several
+pins. Estimating the parasitics again before each insertion avoided the
+error, but the pass had not ended after 30 minutes (80 s for the whole
+stage in release-6), and the trial was stopped there. Neither change was
+kept. The global route and the lane inputs of the new tree were not
+reached.
