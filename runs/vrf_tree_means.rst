@@ -77,10 +77,11 @@ stage stopped in the branch hold pass:
   [ERROR EST-0104] inconsistent parasitics state
   Error: repair.tcl, 24 EST-0104
 
-``insert_buffer`` stops there when it is given a single load pin after an
-earlier insertion of the same round (its single-load path,
-``insert_buffer_before_load_cmd``); release-6's branches all had several
-pins. Estimating the parasitics again before each insertion avoided the
+``insert_buffer`` stopped there on a group of one load pin, in its
+single-load path (``insert_buffer_before_load_cmd``). Release-6's branches
+all had several pins, and the top's hold ECO, which inserts on single pins
+after reading extracted parasitics, did not meet the error; its cause was
+not traced further. Estimating the parasitics again before each insertion avoided the
 error, but the pass had not ended after 30 minutes (80 s for the whole
 stage in release-6), and the trial was stopped there. Neither change was
 kept. The global route and the lane inputs of the new tree were not
