@@ -227,6 +227,11 @@ Added and resized instances, at most (3%)       811
 
 ``make check-eco-size`` compares the ECO database with the frozen one and fails above the limit.
 
+The top keeps its database and wires with the ECO partition in all four places (``make vrf-eco``).
+The ECO's clock tree launches some exchange outputs a few ps earlier at FF, and the partition's views read their hold up to 9 ps better than flat timing, so the top with the ECO partition gets a hold ECO of its own.
+Flat timing across both levels with the ECO partition, in func and shift at SS and FF, lists every top endpoint under 5 ps of hold on a path from a register, and each gets a delay cell beside its pin, sized on the views by the slack that it lacks (``flow/vrf/eco_hold.tcl``).
+Only the new cells are legalized, and only their nets are routed again.
+
 5 Exchange and realignment
 ==========================
 
