@@ -86,3 +86,14 @@ error, but the pass had not ended after 30 minutes (80 s for the whole
 stage in release-6), and the trial was stopped there. Neither change was
 kept. The global route and the lane inputs of the new tree were not
 reached.
+
+A count on the trial's tree database, with the pass's own pin list and
+margin, found 551 nets into partition inputs with a budget minimum under
+the 10 ps hold margin, 529 of them with a single load (mostly ``xin``
+branches from one station each), where release-6's pass put in 12 cells.
+One delay stage less thus trades the lane inputs' 9.4 ps for about 550
+branch delay cells and the exchange outputs' hold at the stations. A part
+of a stage (about 15 ps at SS would meet the lane maximum with 5 ps to
+spare), or a lane maximum derived again from the partition's 216 ps of
+unused share, are the other ways; the second changes the partition's
+constraints and so its whole layout.
