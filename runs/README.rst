@@ -205,6 +205,7 @@ vrf-eco-signoff-13      a023fa2  vrf_eco      sign-off (whole)    +5.5      0   
 checks-eco-17           a023fa2  both         checks with ECO     +5.5      0         +5.0       --    FAIL budgets
 tree-means-1            776ba0f  vrf          clock means         --        --        --         --    see record
 tree-trial-1            ec09901  vrf          repair              --        --        --         --    stopped (m)
+tree-trial-2            ec09901  vrf          global route        +43.4     0         +1.1       0     -- / 18,190 cells (m)
 release-7               e5a4be2  all          make signoff        --        --        --         --    started (l)
 vrf-power-trial-1       f176802  vrf          detailed route      --        --        --         0     1,070, stopped
 vrf-power-trial-2       21d85c4  vrf          detailed route      --        --        --         0     8,404, stopped
@@ -303,7 +304,9 @@ was written. Its detailed placement already differs from release-6's on
 a byte-equal input (8,326 instances mirrored against 8,325).
 (m) tree-trial-1 ran commit ec09901 with an uncommitted change of the
 tree stage's target (``vrf_tree_means.rst``, section 4) and was stopped
-in its repair stage.
+in its repair stage. tree-trial-2 ran commit ec09901 with
+``tree_trial_2.patch`` to global route, in a folder of its own from
+vrf-final-r6's scan database.
 
 vrf-place-1 used a partition abstract made from the partition's clock-tree
 database for the top's own trial, since the hand-off views did not exist

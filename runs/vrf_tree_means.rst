@@ -91,9 +91,35 @@ A count on the trial's tree database, with the pass's own pin list and
 margin, found 551 nets into partition inputs with a budget minimum under
 the 10 ps hold margin, 529 of them with a single load (mostly ``xin``
 branches from one station each), where release-6's pass put in 12 cells.
-One delay stage less thus trades the lane inputs' 9.4 ps for about 550
-branch delay cells and the exchange outputs' hold at the stations. A part
-of a stage (about 15 ps at SS would meet the lane maximum with 5 ps to
-spare), or a lane maximum derived again from the partition's 216 ps of
-unused share, are the other ways; the second changes the partition's
-constraints and so its whole layout.
+
+tree-trial-2 ran the same tree again with the branch hold pass changed so
+that a cell for every load of a net goes after the net's driver
+(``insert_buffer -net``), and a cell before some of a net's loads follows
+a fresh estimate of the parasitics. Both changes are
+``runs/tree_trial_2.patch`` (``git diff`` against commit ec09901); neither
+is in the flow. The repair stage then passed and the global route ended
+without overflow. The figures at global route are given in the following
+table, against release-6's top.
+
+========================================  ===============  ===============
+Figure at global route                    vrf-final-r6     tree-trial-2
+========================================  ===============  ===============
+``clk`` delay stages                      5                4
+Top registers after the copies at SS      +41.9 to +50.6   +19.1 to +28.1
+Top registers after the copies at FF      +26.2 to +32.9   +13.2 to +20.1
+Branch delay cells (repair stage)         12               554
+Hold buffers added at global route        1,988            672
+Top cells                                 19,249           18,190
+Setup at SS, hold at FF                   +20.1, +3.9 ps   +43.4, +1.1 ps
+Overflow                                  0                0
+========================================  ===============  ===============
+
+The top then ends about one stage after the copies at both corners on
+global-route parasitics, as the tree rule intends, and the lane inputs
+would lose about 22 ps less than on release-6's top, which puts their
+worst delivery near 487 ps against the 500 ps maximum. The later partition
+inputs cost 542 more branch cells, and the earlier stations need 1,316
+fewer hold buffers. Detailed routing, extraction, the budget check and
+sign-off of this tree were not run, since the partition's run release-7
+held 30 GB of the machine's 47 GB at the time; the change stays out of the
+flow until they are.
