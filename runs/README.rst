@@ -206,7 +206,7 @@ checks-eco-17           a023fa2  both         checks with ECO     +5.5      0   
 tree-means-1            776ba0f  vrf          clock means         --        --        --         --    see record
 tree-trial-1            ec09901  vrf          repair              --        --        --         --    stopped (m)
 tree-trial-2            ec09901  vrf          global route        +43.4     0         +1.1       0     -- / 18,190 cells (m)
-release-7               e5a4be2  all          make signoff        --        --        --         --    started (l)
+release-7               e5a4be2  all          make signoff        --        --        --         --    stopped (l)
 vrf-power-trial-1       f176802  vrf          detailed route      --        --        --         0     1,070, stopped
 vrf-power-trial-2       21d85c4  vrf          detailed route      --        --        --         0     8,404, stopped
 vrf-power-trial-3       8022a37  vrf          detailed route      --        --        --         0     4,736, stopped
@@ -299,9 +299,10 @@ on the ECO partition's views, and the DRC column gives the router's
 markers and the cells added. checks-eco-17 is ``make checks-eco`` on it,
 its Hold column flat hold at FF. Run release-7 is a ``make signoff`` of a
 fresh clone of e5a4be2 with an empty build folder, started at 15:17 on the
-day of eco-hold-1; its partition step had not ended when this revision
-was written. Its detailed placement already differs from release-6's on
-a byte-equal input (8,326 instances mirrored against 8,325).
+day of eco-hold-1 and stopped at 18:50 in its partition's detailed route
+(first repair round), since it could not end within the session. Its
+detailed placement differs from release-6's on a byte-equal input (8,326
+instances mirrored against 8,325).
 (m) tree-trial-1 ran commit ec09901 with an uncommitted change of the
 tree stage's target (``vrf_tree_means.rst``, section 4) and was stopped
 in its repair stage. tree-trial-2 ran commit ec09901 with
