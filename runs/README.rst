@@ -206,6 +206,9 @@ checks-eco-17           a023fa2  both         checks with ECO     +5.5      0   
 tree-means-1            776ba0f  vrf          clock means         --        --        --         --    see record
 tree-trial-1            ec09901  vrf          repair              --        --        --         --    stopped (m)
 tree-trial-2            ec09901  vrf          global route        +43.4     0         +1.1       0     -- / 18,190 cells (m)
+tree-trial-2 (final)    ec09901  vrf          GDS                 +23.8     0         +11.9      0     0 / 18,295 cells (m)
+tree-slack-1            ec09901  vrf          sign-off --only     +16.5     0         +11.9      --    slack PASS (m)
+tree-budgets-1          ec09901  vrf          budget check        --        --        --         --    PASS (m)
 release-7               e5a4be2  all          make signoff        --        --        --         --    stopped (l)
 vrf-power-trial-1       f176802  vrf          detailed route      --        --        --         0     1,070, stopped
 vrf-power-trial-2       21d85c4  vrf          detailed route      --        --        --         0     8,404, stopped
@@ -307,7 +310,9 @@ instances mirrored against 8,325).
 tree stage's target (``vrf_tree_means.rst``, section 4) and was stopped
 in its repair stage. tree-trial-2 ran commit ec09901 with
 ``tree_trial_2.patch`` to global route, in a folder of its own from
-vrf-final-r6's scan database.
+vrf-final-r6's scan database, and on to GDS with its detailed route on 14
+threads; tree-slack-1 is ``signoff run signoff/vrf.toml --only slack`` on
+it, and tree-budgets-1 ``make check-budgets`` with that run's constraints.
 
 vrf-place-1 used a partition abstract made from the partition's clock-tree
 database for the top's own trial, since the hand-off views did not exist

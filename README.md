@@ -82,7 +82,7 @@ Each step writes its log to `build/signoff_steps/STEP.log`. The target ends with
 `signoff/pending` lists three misses of the head. Release 1.4 met every limit and goal, with and without the ECO; the tag `release-1.4` (commit 7770ddf) marks the commit that landed its run's records, and its build's commit is 1223271. What stays weak, or was not run, is listed after them.
 
 * `make_signoff`: no `make signoff` from a clean checkout of the head has run. The partition is release-6's clean build of commit 0d18eaf, whose stamps were rewritten by hand for a comment in `flow/common/session.tcl` (commit 16db7e2), and the top and the ECO were completed in release-6's folder (`runs/release_run_6.rst`, section 3). On this machine release-6's partition alone took 6 h 07 min, against 2 h 08 min for release-5's, so one `make signoff` takes about 10 h here. Run release-7, a `make signoff` of a clean clone of commit e5a4be2 with an empty build folder, was stopped after 3 h 33 min in its partition's detailed route (first repair round, 336 slew and capacitance misses as in release-6), since it could not end within the session, to free the machine for a trial of the top's tree.
-* `budgets`: the top delivers the `lane` inputs of `u_bankrow1`, `u_bankrow2` and `u_bankrow3` at 502.5, 504.8 and 509.4 ps against their 500 ps maximum (checks-16; 500.7, 502.8 and 507.6 ps with the ECO, checks-eco-17). Flat timing meets setup on those paths. The lane inputs count from a top register at the mean of the top's register trees, and on the routed top those trees end 38 to 48 ps after the copies' registers at SS (537.8 against 489.7 to 499.6 ps), where the tree stage had put them 24.0 ps after at SS and 11.7 ps at FF on placement estimates. The offset appears with global-route parasitics (+41.9 to +50.6 ps at SS) and extraction keeps it within 2 ps (`runs/vrf_tree_means.rst`). An SLVT input buffer would save about 6 ps; one delay stage less, or the stage count chosen again on global-route parasitics, needs a new top layout from the tree stage. A trial with the tree stage's target lowered by that shift chose one stage less; with a change to the branch hold pass, whose `insert_buffer` before a single load stopped with EST-0104, it reached global route without overflow, with the top 19 to 28 ps after the copies at SS, 554 branch delay cells and 1,316 fewer hold buffers (tree-trial-2, `runs/vrf_tree_means.rst`, section 4, `runs/tree_trial_2.patch`). Its detailed route and sign-off were not run, so the change is not in the flow. Release 1.4 met the maximum by 5.7 ps.
+* `budgets`: the top delivers the `lane` inputs of `u_bankrow1`, `u_bankrow2` and `u_bankrow3` at 502.5, 504.8 and 509.4 ps against their 500 ps maximum (checks-16; 500.7, 502.8 and 507.6 ps with the ECO, checks-eco-17). Flat timing meets setup on those paths. The lane inputs count from a top register at the mean of the top's register trees, and on the routed top those trees end 38 to 48 ps after the copies' registers at SS (537.8 against 489.7 to 499.6 ps), where the tree stage had put them 24.0 ps after at SS and 11.7 ps at FF on placement estimates. The offset appears with global-route parasitics (+41.9 to +50.6 ps at SS) and extraction keeps it within 2 ps (`runs/vrf_tree_means.rst`). An SLVT input buffer would save about 6 ps; one delay stage less, or the stage count chosen again on global-route parasitics, needs a new top layout from the tree stage. A trial with the tree stage's target lowered by that shift chose one stage less; with a change to the branch hold pass, whose `insert_buffer` before a single load stopped with EST-0104, it was routed to GDS in a folder of its own (tree-trial-2, `runs/vrf_tree_means.rst`, section 4, `runs/tree_trial_2.patch`) with the top 14.8 to 20.3 ps after the copies at SS, 554 branch delay cells and 1,104 fewer cells in all. There the timing checks of sign-off passed (setup +16.5 ps, hold +11.9 ps) and the budget check passed in every class and copy, with the lane inputs at 475.0 ps at worst. Its whole sign-off, the flat checks, the ECO and the top with the ECO partition were not run, so the change is not yet in the flow. Release 1.4 met the maximum by 5.7 ps.
 * `handoff-vrf-compare`: the top's minimum models read up to 13.8 ps more hold slack than flat timing at the `lane_rd` outputs and up to 4.4 ps at the other outputs (handoff-compare-2, tolerance 3 ps), so the integration notes give the chip a hold margin of 14 ps at the top's outputs. The partition's FF view gives the clock to `lane_rd` arcs 3.4 to 9.2 ps more hold slack than flat timing (mean 7.2 ps over 2,056 pins of checks-16), which the top's models inherit, because `write_timing_model` fills each arc from max analysis: in the partition's FF session without derates the latest arrival at four outputs probed lies 8 to 10 ps above the earliest (239.4 against 229.4 ps at `xout_rd0_data[107]`). A further 2.0 ps come from the model's clock pin load, and about 2.6 ps of the `lane_rd` figure are not traced. Every input, and every output at setup, is within the tolerance. The comparison covers setup at SS and hold at FF, not hold at SS.
 * The partition's timing views hold one library per corner, whose clock to output arcs take the latest path; the top's flow and sign-off time the partitions' outputs by them, and flat timing (`make checks`) covers their real paths. At FF the views read hold on the exchange outputs 6.4 to 8.6 ps and on the lane outputs up to 9.2 ps better than flat timing. The top's hold ECO with the ECO partition is driven by flat timing for this reason; the top with the frozen partition keeps +2.3 ps of flat hold on the same station inputs. A minimum library of the partition per corner, as the top's hand-off has, would take this out of the top's flow; it changes the views that the top is laid out with, so it needs a new top layout, and was not made.
 * The top models' arcs that end in a partition count the partition's clock tree twice, so they are pessimistic by about a tenth of its insertion delay (design review finding S).
