@@ -127,8 +127,19 @@ proc branch_hold {hold_margin setup_margin} {
         continue
       }
       set name [format "branch_hold%d" [incr inserted]]
-      insert_buffer -buffer_cell [lindex $hold_delay_cells 0] -load_pins $group \
-        -location [branch_hold_location $group] -buffer_name $name -net_name ${name}_net
+      # insert_buffer before chosen loads stopped with EST-0104 on parasitics
+      # that earlier insertions and steps had left stale (tree-trial-1). A
+      # cell for every load of its net goes after the net's driver, which
+      # does not stop there, and the other case estimates them first.
+      set net_loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+      if {[llength $net_loads] == [llength $group]} {
+        insert_buffer -buffer_cell [lindex $hold_delay_cells 0] -net [get_nets $net] \
+          -location [branch_hold_location $group] -buffer_name $name -net_name ${name}_net
+      } else {
+        estimate_parasitics -placement
+        insert_buffer -buffer_cell [lindex $hold_delay_cells 0] -load_pins $group \
+          -location [branch_hold_location $group] -buffer_name $name -net_name ${name}_net
+      }
       dict set open [branch_hold_driver [lindex $group 0]] $group
       set changed 1
     }

@@ -486,6 +486,20 @@ foreach corner $corners {
   utl::info FLW 31 [format "partitions' registers at %.1f to %.1f ps (%s)" $low $high $corner]
 }
 
+# Global routing moves the two sides apart. On vrf-final-r6 the top's
+# register trees read 14.5 ps later at SS and 10.4 ps at FF with
+# global-route parasitics than on these placement estimates, the latest
+# copy's registers 3.4 and 4.1 ps earlier, and extraction kept the offset
+# (tree-means-1). The top's registers ended 43 to 53 ps after the copies
+# at SS, and the lane inputs, which count from the top's mean, missed their
+# 500 ps maximum. The target is lowered by that shift less about 1 ps.
+array set route_shift {slow 17.0 fast 14.0}
+foreach corner $corners {
+  dict set target $corner [expr {[dict get $target $corner] - $route_shift($corner)}]
+  utl::info FLW 40 [format "register tree target %.1f ps, %.1f ps below the partitions' for the route (%s)" \
+    [dict get $target $corner] $route_shift($corner) $corner]
+}
+
 # The least offset from the target over the corners with the given steps
 proc least_offset {offsets steps stage} {
   set least 1e9

@@ -158,7 +158,11 @@ $(eval $(call vrf_layout_stage,scan,$(VRF_THREADS)))
 $(eval $(call vrf_layout_stage,cts,$(VRF_THREADS)))
 $(eval $(call vrf_layout_stage,repair,$(VRF_THREADS)))
 $(eval $(call vrf_layout_stage,global_route,$(VRF_THREADS),-gui))
-$(eval $(call vrf_layout_stage,detail_route,8))
+# A stage repeats its result only at the thread count that it ran with,
+# so the router's count is fixed: 8 by default. The layout of run
+# tree-trial-2 was routed alone, with VRF_DETAIL_ROUTE_THREADS=14.
+VRF_DETAIL_ROUTE_THREADS ?= 8
+$(eval $(call vrf_layout_stage,detail_route,$(VRF_DETAIL_ROUTE_THREADS)))
 $(eval $(call vrf_layout_stage,route_fix,8))
 $(eval $(call vrf_layout_stage,hold_fix,8))
 $(eval $(call vrf_layout_stage,final,$(VRF_THREADS)))
