@@ -187,7 +187,7 @@ define bankrow_view
 $(bankrow_DIR)/views_$(2).md5: $(bankrow_DIR)/final.odb FORCE
 	$$(call stamp,$(bankrow_DIR)/final.odb $(FLOW_DIR)/bankrow/views.tcl $$(COMMON_SCRIPTS) $$(bankrow_SETTINGS) $$(bankrow_SDC),$(1))
 
-$(bankrow_DIR)/bankrow_$(2).lib $(bankrow_DIR)/bankrow_$(2).latency &: $(bankrow_DIR)/views_$(2).md5
+$(bankrow_DIR)/bankrow_$(2).lib $(bankrow_DIR)/bankrow_$(2)_min.lib $(bankrow_DIR)/bankrow_$(2).latency &: $(bankrow_DIR)/views_$(2).md5
 	@echo "== bankrow views $(2)"
 	@DESIGN=bankrow LEVEL_DIR=$(bankrow_DIR) INPUT=$(bankrow_DIR)/final.odb \
 	  SDC_FILE=$(bankrow_SDC) CORNERS=$(1) \
@@ -214,7 +214,8 @@ $(bankrow_DIR)/bankrow.lef: $(bankrow_DIR)/abstract.md5
 $(bankrow_DIR)/bankrow.v: $(bankrow_DIR)/bankrow.lef
 $(bankrow_DIR)/bankrow.sdc: $(bankrow_DIR)/final.odb
 
-bankrow-views: $(foreach tag,SS TT FF,$(bankrow_DIR)/bankrow_$(tag).lib $(bankrow_DIR)/bankrow_$(tag).latency) \
+bankrow-views: $(foreach tag,SS TT FF,$(bankrow_DIR)/bankrow_$(tag).lib $(bankrow_DIR)/bankrow_$(tag)_min.lib \
+                 $(bankrow_DIR)/bankrow_$(tag).latency) \
                $(bankrow_DIR)/bankrow.lef $(bankrow_DIR)/bankrow.v $(bankrow_DIR)/bankrow.sdc
 
 bankrow-image: $(bankrow_DIR)/place.png

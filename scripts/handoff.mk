@@ -35,7 +35,7 @@ endef
 
 $(eval $(call handoff_level,bankrow,$(bankrow_DIR)/final.odb,$(bankrow_DIR)/final.gds bankrow-views))
 $(eval $(call handoff_level,bankrow_eco,$(HANDOFF_ECO_DIR)/final.odb,$(HANDOFF_ECO_DIR)/final.gds \
-  $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_ECO_DIR)/bankrow_$(tag).lib) \
+  $(foreach tag,$(HANDOFF_TAGS),$(HANDOFF_ECO_DIR)/bankrow_$(tag).lib $(HANDOFF_ECO_DIR)/bankrow_$(tag)_min.lib) \
   $(HANDOFF_ECO_DIR)/bankrow.lef $(HANDOFF_ECO_DIR)/bankrow.v))
 $(eval $(call handoff_level,vrf,$(VRF_BUILD)/final.odb,$(VRF_BUILD)/final.gds))
 $(eval $(call handoff_level,vrf_eco,$(VRF_ECO_BUILD)/final.odb,$(VRF_ECO_BUILD)/final.gds))
@@ -76,6 +76,7 @@ $(call handoff_copy,$(1),bankrow.lef,$(2)/bankrow.lef)
 $(call handoff_copy,$(1),bankrow.v,$(2)/bankrow.v)
 $(foreach tag,$(HANDOFF_TAGS),
 $(call handoff_copy,$(1),bankrow_$(tag).lib,$(2)/bankrow_$(tag).lib)
+$(call handoff_copy,$(1),bankrow_$(tag)_min.lib,$(2)/bankrow_$(tag)_min.lib)
 $(call handoff_copy,$(1),bankrow_$(tag).spef,$(2)/bankrow_$(tag).spef))
 endef
 
@@ -148,6 +149,9 @@ handoff_tag_fast            := FF
 handoff_bankrow_lib_slow    := $(VRF_BANKROW_LIB_SLOW)
 handoff_bankrow_lib_typical := $(HANDOFF_BANKROW_LIB_TYPICAL)
 handoff_bankrow_lib_fast    := $(VRF_BANKROW_LIB_FAST)
+handoff_bankrow_min_slow    := $(VRF_BANKROW_VIEWS)/bankrow_SS_min.lib
+handoff_bankrow_min_typical := $(VRF_BANKROW_VIEWS)/bankrow_TT_min.lib
+handoff_bankrow_min_fast    := $(VRF_BANKROW_VIEWS)/bankrow_FF_min.lib
 
 # $(1): view, $(2): corner, $(3): mode, $(4): outputs, $(5): further inputs
 define handoff_vrf_view
@@ -160,7 +164,7 @@ $(HANDOFF_STAMPS)/vrf/$(1)_$(2)_$(3).md5: handoff-level-vrf FORCE
 $(4) &: $(HANDOFF_STAMPS)/vrf/$(1)_$(2)_$(3).md5
 	@mkdir -p $(HANDOFF_DIR)/vrf $(HANDOFF_LOGS)
 	@echo "== vrf $(1) $(2) $(3)"
-	@$$(HANDOFF_VRF_ENV) VIEW=$(1) CORNERS=$(2) MODE=$(3) \
+	@$$(HANDOFF_VRF_ENV) VIEW=$(1) CORNERS=$(2) MODE=$(3) BANKROW_LIB_MIN=$$(handoff_bankrow_min_$(2)) \
 	  $$(OPENROAD) -no_init -no_splash -exit -threads $$(VRF_THREADS) $(VRF_FLOW)/views.tcl \
 	  > $(HANDOFF_LOGS)/vrf_$(1)_$(2)_$(3).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_LOGS)/vrf_$(1)_$(2)_$(3).log; exit 1; }
@@ -171,7 +175,7 @@ endef
 $(foreach corner,slow typical fast,$(eval $(call handoff_vrf_view,timing,$(corner),func, \
   $(HANDOFF_DIR)/vrf/vrf_$(handoff_tag_$(corner)).lib $(HANDOFF_DIR)/vrf/vrf_$(handoff_tag_$(corner))_min.lib \
   $(HANDOFF_DIR)/vrf/vrf_$(handoff_tag_$(corner)).spef, \
-  $(handoff_bankrow_lib_$(corner)) constraints/vrf.func.sdc)))
+  $(handoff_bankrow_lib_$(corner)) $(handoff_bankrow_min_$(corner)) constraints/vrf.func.sdc)))
 
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_vrf_view,constraints,slow,$(mode), \
   $(HANDOFF_DIR)/vrf/vrf.$(mode).sdc, \

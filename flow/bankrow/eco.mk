@@ -99,7 +99,7 @@ define eco_view
 $(ECO_DIR)/views_$(2).md5: $(ECO_DIR)/final.odb FORCE
 	$$(call stamp,$(ECO_DIR)/final.odb $(FLOW_DIR)/bankrow/views.tcl $$(COMMON_SCRIPTS) $$(bankrow_SETTINGS) $$(bankrow_SDC),$(1))
 
-$(ECO_DIR)/bankrow_$(2).lib $(ECO_DIR)/bankrow_$(2).spef &: $(ECO_DIR)/views_$(2).md5
+$(ECO_DIR)/bankrow_$(2).lib $(ECO_DIR)/bankrow_$(2)_min.lib $(ECO_DIR)/bankrow_$(2).spef &: $(ECO_DIR)/views_$(2).md5
 	@echo "== bankrow eco views $(2)"
 	@DESIGN=bankrow LEVEL_DIR=$(ECO_DIR) INPUT=$(ECO_DIR)/final.odb \
 	  SDC_FILE=$(bankrow_SDC) CORNERS=$(1) NUM_CORES=$(NUM_CORES) \
@@ -123,7 +123,7 @@ $(ECO_DIR)/bankrow.lef $(ECO_DIR)/bankrow.v &: $(ECO_DIR)/abstract.md5
 	  > $(ECO_DIR)/logs/abstract.log 2>&1 \
 	  || { tail -n 40 $(ECO_DIR)/logs/abstract.log; exit 1; }
 
-ECO_VIEWS := $(foreach tag,SS TT FF,$(ECO_DIR)/bankrow_$(tag).lib $(ECO_DIR)/bankrow_$(tag).spef) \
+ECO_VIEWS := $(foreach tag,SS TT FF,$(ECO_DIR)/bankrow_$(tag).lib $(ECO_DIR)/bankrow_$(tag)_min.lib $(ECO_DIR)/bankrow_$(tag).spef) \
              $(ECO_DIR)/bankrow.lef $(ECO_DIR)/bankrow.v $(ECO_DIR)/bankrow.sdc
 
 bankrow-eco: $(ECO_DIR)/synth.v $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_VIEWS)

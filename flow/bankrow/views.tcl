@@ -157,3 +157,76 @@ utl::info FLW 99 "$floored hold values raised to the budget minima of [dict size
 set channel [open $level_dir/${design}_$tag.latency w]
 puts $channel [format "%.1f" $latency]
 close $channel
+
+# ============================================================================
+# Minimum library
+# ============================================================================
+
+# A Liberty arc holds one table, and write_timing_model fills each clock
+# to output arc from the latest path to the output. Without derates the
+# latest arrival at an output can lie 10 ps above the earliest at FF
+# (239.4 against 229.4 ps at xout_rd0_data[107]), so a top that times hold
+# through this library reads the outputs' latest paths. A second library,
+# which the top's hand-off models read for min analysis, lowers each clock
+# to output arc by the spread between the latest and the earliest path
+# from the clock, measured here without derates. The top's layout and
+# sign-off read the first library alone; flat timing covers their paths.
+unset_timing_derate
+set spreads [dict create]
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    set arrival {}
+    foreach side {max min} {
+      set path_ends [find_timing_paths -from [get_clocks clk] -${edge}_to $port -path_delay $side]
+      if {[llength $path_ends]} {
+        lappend arrival [sta::time_sta_ui [[lindex $path_ends 0] data_arrival_time]]
+      }
+    }
+    if {[llength $arrival] == 2} {
+      dict set spreads $name $edge [expr {max(0.0, [lindex $arrival 0] - [lindex $arrival 1])}]
+    }
+  }
+}
+
+set pin_name ""
+set check ""
+set table ""
+set lowered 0
+set largest 0.0
+set min_lines {}
+foreach line $lines {
+  if {[regexp {^library \((\S+)\)(.*)$} $line -> library rest]} {
+    set line "library (${library}_min)$rest"
+  }
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin_name
+  if {[regexp {^\s*timing\(\)} $line]} {
+    set check ""
+    set table ""
+  }
+  regexp {timing_type : (rising_edge);} $line -> check
+  regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table
+  if {$check eq "rising_edge" && $table in {cell_rise cell_fall} \
+        && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head numbers tail]} {
+    set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+    if {![dict exists $spreads $pin_name $edge]} {
+      utl::error FLW 104 "no $edge path from clk to $pin_name for its minimum arc"
+    }
+    set spread [dict get $spreads $pin_name $edge]
+    set values {}
+    foreach value [split $numbers ","] {
+      lappend values [format "%.4f" [expr {$value - $spread}]]
+    }
+    set line "$head[join $values {, }]$tail"
+    set largest [expr {max($largest, $spread)}]
+    incr lowered
+  }
+  lappend min_lines $line
+}
+if {$lowered == 0} {
+  utl::error FLW 105 "no clock to output arc found for the minimum library"
+}
+set channel [open $level_dir/${design}_${tag}_min.lib w]
+puts -nonewline $channel [join $min_lines "\n"]
+close $channel
+utl::info FLW 106 [format "%d delay tables lowered for min analysis, by up to %.1f ps" $lowered $largest]

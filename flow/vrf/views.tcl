@@ -18,6 +18,21 @@ set tag $corner_tag($corners)
 
 open_checkpoint final
 set_parasitics
+
+# For the timing models, min analysis reads the partition's minimum library,
+# whose clock to output arcs follow the earliest path in the partition (its
+# views.tcl), so that the top's minimum library below counts the
+# partition's own spread as well.
+if {$view eq "timing"} {
+  if {![info exists ::env(BANKROW_LIB_MIN)] || ![file exists $::env(BANKROW_LIB_MIN)]} {
+    utl::error FLW 162 "no minimum library of the partition at this corner (BANKROW_LIB_MIN)"
+  }
+  if {$corners eq "slow"} {
+    read_liberty -min $::env(BANKROW_LIB_MIN)
+  } else {
+    read_liberty -corner $corners -min $::env(BANKROW_LIB_MIN)
+  }
+}
 set ::clock_tree_built 1
 
 # ============================================================================
