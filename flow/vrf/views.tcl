@@ -46,8 +46,19 @@ if {$view eq "timing"} {
 
   # write_timing_model adds an input's driving cell to every arc from that
   # input, and a clock port's driver to every arc of its clock, so the port
-  # drivers of the functional constraints are skipped in this session.
+  # drivers of the functional constraints are skipped in this session. It
+  # also adds an input's port load to the pin's capacitance, which the
+  # chip's wiring then counts a second time (clk read 7.7 fF, where its net
+  # presents 3.4 fF in flat timing), so the inputs' loads are skipped too.
   proc set_driving_cell {args} {}
+  proc set_load {args} {
+    foreach port [lindex $args end] {
+      if {[get_property $port direction] ne "input"} {
+        sta::set_load {*}$args
+        return
+      }
+    }
+  }
   read_sdc $func_sdc
   set_propagated_clock [all_clocks]
 
