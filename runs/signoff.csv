@@ -33,30 +33,30 @@ bankrow_eco,wire_length_um,240734
 vrf,bench_read_elements_per_cycle,32
 vrf,bench_read_latency_cycles,9
 vrf,bench_write_elements_per_cycle,16
-vrf,cell_area_um2,2665.82
+vrf,cell_area_um2,2529.72
 vrf,core_area_um2,66721.3
 vrf,die_area_um2,66940
 vrf,excepted_endpoints,0
 vrf,exceptions,1
-vrf,hold_slack_ns,0.010922
+vrf,hold_slack_ns,0.011853
 vrf,period_ns,0.943
-vrf,power_mw,315.489
-vrf,setup_slack_ns,0.005871
+vrf,power_mw,315.116
+vrf,setup_slack_ns,0.016487
 vrf,synth_cells,7288
 vrf,timed_endpoints,25861
-vrf,wire_length_um,547290
+vrf,wire_length_um,542645
 vrf_eco,bench_read_elements_per_cycle,32
 vrf_eco,bench_read_latency_cycles,9
 vrf_eco,bench_write_elements_per_cycle,16
-vrf_eco,cell_area_um2,2665.82
+vrf_eco,cell_area_um2,2530.48
 vrf_eco,core_area_um2,66721.3
 vrf_eco,die_area_um2,66940
 vrf_eco,excepted_endpoints,0
 vrf_eco,exceptions,1
-vrf_eco,hold_slack_ns,0.006305
+vrf_eco,hold_slack_ns,0.011531
 vrf_eco,period_ns,0.943
-vrf_eco,power_mw,315.44
-vrf_eco,setup_slack_ns,0.005871
+vrf_eco,power_mw,315.07
+vrf_eco,setup_slack_ns,0.016487
 vrf_eco,synth_cells,7288
 vrf_eco,timed_endpoints,25861
-vrf_eco,wire_length_um,547290
+vrf_eco,wire_length_um,542698
