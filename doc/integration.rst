@@ -90,9 +90,9 @@ That delay is the mean clock latency of the partition's registers, which the par
 The timing views model every data input at the kit's slew limit of 320 ps for setup and at an ideal slew for hold, so a parent must keep the partition's input pins within 320 ps.
 The hold arcs of the inputs with a positive minimum are raised to that minimum, so a parent that meets hold with the views also meets those minima. The lane inputs and ``scan_en`` keep the partition's own hold arcs, and a parent must keep their minimum of 0 ps by launching them no earlier than the partition's registers, as the top's clock tree does.
 
-Flat timing across both levels with extracted parasitics meets setup and hold in func and shift at SS and FF (checks-16 on the top of release-6: func setup +5.9 ps at SS, func and shift hold +2.3 ps at FF; with the ECO partition and the top's hold ECO setup +5.5 ps at SS and hold +5.0 ps at FF in func and shift, checks-eco-17).
+Flat timing across both levels with extracted parasitics meets setup and hold in func and shift at SS and FF (checks-18 on the head's top: func setup +16.5 ps at SS, func and shift hold +3.1 ps at FF; with the ECO partition and the top's hold ECO setup +16.5 ps at SS and hold +5.2 ps at FF in func and shift, checks-eco-18).
 The partition's FF views read the hold of its exchange outputs 6.4 to 8.6 ps and of its lane outputs up to 9.2 ps better than flat timing, so a parent that closes hold on the views alone must keep that margin at the loads of those outputs or close it in flat timing, as the top's hold ECO does.
-The top of release-6 delivers the ``lane`` inputs of ``u_bankrow1`` to ``u_bankrow3`` up to 9.4 ps after their maximum of 500 ps, a miss of the budget check that flat timing absorbs.
+The head's top delivers the ``lane`` inputs at 475.0 ps at the latest, 25.0 ps inside their maximum of 500 ps, and meets every other budget in all four placements (checks-18).
 The flat sessions read the top's constraints as the top's sign-off run resolved them, so that every port delay counts from the same register as in the top's own timing.
 
 4 Clocks
@@ -110,7 +110,7 @@ Port         func        shift       Requirement
 
 ``axi_clk`` must reach its port 0 to 60 ps after the coincident ``clk`` edge, in both modes.
 The paths between the two clocks are timed paths without synchronizers, and a divider that leaves this window breaks the configuration path.
-In flat timing of the top of release-6 (checks-16, with the window as source latency) the worst crossing keeps 13.8 ps of hold at FF (``axi_clk`` to ``clk``) and 5.9 ps of setup at SS (``clk`` to ``axi_clk``, into ``u_config.both_reset``), with the ECO partition 13.8 ps and 5.5 ps (checks-eco-17).
+In flat timing of the head's top (checks-18, with the window as source latency) the worst crossing keeps 15.7 ps of hold at FF (``axi_clk`` to ``clk``) and 16.5 ps of setup at SS (``clk`` to ``axi_clk``, into ``u_config.both_reset``), with the ECO partition 15.7 ps and 16.5 ps (checks-eco-18).
 Only the top has ``axi_clk``, and the partitions run on ``clk`` alone.
 
 5 Resets
@@ -150,8 +150,8 @@ Chain    Clock     Partition       Top flops   Length       Inversions
 4        axi_clk   none            39          39           odd
 =======  ========  ==============  ==========  ===========  ================
 
-The counts are those of the top of release-6, whose netlists passed the scan shift check with 128 bits through every chain (checks-16).
-With the ECO partition, each partition chain holds 4,668 flops (32 more strobe flops), and chains 0 to 3 hold 5,457, 5,381, 5,272 and 5,272 flops; they passed the same check (checks-eco-17).
+The counts are those of the head's top, whose netlists passed the scan shift check with 128 bits through every chain (checks-18).
+With the ECO partition, each partition chain holds 4,668 flops (32 more strobe flops), and chains 0 to 3 hold 5,457, 5,381, 5,272 and 5,272 flops; they passed the same check (checks-eco-18).
 Every flop inverts, because SDFH has only a QN output. A bit therefore leaves ``scan_out[4]`` inverted and the other chains unchanged.
 From commit b4cb098 on, each chain enters its partition at its own port and the top's flops follow the partition's scan_out.
 
@@ -184,16 +184,16 @@ Level          Power       Current      IR share    IR measured        Run
 =============  ==========  ===========  ==========  =================  ==================
 ``bankrow``    71.6 mW     102 mA       1.0%        VDD 0.579%,        bankrow-signoff-17
                                                     VSS 0.635%
-``vrf``        315.5 mW    451 mA       2.0%        VDD 0.805%,        vrf-signoff-14
+``vrf``        315.1 mW    450 mA       2.0%        VDD 0.802%,        vrf-signoff-15
                                                     VSS 0.979%
 ``bankrow``    71.6 mW     102 mA       1.0%        VDD 0.572%,        bankrow-eco-signoff-11
 after the ECO                                       VSS 0.621%
-``vrf`` with   315.4 mW    451 mA       2.0%        VDD 0.805%,        vrf-eco-signoff-13
+``vrf`` with   315.1 mW    450 mA       2.0%        VDD 0.802%,        vrf-eco-signoff-14
 the ECO                                             VSS 0.979%
 =============  ==========  ===========  ==========  =================  ==================
 
-Of the block's 315.5 mW, the four partitions draw 286.6 mW at the figure of their own run, and the top's own cells 28.9 mW.
-Both levels meet their shares, and the drops of both levels add to 1.61% (IR split check of checks-16; 1.60% with the ECO, checks-eco-17), within the rail's 3%.
+Of the block's 315.1 mW, the four partitions draw 286.6 mW at the figure of their own run, and the top's own cells 28.5 mW.
+Both levels meet their shares, and the drops of both levels add to 1.61% (IR split check of checks-18; 1.60% with the ECO, checks-eco-18), within the rail's 3%.
 Release 1.3 drew 336.8 mW (75.6 mW in each partition).
 
 8 Layers and the M6 reservation
@@ -254,7 +254,7 @@ The views are given in the following table.
      - ``vrf.lef``, with every metal layer obstructed over the die
      - the partition's abstract target, and a session on the top's database
    * - Liberty
-     - ``bankrow_SS.lib``, ``bankrow_TT.lib``, ``bankrow_FF.lib``
+     - ``bankrow_SS.lib``, ``bankrow_TT.lib``, ``bankrow_FF.lib``, and for min analysis ``bankrow_SS_min.lib``, ``bankrow_TT_min.lib``, ``bankrow_FF_min.lib``
      - ``vrf_SS.lib``, ``vrf_TT.lib``, ``vrf_FF.lib``, and for min analysis ``vrf_SS_min.lib``, ``vrf_TT_min.lib``, ``vrf_FF_min.lib``
      - one session per corner
    * - Netlist
@@ -272,18 +272,18 @@ The views are given in the following table.
 
 The kit has one set of extraction rules, so the three SPEF files of a level hold the same parasitics.
 The timing models of both levels are written one corner in a session of its own, because with several corners loaded every model gets the slow corner's clock to output.
-They are written without port drivers, because a driver on the clock port would be counted into every arc, and without clock source latency.
+They are written without port drivers, because a driver on the clock port would be counted into every arc, and without clock source latency. The top's models are also written without the constraints' 4 fF load on its inputs, which would be counted into each input pin's capacitance; their pin capacitances are the top's own loads.
 Each model carries its own clock tree's insertion delay, and the chip adds its own source latency, the ``axi_clk`` window included.
 The setup and hold arcs of both levels' models carry the level's own 5% derate on its inner clock and data paths, which ``write_timing_model`` leaves out: an arc v is written as 1.05 v + 0.1 L for setup and 0.95 v + 0.1 L for hold, where L is the mean register latency of the arc's clock at the model's corner.
 The chip derates the models' delay arcs (clock to output, input to output) with its own cell-delay derate, and must not derate their check arcs again.
 On the top's arcs that end in a partition (``lane_wr_*``, ``scan_in``), L is the top's register latency, which holds the partition's tree a second time, so those arcs are pessimistic by about a tenth of the partition's insertion delay (the partition's mean register latency is 238.2 ps at SS and 144.6 ps at FF in release 1.4).
 A Liberty arc holds one table, and ``write_timing_model`` fills each clock to output arc from the latest path to that output.
-The top's ``vrf_*_min.lib`` libraries therefore lower each clock to output arc by the spread between the latest and the earliest path from the arc's clock, measured at the model's corner without derates (up to 23.0 ps at SS and 12.1 ps at FF in run handoff-compare-2).
+The ``*_min.lib`` libraries of both levels therefore lower each clock to output arc by the spread between the latest and the earliest path from the arc's clock, measured at the model's corner without derates (partition up to 20.5 ps at SS and 10.8 ps at FF; the top's are written with the partition's minimum libraries read for min analysis).
 The chip must read them for min analysis only (``read_liberty -min`` in OpenSTA) and the plain libraries for max analysis; with the plain libraries alone, hold at the top's outputs is read on the longest path.
-The partition's views have one library per corner, since the top's own flow and sign-off read them, so they share that limitation; flat timing across both levels (``make checks``) times the partition's outputs on their real paths.
+The top's own flow and sign-off read the partition's plain libraries alone, so they time the partition's outputs on the latest path; flat timing across both levels (``make checks``) times them on their real paths.
 ``make handoff`` compares every port of the top's models with flat timing of the hand-off netlists and parasitics, setup at SS with ``vrf_SS.lib`` and hold at FF with ``vrf_FF_min.lib``, and fails where a model reads more than 3 ps more slack than flat timing.
-On the top of release-6 (run handoff-compare-2) every input is within that tolerance or more pessimistic, at setup and hold, and so is every output at setup.
-Hold at the outputs is optimistic, by up to 13.8 ps on ``lane_rd*`` and up to 4.4 ps on ``cmd_*_ready``, ``scan_out`` and ``axi_*``, so the chip must keep 14 ps of hold margin at the top's outputs where it times them with the models.
+On the head's top (run handoff-compare-3) every input is within that tolerance or more pessimistic, at setup and hold, and so is every output class but two.
+Setup at SS is optimistic by up to 5.7 ps on ``lane_rd*`` and 5.1 ps on ``scan_out[4]``, and hold at FF by up to 3.5 ps on nine ``lane_rd*`` outputs, so the chip must keep 6 ps of setup margin and 4 ps of hold margin at the top's outputs where it times them with the models.
 The top's models time the partitions by the partitions' own timing views. Like every timing model, they hold only the paths that start or end at a top port, and they cover func mode alone, with ``scan_en`` held low.
 
 The SDC files are the constraints of each mode as a session reads them on the routed database and its parasitics, written out by ``write_sdc``.
@@ -297,14 +297,14 @@ Level              Database                  State
 =================  ========================  ==================================================
 ``bankrow``        release-6                 written, signed off (bankrow-signoff-17)
 ``bankrow_eco``    release-6's ECO (eco-r6)  written, signed off (bankrow-eco-signoff-11)
-``vrf``            vrf-final-r6              written, signed off (vrf-signoff-14); models
-                                             compared with flat timing, failed on output
-                                             hold (handoff-compare-2)
-``vrf_eco``        eco-hold-1                GDS, netlist and SPEF written, signed off
-                                             (vrf-eco-signoff-13); no models of its own
+``vrf``            tree-trial-2              written, signed off (vrf-signoff-15); models
+                                             compared with flat timing, failed by up to
+                                             2.7 ps over the tolerance (handoff-compare-3)
+``vrf_eco``        eco-hold-2                GDS, netlist and SPEF written, signed off
+                                             (vrf-eco-signoff-14); no models of its own
 =================  ========================  ==================================================
 
-The top of release-6 was placed, routed and signed off with the views of release-6's partition.
+The head's top (tree-trial-2) was placed, routed and signed off with the views of release-6's partition.
 The ECO partition keeps the frozen partition's outline, pins, pin order, macro placement and clock tree, but not every M6 shape of the frozen partition's abstract: outside the reserved bands the ECO can route M6 where the top has a wire (one short in vrf-eco-release-2 on release 1.1), so release 1.3's top with the ECO partition was routed again with the ECO partition's M6 shapes as obstructions. With the closed abstract of release 1.4, the ECO partition's abstract equals the frozen partition's (the ``vrf-eco`` target compares them), and the top with the ECO partition takes the top's database and wires (``make vrf-eco``, ``build/vrf_eco``). Its hold ECO (``flow/vrf/eco_hold.tcl``) adds a delay cell beside each top endpoint that flat timing with the ECO partition finds under 5 ps of hold, and routes only their nets. The top's models are written from the top with the frozen partition, and the top with the ECO partition has none of its own. Its delay cells lie on paths between registers, so its port timing differs from the models only by the ECO partition's own arcs. An integrator must not route M6 over the partition outside the reserved bands.
 All four placements must use the ECO partition.
-The views of the top were written by ``make handoff-vrf`` on vrf-final-r6; the partitions' views by their own flows in release-6's folder.
+The views of the top were written by ``make handoff-vrf`` on tree-trial-2; the partitions' views by their own flows in release-6's folder, and their minimum libraries by the same views stage on the head's commit, which left the plain libraries byte for byte as they were.

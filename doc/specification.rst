@@ -566,6 +566,8 @@ The top's own register trees follow a chain of delay stages that shares the trun
 The partition branches get delay stages until the four copies' registers, at their clock pins plus their mean latency inside, meet at SS and at FF alike, within the worse of the two corners' mismatches.
 The top's register trees then get the fewest delay stages that end their mean at or after the latest copy's registers at both corners, because the top's port delays count from a register at that mean, and the partition's minimum input delays count on the top launching no earlier than the partition's registers.
 One stage is about 24 ps at SS and 14 ps at FF, so the top's registers end up to one stage after the copies.
+The tree stage judges the stages on placement estimates, and global routing moves the top's register trees later than the copies' registers: 14.5 ps at SS and 10.4 ps at FF on the top itself and 3.4 and 4.1 ps on the latest copy, an offset that extraction keeps (tree-means-1).
+The target of the top's register trees therefore lies 17.0 ps at SS and 14.0 ps at FF below the latest copy's registers (``flow/vrf/cts.tcl``), and on the routed top of tree-trial-2 they end 14.8 to 20.3 ps after the copies at SS, with 4 delay stages.
 On the placement of release 1.1 that rule gives 4 stages, 16.3 ps after the copies at SS and 10.8 ps at FF at the clock tree stage, where the earlier rule, nearest at the worse corner, chose 3 stages and ended them 7.3 ps and 2.8 ps before the copies (vrf-final-8). The earliest changes on ``cmd``, ``cfg`` and ``rst_n`` of the north copies then fell 8 to 13 ps below their minima (section 9.3).
 The later top costs the exchange outputs hold delay at the stations, about 120 more hold buffers per copy in a trial to global route on that placement (vrf-cts-trial-1).
 

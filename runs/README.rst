@@ -210,6 +210,18 @@ tree-trial-2 (final)    ec09901  vrf          GDS                 +23.8     0   
 tree-slack-1            ec09901  vrf          sign-off --only     +16.5     0         +11.9      --    slack PASS (m)
 tree-budgets-1          ec09901  vrf          budget check        --        --        --         --    PASS (m)
 release-7               e5a4be2  all          make signoff        --        --        --         --    stopped (l)
+vrf-signoff-15          4387d66  vrf          sign-off --record   +16.5     0         +11.9      --    PASS (n)
+eco-hold-2              4387d66  vrf_eco      hold ECO, GDS       +23.8     0         +11.5      --    0 / 13 cells (n)
+checks-18               4da4d5b  both         project checks      +16.5     0         +3.1       --    PASS (n)
+minlib-compare-1        4da4d5b  vrf          models vs flat      --        --        +6.4       --    FAIL (n)
+minlib-load-trial-1     4da4d5b  vrf          models vs flat      --        --        +17.6      --    FAIL (n)
+minlib-compare-2        a145684  vrf          models vs flat      --        --        +5.6       --    FAIL (n)
+vrf-eco-signoff-14      a145684  vrf_eco      sign-off --record   +16.5     0         +11.5      --    PASS
+checks-eco-18 (early)   a145684  both         checks with ECO     +16.5     0         +5.2       --    FAIL ir (n)
+checks-eco-18           a145684  both         checks with ECO     +16.5     0         +5.2       --    PASS (n)
+handoff-compare-3       a145684  vrf          models vs flat      --        --        +5.7       --    FAIL (n)
+handoff-compare-bad-2   a145684  vrf          models vs flat      --        --        --         --    fails (n)
+dr-threads-1            4387d66  vrf          detailed route      --        --        --         --    not finished (n)
 vrf-power-trial-1       f176802  vrf          detailed route      --        --        --         0     1,070, stopped
 vrf-power-trial-2       21d85c4  vrf          detailed route      --        --        --         0     8,404, stopped
 vrf-power-trial-3       8022a37  vrf          detailed route      --        --        --         0     4,736, stopped
@@ -313,6 +325,23 @@ in its repair stage. tree-trial-2 ran commit ec09901 with
 vrf-final-r6's scan database, and on to GDS with its detailed route on 14
 threads; tree-slack-1 is ``signoff run signoff/vrf.toml --only slack`` on
 it, and tree-budgets-1 ``make check-budgets`` with that run's constraints.
+(n) After commit 4387d66 put the trial's changes into the flow, every
+stamp of tree-trial-2's top matched the head's files, and that top was
+taken as the head's in a new build folder with copies of release-6's
+partition, ECO partition and their sign-off runs (``vrf_tree_adopted.rst``).
+vrf-signoff-15, eco-hold-2, vrf-eco-signoff-14, checks-18, checks-eco-18
+and handoff-compare-3 ran there; their Hold columns are as in (l), and
+for the comparisons the largest amount by which a model reads more slack
+than flat timing, at setup or hold. minlib-compare-1 and -2 and
+minlib-load-trial-1 ran ``flow/vrf/views.tcl`` and the comparison in
+scratch folders on release-6's top and hand-off files; the load trial
+left out the outputs' loads as well and was not kept. checks-eco-18
+(early) started before vrf-eco-signoff-14 had written its report, so its
+IR split could not run and failed; checks-eco-18 ran after it.
+handoff-compare-bad-2 is ``make handoff-vrf-compare-bad`` on the head's
+top. dr-threads-1 runs
+the top's detailed route stage on 8 threads from tree-trial-2's global
+route, to compare with its route on 14.
 
 vrf-place-1 used a partition abstract made from the partition's clock-tree
 database for the top's own trial, since the hand-off views did not exist
@@ -406,6 +435,10 @@ yet; its figures are estimates.
 * ``vrf_eco_hold.rst``: the top with the ECO partition missing flat hold,
   and the hold ECO on the top's routed database that flat timing drives
   (eco-hold-1, vrf-eco-signoff-13, checks-eco-17).
+* ``vrf_tree_adopted.rst``: the top laid out with the lowered tree target
+  taken as the head's, its sign-off, ECO, checks and hand-off models
+  (vrf-signoff-15, eco-hold-2, vrf-eco-signoff-14, checks-18,
+  checks-eco-18, handoff-compare-3).
 * ``vrf_tree_means.rst``: the top's register trees against the partitions'
   at the tree stage, at global route and after extraction (tree-means-1),
   the cause of the lane budget miss.

@@ -150,6 +150,7 @@ in all 36 classes and copies:
 
 The least margin on a minimum is 7.1 ps (lane inputs of ``u_bankrow0``,
 22.6 ps on release-6's top), and on a maximum 25.0 ps (lane inputs of
-``u_bankrow3``). The trial's whole sign-off, the flat checks, the ECO and the top
-with the ECO partition were not run, so the change stays out of the flow;
-it is the next layout's tree.
+``u_bankrow3``). Commit 4387d66 then put these changes into the flow, and the trial's
+top became the head's; its whole sign-off, the top with the ECO
+partition, the project's checks and the hand-off models are recorded in
+``vrf_tree_adopted.rst``.
