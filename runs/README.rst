@@ -221,7 +221,9 @@ checks-eco-18 (early)   a145684  both         checks with ECO     +16.5     0   
 checks-eco-18           a145684  both         checks with ECO     +16.5     0         +5.2       --    PASS (n)
 handoff-compare-3       a145684  vrf          models vs flat      --        --        +5.7       --    FAIL (n)
 handoff-compare-bad-2   a145684  vrf          models vs flat      --        --        --         --    fails (n)
-dr-threads-1            4387d66  vrf          detailed route      --        --        --         --    not finished (n)
+dr-threads-1            4387d66  vrf          detailed route      --        --        --         0     same database (n)
+vrf-signoff-16          fe6018e  vrf          sign-off (whole)    +16.5     0         +11.9      --    PASS
+vrf-eco-signoff-15      fe6018e  vrf_eco      sign-off (whole)    +16.5     0         +11.5      --    PASS
 vrf-power-trial-1       f176802  vrf          detailed route      --        --        --         0     1,070, stopped
 vrf-power-trial-2       21d85c4  vrf          detailed route      --        --        --         0     8,404, stopped
 vrf-power-trial-3       8022a37  vrf          detailed route      --        --        --         0     4,736, stopped
@@ -339,9 +341,9 @@ left out the outputs' loads as well and was not kept. checks-eco-18
 (early) started before vrf-eco-signoff-14 had written its report, so its
 IR split could not run and failed; checks-eco-18 ran after it.
 handoff-compare-bad-2 is ``make handoff-vrf-compare-bad`` on the head's
-top. dr-threads-1 runs
+top. dr-threads-1 ran
 the top's detailed route stage on 8 threads from tree-trial-2's global
-route, to compare with its route on 14.
+route and gave the database of its route on 14 byte for byte.
 
 vrf-place-1 used a partition abstract made from the partition's clock-tree
 database for the top's own trial, since the hand-off views did not exist

@@ -23,9 +23,8 @@ new build folder beside copies of release-6's partition, ECO partition and
 their sign-off runs; ``make vrf-final`` there found nothing to do. The one
 difference from the flow's defaults is the router's thread count: the
 stage ran on 14 threads where the flow runs 8, so commit 4387d66 names
-the count (``VRF_DETAIL_ROUTE_THREADS``, default 8). Whether 8 threads
-route the same wires was being tried in a run of its own (dr-threads-1,
-section 5) when these records were written.
+the count (``VRF_DETAIL_ROUTE_THREADS``, default 8). On 8 threads the
+stage gave the same database byte for byte (dr-threads-1, section 5).
 
 The runs that followed, on that folder:
 
@@ -46,6 +45,9 @@ handoff-compare-3      ``make -k handoff``, which ends with the comparison
 
 Both runs gave ``SIGNOFF PASS`` with 29 checks passed; as ``--record``
 runs they wrote their figures to ``signoff.csv`` and did not compare them.
+Run again without ``--record`` on the same databases, vrf-signoff-16 and
+vrf-eco-signoff-15 gave ``SIGNOFF PASS`` with 30 checks passed, the record
+check included (17 of 17 figures within their tolerance).
 
 =====================  ========  ========  =========  ==========  =======
 Run                    Setup     Hold      Power      IR (VSS)    Slew
@@ -101,11 +103,15 @@ split for want of it and is not counted.
 5. Router threads
 =================
 
-dr-threads-1 runs the top's detailed route stage on 8 threads from the
-same global-route database, in a scratch folder, to compare its wires
-with those of tree-trial-2's route on 14 threads. Its outcome is in the
-runs table when it ended before these records landed; otherwise it was
-not finished.
+dr-threads-1 ran the top's detailed route stage (``flow/vrf/detail_route.tcl``)
+on 8 threads, the flow's default, from tree-trial-2's global-route
+database, in a scratch folder beside the other runs (2 h 04 min, against
+69 min on 14 threads alone). Its violation counts and wire lengths at
+every iteration equal those of the 14-thread route, its database has the
+same md5 sum (``d2b57484...``, which the trial's route fix and hold fix
+stages also wrote unchanged), and its SPEF differs only in the date line.
+``make vrf-final`` on the flow's default thread count therefore repeats
+the head's top from its global route on.
 
 6. Hand-off models
 ==================

@@ -160,7 +160,8 @@ $(eval $(call vrf_layout_stage,repair,$(VRF_THREADS)))
 $(eval $(call vrf_layout_stage,global_route,$(VRF_THREADS),-gui))
 # A stage repeats its result only at the thread count that it ran with,
 # so the router's count is fixed: 8 by default. The layout of run
-# tree-trial-2 was routed alone, with VRF_DETAIL_ROUTE_THREADS=14.
+# tree-trial-2 was routed alone, with VRF_DETAIL_ROUTE_THREADS=14; the
+# stage gave the same database byte for byte on 8 (dr-threads-1).
 VRF_DETAIL_ROUTE_THREADS ?= 8
 $(eval $(call vrf_layout_stage,detail_route,$(VRF_DETAIL_ROUTE_THREADS)))
 $(eval $(call vrf_layout_stage,route_fix,8))

@@ -4,18 +4,18 @@ Portulaca-VRF is the polymorphic 2D vector register file of a matrix-vector core
 
 **Status: every level of the head of main gives `SIGNOFF PASS` (the partition, the top, the ECO partition and the top with the ECO partition), and every check of `make checks` and `make checks-eco` passes, but the head is not signed off: it was not built by one `make signoff` from a clean checkout, and the comparison of the top's hand-off models with flat timing misses its 3 ps tolerance by up to 2.7 ps (section 3). Release 1.4 (tag `release-1.4`, commit 7770ddf) stays the last release that one clean `make signoff` built and signed off (run release-5, `runs/release_run_5.rst`).**
 
-Since release 1.4, both resets are taken together only where one `axi_clk` edge samples `rst_n` and `axi_rst_n` low (commit a7226e6), because the bench run `test=reset_touch` found that a core reset and an AXI reset that touch without overlapping corrupted MAP and GEOM. Shift mode now times `scan_en` (commit 5b17484), the top's hand-off models carry the top's own derates (commit 0d18eaf) and a minimum library per corner (commit 4c1df41), and the top's synthesis stops at `check -mapped` (commit fecbff4). The top's register trees aim 17.0 ps (SS) and 14.0 ps (FF) below the partitions' registers, the shift that global routing adds (commit 4387d66), so that the top meets the partitions' `lane` input maximum; the partition's views also write a minimum library per corner, which the top's hand-off models read for min analysis, and those models no longer count the constraints' port load into their input pins (commits 4da4d5b and a145684). The partition and the ECO partition are run release-6's clean build of commit 0d18eaf, whose partition inputs differ from the head's only by a comment (`runs/release_run_6.rst`). The top is run tree-trial-2, laid out with the head's top flow in a folder of its own from the scan database of vrf-final-r6, with its detailed route on 14 threads (`VRF_DETAIL_ROUTE_THREADS=14`); its stamps match the head's files (`runs/vrf_tree_adopted.rst`). The top with the ECO partition is the top's routed database with a hold ECO of its own (`flow/vrf/eco_hold.tcl`, eco-hold-2): flat timing with the ECO partition lists the top endpoints under 5 ps of hold, and 13 station inputs got a delay cell each. The partition draws 71.647 mW (goal 72.0) and the top with its four partitions 315.12 mW (goal 320.0), 315.07 mW with the ECO.
+Since release 1.4, both resets are taken together only where one `axi_clk` edge samples `rst_n` and `axi_rst_n` low (commit a7226e6), because the bench run `test=reset_touch` found that a core reset and an AXI reset that touch without overlapping corrupted MAP and GEOM. Shift mode now times `scan_en` (commit 5b17484), the top's hand-off models carry the top's own derates (commit 0d18eaf) and a minimum library per corner (commit 4c1df41), and the top's synthesis stops at `check -mapped` (commit fecbff4). The top's register trees aim 17.0 ps (SS) and 14.0 ps (FF) below the partitions' registers, the shift that global routing adds (commit 4387d66), so that the top meets the partitions' `lane` input maximum; the partition's views also write a minimum library per corner, which the top's hand-off models read for min analysis, and those models no longer count the constraints' port load into their input pins (commits 4da4d5b and a145684). The partition and the ECO partition are run release-6's clean build of commit 0d18eaf, whose partition inputs differ from the head's only by a comment (`runs/release_run_6.rst`). The top is run tree-trial-2, laid out with the head's top flow in a folder of its own from the scan database of vrf-final-r6, with its detailed route on 14 threads (`VRF_DETAIL_ROUTE_THREADS=14`); its stamps match the head's files, and its detailed route stage run again on 8 threads, the flow's default, gave the same database byte for byte (run dr-threads-1, `runs/vrf_tree_adopted.rst`). The top with the ECO partition is the top's routed database with a hold ECO of its own (`flow/vrf/eco_hold.tcl`, eco-hold-2): flat timing with the ECO partition lists the top endpoints under 5 ps of hold, and 13 station inputs got a delay cell each. The partition draws 71.647 mW (goal 72.0) and the top with its four partitions 315.12 mW (goal 320.0), 315.07 mW with the ECO.
 
 The sign-off runs of the head are given in the following table. Each ran on the head's files of its time, which differ from the head's only in records and documents.
 
 | Configuration | Database | Sign-off run | Verdict |
 |---|---|---|---|
 | `signoff/bankrow.toml` | release-6's partition | bankrow-signoff-17, 29 passed | `SIGNOFF PASS` |
-| `signoff/vrf.toml` | tree-trial-2 | vrf-signoff-15, 29 passed, record renewed (`--record`) | `SIGNOFF PASS` |
+| `signoff/vrf.toml` | tree-trial-2 | vrf-signoff-15, 29 passed, record renewed (`--record`); vrf-signoff-16, 30 passed, record compared | `SIGNOFF PASS` |
 | `signoff/bankrow_eco.toml` | eco-r6 | bankrow-eco-signoff-11, 29 passed, record renewed (`--record`) | `SIGNOFF PASS` |
-| `signoff/vrf_eco.toml` | eco-hold-2 (tree-trial-2 with eco-r6 and the hold ECO) | vrf-eco-signoff-14, 29 passed, record renewed (`--record`) | `SIGNOFF PASS` |
+| `signoff/vrf_eco.toml` | eco-hold-2 (tree-trial-2 with eco-r6 and the hold ECO) | vrf-eco-signoff-14, 29 passed, record renewed (`--record`); vrf-eco-signoff-15, 30 passed, record compared | `SIGNOFF PASS` |
 
-The runs with `--record` wrote their figures to `runs/signoff.csv` and so judged every check but the record; bankrow-signoff-17 compared its figures with the partition's record and passed. Release 1.4's power by kind of cell and the plan of the recovery are `runs/power_breakdown_1.rst` and `runs/power_breakdown_2.rst`, and the power trials `runs/power_trial_1.rst`.
+The runs with `--record` wrote their figures to `runs/signoff.csv` and so judged every check but the record; bankrow-signoff-17, vrf-signoff-16 and vrf-eco-signoff-15 compared their figures with the record and passed. Release 1.4's power by kind of cell and the plan of the recovery are `runs/power_breakdown_1.rst` and `runs/power_breakdown_2.rst`, and the power trials `runs/power_trial_1.rst`.
 
 ![vrf, routed](runs/images/vrf_tree2_small.png)
 
@@ -81,7 +81,7 @@ Each step writes its log to `build/signoff_steps/STEP.log`. The target ends with
 
 `signoff/pending` lists two misses of the head. Release 1.4 met every limit and goal, with and without the ECO; the tag `release-1.4` (commit 7770ddf) marks the commit that landed its run's records, and its build's commit is 1223271. What stays weak, or was not run, is listed after them.
 
-* `make_signoff`: no `make signoff` from a clean checkout of the head has run. The partition is release-6's clean build of commit 0d18eaf, whose stamps were rewritten by hand for a comment in `flow/common/session.tcl` (commit 16db7e2), and the ECO partition was completed in release-6's folder (`runs/release_run_6.rst`, section 3). The top is run tree-trial-2, laid out from vrf-final-r6's scan database in a folder of its own with the head's top flow and its detailed route on 14 threads; the flow's default is 8, so `make vrf-final` repeats it only with `VRF_DETAIL_ROUTE_THREADS=14` (`runs/vrf_tree_adopted.rst`). On this machine release-6's partition alone took 6 h 07 min, against 2 h 08 min for release-5's, so one `make signoff` takes about 10 h here. Run release-7, a `make signoff` of a clean clone of commit e5a4be2 with an empty build folder, was stopped after 3 h 33 min in its partition's detailed route, since it could not end within the session.
+* `make_signoff`: no `make signoff` from a clean checkout of the head has run. The partition is release-6's clean build of commit 0d18eaf, whose stamps were rewritten by hand for a comment in `flow/common/session.tcl` (commit 16db7e2), and the ECO partition was completed in release-6's folder (`runs/release_run_6.rst`, section 3). The top is run tree-trial-2, laid out from vrf-final-r6's scan database in a folder of its own with the head's top flow and its detailed route on 14 threads; the same stage on the flow's default of 8 threads gave the same database byte for byte (dr-threads-1, `runs/vrf_tree_adopted.rst`). The stages before the tree stage ran in release-6's folder. On this machine release-6's partition alone took 6 h 07 min, against 2 h 08 min for release-5's, so one `make signoff` takes about 10 h here. Run release-7, a `make signoff` of a clean clone of commit e5a4be2 with an empty build folder, was stopped after 3 h 33 min in its partition's detailed route, since it could not end within the session.
 * `handoff-vrf-compare`: against flat timing of the hand-off netlists and parasitics, the top's models read up to 5.7 ps more setup slack at SS on the `lane_rd` outputs (1,832 of 2,056 ports) and 5.1 ps on `scan_out[4]`, and up to 3.5 ps more hold slack at FF on 9 `lane_rd` outputs (handoff-compare-3, tolerance 3 ps); every input and every other output class is within the tolerance. Before the partition's minimum libraries and the input pin loads were mended, hold on `lane_rd` read 13.8 ps too much (handoff-compare-2). On the worst setup path the model's arc from the clock pin reads 731.4 ps where flat timing reads 734.4 ps on the same partition register; that remainder was not traced. The integration notes give the chip a margin of 6 ps for setup and 4 ps for hold at the top's outputs where it times them with the models. The comparison covers setup at SS and hold at FF, not hold at SS or setup at FF.
 * The partition's timing views that the top's flow and sign-off read have one library per corner, whose clock to output arcs take the latest path; the minimum libraries (`bankrow_*_min.lib`) are read only by the top's hand-off models, since reading them in the top's flow changes the views that the top is laid out with. Flat timing (`make checks`) covers the real paths; the top's hold ECO with the ECO partition is driven by flat timing for this reason, and the top with the frozen partition keeps +3.1 ps of flat hold at FF.
 * The top models' arcs that end in a partition count the partition's clock tree twice, so they are pessimistic by about a tenth of its insertion delay (design review finding S).
